@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The transmit stream starts first and fills the FIFO in 78 ns, so the read side pairs at a lag of up to 64 words, which the 2-bit tag check cannot see because 64 is a multiple of 4. After a transmit reset alone the lag comes back about 20 words off.
+     - serious
+     - A pairing depth register and the search rule (discard to a channel-0 head, wait for the depth and a channel-0 receive sample). Restarts after underflow, overflow or a mismatch go through sequence numbers (see R2-1), and every cause is counted.
+     - bench ``pairing``
+   * - DR-2
+     - 82% of 1.0 GHz is 820 MS/s against 819.2 MS/s of transmit, so a FIFO at 32 words empties after 40 us.
+     - serious
+     - Receive valid on 1,024 of every 1,250 cycles, both PLLs on one reference.
+     - bench ``workload`` (100,000 cycles, no restart, ``FIGURE throughput_msps``)
+   * - DR-3
+     - Two back-to-back samples: the second one's weights arrive a cycle late when read ahead from the head word, and an engine read in an idle slot can replace held weights.
+     - serious
+     - The weights are read in the cycle after the pop with the popped word's address, and the basis word waits one cycle. Latency is 8 cycles.
+     - bench ``weights``
+   * - DR-4
+     - Port wire, gate, glitch-free OR and bypass multiplexer and a 260 ps tree add up to 360 ps, over the 350 ps insertion limit.
+     - serious
+     - The functional bypass is folded into the glitch-free multiplexer, so every mode passes two SLVT cells (about 55 ps). The port wire has its own budget line and a trial tree is built before RTL freeze.
+     - insertion and skew script on every tree
+   * - DR-5
+     - Every macro has its pins on one vertical M4 edge. MY keeps them vertical, so north weight macros cannot face south, and R90 misaligns the supply stripes.
+     - serious
+     - R0 and MY only. The weight macros flank a central column with their pin edges facing it, and the FIFO write side reaches its macros over them on M5 to M7.
+     - floorplan check in CI, congestion map at global route
+   * - DR-6
+     - The OCC's counter and synchronizer are clocked about 280 ps before the tree's registers, so a skew figure over every register misses the limit in every run.
+     - serious
+     - Skew and insertion are measured over the sinks behind the OCC output. The OCC's own registers are left out, and their path into the gate is timed as a gating check.
+     - insertion and skew script, which prints its sink set
+   * - DR-7
+     - With ``scan_en`` on the OCC gate's test enable, the gate opens while the multiplexer still selects the PLL clock. If the switch back waits for the ``scan_en`` synchronizer, a tester edge soon after ``scan_en`` rises misses this domain.
+     - serious
+     - The OCC gate's test enable is tied low, and the multiplexer switches back right after the last pulse while ``scan_clk`` is low. The least time that ``scan_en`` stays low is specified.
+     - OCC simulation (both OCCs, one and two pulses)
+   * - DR-8
+     - The data-path side raises a status handshake, its reset then clears the held word and the ring samples the cleared word. After a data-path reset alone, ring reads still show written values. A write to a domain in reset waits and is applied later.
+     - serious
+     - The ring node sees each domain's reset, answers an access to a domain in reset with an error without accepting it, discards status captured during that reset, and sends the configuration again after it.
+     - bench ``resets`` and ``ring``
+   * - DR-9
+     - With the weights read ahead, a write to a held head's address was seen by some later samples and not by others.
+     - minor
+     - The read order of DR-3. A write is seen by every sample whose read follows it at the macro port.
+     - bench ``weights``
+   * - DR-10
+     - A four-entry delay line holds only the previous term per channel, and the first entry of a captured block has no captured predecessor.
+     - minor
+     - A delay line of 4 x (TAPS - 1) entries per branch. The engine skips the first TAPS - 1 entries of a block for the later taps.
+     - simulations at TAPS 1 and 3 against the model, bench ``adapt``
+   * - DR-11
+     - About 890 macro inputs with 50 ps of hold at both corners take about 4,400 buffers, 9% more than the size estimate.
+     - minor
+     - The size estimate carries 6,500 placed buffers, ``TAPS`` is chosen from the placed count, and the capture channels are sized for the buffers.
+     - placed cell count at the first placement and after the first tree
+   * - DR-12
+     - In shift ``scan_en`` may take almost a scan period to reach a scan enable, so an enable can still be shifting at the launch pulse, and no mode reports it.
+     - minor
+     - In ``shift`` a maximum delay of 1.0 ns from ``scan_en`` to every scan enable and clock-gate test enable, with its reason. The OCC waits longer than that.
+     - sign-off timing in ``shift``
+   * - DR-13
+     - No reset clears the weight macros, so the first paired samples are cancelled with arbitrary weights.
+     - minor
+     - A valid bit per weight word, cleared by ``rst_dp_n`` and set by a ring write. Samples with an invalid word pass uncancelled and the engine leaves the word alone.
+     - bench ``weights``
+   * - DR-14
+     - The 36-bit shift, subtract and accumulate of the correlation update needs 870 to 970 ps in RVT at SS.
+     - minor
+     - LVT and SLVT are allowed on that path and the unit is placed as one group.
+     - placed timing at SS, worst path of the correlation update
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - Pairing locks at lag L and the weights are learned there. A later restart by the depth rule just misses a channel-0 sample and locks four words later, so the valid weights are applied at lag L + 4 and add distortion.
+     - serious
+     - Every transmit word carries a 16-bit sequence number, dropped words included. The lock stores the offset between the two sequences and every later restart pairs at that offset. A transmit reset or a tag mismatch drops the offset and clears every weight valid bit.
+     - bench ``pairing`` (offset read before and after underflow and overflow)
+   * - R2-2
+     - A foreign reset, asserted asynchronously, is used as data by the domain that sees it. Near a clock edge one flop sees it and another does not, leaving a request pending after an error answer, or corrupting one receive sample.
+     - serious
+     - Two plain synchronizer flops follow the asynchronous capture before any live logic uses a foreign reset. Each FIFO side freezes its pointer for 8 cycles before clearing it, so the other side has stopped first. The minimum reset length covers this.
+     - bench ``resets`` (reset swept across a handshake), crossing check
+   * - R2-3
+     - The only rule on ``rx_valid`` was 1,024 valid cycles in 1,250. A burst of 1,024 followed by 226 idle cycles overflows the FIFO after 39 idle cycles and underflows during the burst.
+     - serious
+     - The interface limits the running deviation of the valid count from 0.8192 a cycle to 20 samples, derived from the FIFO margin of 26 words after synchronizer and head-register delay.
+     - bench ``load_limit`` (at +20 and -20, and beyond)
+   * - R2-4
+     - A 192-bit weight word written 32 bits at a time becomes valid after the first part. An engine read-modify-write around a ring write also loses the ring's word.
+     - serious
+     - The ring fills holding registers and commits the whole word in one idle slot, and only then sets the valid bit. An engine write-back to a word that the ring wrote after the engine's read is dropped and counted.
+     - bench ``weights`` and ``ring``

@@ -1,0 +1,342 @@
+Osimo-ALIC interface
+====================
+
+This document specifies what is seen at the ports and registers of ``alic``, fully enough to verify the block from. Arithmetic, formats and internal behaviour are given in the specification (Osimo-ALIC specification).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``clk_dp``
+     - in
+     - 1
+     -
+     - receive PLL clock, 1.0 GHz
+   * - ``clk_tx``
+     - in
+     - 1
+     -
+     - transmit PLL clock, 819.2 MHz
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - tester clock, 100 MHz, used in test mode only
+   * - ``rst_dp_n``, ``rst_tx_n``, ``rst_ring_n``
+     - in
+     - 1 each
+     - asynchronous
+     - active-low resets of the three domains
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk_dp``
+     - receive sample valid
+   * - ``rx_chan``
+     - in
+     - 2
+     - ``clk_dp``
+     - receive channel tag
+   * - ``rx_i``, ``rx_q``
+     - in
+     - 14 each
+     - ``clk_dp``
+     - receive sample, signed
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_dp``
+     - cancelled sample valid
+   * - ``out_chan``
+     - out
+     - 2
+     - ``clk_dp``
+     - channel tag of the cancelled sample
+   * - ``out_i``, ``out_q``
+     - out
+     - 14 each
+     - ``clk_dp``
+     - cancelled sample, signed
+   * - ``tx_valid``
+     - in
+     - 1
+     - ``clk_tx``
+     - transmit sample valid
+   * - ``tx_chan``
+     - in
+     - 2
+     - ``clk_tx``
+     - transmit channel tag
+   * - ``tx_occ``
+     - in
+     - 3
+     - ``clk_tx``
+     - transmit occupancy state
+   * - ``tx_i``, ``tx_q``
+     - in
+     - 12 each
+     - ``clk_tx``
+     - transmit sample, signed
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ``clk_ring``
+     - register ring input
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ``clk_ring``
+     - register ring output
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``scan_clk``
+     - scan chain ends
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - selects test clocking and bypasses the reset synchronizers
+   * - ``occ_enable``
+     - in
+     - 2
+     - static
+     - capture domain select, bit 0 ``clk_dp``, bit 1 ``clk_tx``, at most one set
+   * - ``occ_two_pulses``
+     - in
+     - 1
+     - static
+     - two capture pulses instead of one
+
+Every sample and ring port is registered next to the pin. The timing budgets are counted from the mean clock arrival at the port registers: 400 ps on ``rx_*``, 650 ps on ``tx_*``, 450 ps on ``out_*`` and 4.0 ns each way on ``ring_*``. In ``shift`` the scan ports have 2.0 ns against ``scan_clk``.
+
+Sample streams
+--------------
+
+A transmit sample is transferred in every ``clk_tx`` cycle with ``tx_valid`` high. A receive sample is transferred in every ``clk_dp`` cycle with ``rx_valid`` high. Both streams carry the channels in the order 0, 1, 2, 3, repeated.
+
+The receive stream may carry at most one sample a cycle. Its running count of valid samples, from any cycle to any later cycle, must stay within 20 samples of 0.8192 times the number of cycles. A stream outside this bound can overflow or underflow the FIFO, which is counted and recovered from but leaves samples uncancelled.
+
+Every valid receive sample leaves exactly 8 ``clk_dp`` cycles later on ``out_*``, with its channel tag. A sample that is not paired, or whose weight word is not valid, leaves with its value unchanged. No sample is dropped, reordered or delayed further.
+
+No sample is accepted by a domain in reset. While ``rst_dp_n`` is asserted ``out_valid`` is low, and while ``rst_tx_n`` is asserted transmit samples are ignored.
+
+Register ring
+-------------
+
+The ring carries 32-bit words, one per ``clk_ring`` cycle with ``ring_in_valid`` high. A packet is two consecutive valid words: a header, then a data word. After ``rst_ring_n`` the first valid word is a header.
+
+.. list-table:: header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - node identifier (this node answers 0x41)
+   * - 23
+     - response, set by the node that answers
+   * - 22
+     - 1 write, 0 read
+   * - 21:20
+     - status, written by the answering node: 0 OK, 1 error (domain in reset), 2 busy, 3 bad address or write to a read-only register
+   * - 19:16
+     - zero
+   * - 15:0
+     - register address
+
+Every word leaves on ``ring_out_*`` exactly 2 ``clk_ring`` cycles after it arrives. A packet for another node, and any packet whose response bit is already set, passes unchanged. A request packet for this node is answered in place: the header leaves with bit 23 set and the status, and the data word leaves as the read data of a read, or unchanged for a write. A request that is not accepted (status other than OK) changes nothing.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ring
+     - 0x0A11_01nn
+     - 31:16 block code 0x0A11, 15:8 version 1, 7:0 ``TAPS``
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - dp
+     - 0
+     - 0 ``cancel_en``, 1 ``adapt_en``
+   * - 0x02
+     - ``PAIR_DEPTH``
+     - RW
+     - dp
+     - 32
+     - 5:0 pairing depth in words
+   * - 0x03
+     - ``ENG_PARAM``
+     - RW
+     - dp
+     - 0x0C6
+     - 3:0 ``LAMBDA``, 9:4 ``MU``
+   * - 0x04
+     - ``TX_CTRL``
+     - RW
+     - tx
+     - 0
+     - 0 ``enable``
+   * - 0x05
+     - ``ENG_CMD``
+     - WO
+     - dp
+     -
+     - 1:0 channel, 4:2 occupancy state: process one block
+   * - 0x08 to 0x10
+     - ``WBUF0`` to ``WBUF8``
+     - RW
+     - ring
+     - 0
+     - ``WBUFk`` = {wi, wr} of weight k = b*TAPS + t; 3*TAPS used
+   * - 0x11
+     - ``WCMD``
+     - WO
+     - dp
+     -
+     - 4:0 word address {channel, state}, 8 write (1) or read (0), 9 capture read, 11:10 capture channel, 19:12 capture entry
+   * - 0x12
+     - ``CMD_STATUS``
+     - RO
+     - ring
+     - 0
+     - 0 busy, 1 last command failed by a ``clk_dp`` reset, 2 capture read refused
+   * - 0x20
+     - ``PAIR_STATUS``
+     - RO
+     - dp
+     - 0
+     - 1:0 state (0 bypass, 1 search, 2 locked, 3 resync), 2 offset valid, 31:16 offset D
+   * - 0x21
+     - ``CNT_UNDERFLOW``
+     - RO
+     - dp
+     - 0
+     - 15:0
+   * - 0x22
+     - ``CNT_OVERFLOW``
+     - RO
+     - tx
+     - 0
+     - 15:0
+   * - 0x23
+     - ``CNT_MISMATCH``
+     - RO
+     - dp
+     - 0
+     - 15:0
+   * - 0x24
+     - ``CNT_UNCANCELLED``
+     - RO
+     - dp
+     - 0
+     - 15:0, samples passed uncancelled outside bypass
+   * - 0x25
+     - ``CNT_RESTART``
+     - RO
+     - dp
+     - 0
+     - 15:0, exits from the locked state
+   * - 0x26
+     - ``ENG_STATUS``
+     - RO
+     - dp
+     - 0
+     - 0 busy, 1 capture armed, 15:8 blocks finished, 31:16 write-backs dropped
+   * - 0x27
+     - ``WVALID``
+     - RO
+     - dp
+     - 0
+     - 31:0 weight valid bits, bit index {channel, state}
+   * - 0x28
+     - ``FIFO_LEVEL``
+     - RO
+     - dp
+     - 0
+     - 6:0 level seen by the read side
+
+Any other address, and a write to a read-only register, is answered with status 3. Reads of a write-only register return zero. Counters are 16 bits, wrap, and are cleared only by their domain's reset.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``CTRL``, ``PAIR_DEPTH`` or ``ENG_PARAM`` is stored in the ring node at once and reaches the ``clk_dp`` domain with the rest of that bundle some hundreds of nanoseconds later. ``TX_CTRL`` reaches ``clk_tx`` the same way. Reads of these registers return the ring node's copy.
+
+Status registers return the last snapshot that the ring node received. A snapshot is taken about once every 100 ns. An event that happens in the same cycle as a snapshot is counted in the next one, so the order of a counter read against an increment is free.
+
+Weight and capture access
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A weight word is written by writing ``WBUF0`` to ``WBUF(3*TAPS-1)`` and then ``WCMD`` with bit 8 set. The whole word is written to the weight memory in one idle slot and its valid bit is set, so no sample ever uses a partly written word. A weight word is read by writing ``WCMD`` with bit 8 clear. When ``CMD_STATUS.busy`` falls, ``WBUF`` holds the word. A capture entry is read by writing ``WCMD`` with bit 9 set. When busy falls, ``WBUF0`` and ``WBUF1`` hold macro A (low, high) and ``WBUF2`` and ``WBUF3`` hold macro B. The capture read is refused (``CMD_STATUS`` bit 2) while the engine is busy or a capture is armed.
+
+While a command is busy, writes to ``WBUF``, ``WCMD`` and ``ENG_CMD`` are answered busy and not accepted.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - filter read and ring or engine access to the weight memory
+     - The filter read wins. Other accesses wait for an idle slot.
+   * - ring write commit and engine access in one idle slot
+     - The ring write goes first.
+   * - ring write commit and a filter read of the same word
+     - Every filter read issued after the write at the macro port sees the new word, and every read before it the old one. A receive sample therefore sees the old or the new word and, once a sample has seen the new word, every later sample does.
+   * - ring write commit to the word that the engine is updating
+     - The engine's write-back is dropped and counted in ``ENG_STATUS``. The ring's word stays.
+   * - engine update of a word that is not valid
+     - The engine leaves the word alone.
+   * - ``ENG_CMD`` while the engine is busy
+     - Answered busy, not accepted.
+   * - capture arm and engine read
+     - The engine arms a channel only after it has finished reading it, so the two never meet.
+   * - counter read and counter increment
+     - The order is free. The read returns the last snapshot.
+   * - access to a domain in reset
+     - A write, a command or a status read for a domain whose reset is asserted, or not yet seen released by the ring node, is answered with status 1 and not accepted. Reads of ``ID``, ``WBUF``, ``CMD_STATUS`` and the configuration copies are answered normally.
+   * - reset during a command
+     - The command is abandoned, ``CMD_STATUS`` bit 1 is set and busy falls. The weight word may or may not have been written.
+
+After a reset
+-------------
+
+After ``rst_dp_n`` or ``rst_tx_n`` ends, the ring node sends that domain's configuration again, and the domain leaves bypass only when it has arrived. The first access in the first ``clk_ring`` cycle after a domain's reset ends may still see the domain in reset (status 1), because the node sees the release through its synchronizer. After ``rst_ring_n`` every ring register holds its reset value, and the reset configuration is sent to both domains, which stops cancellation until ``CTRL`` is written again.
+
+Every reset must be asserted for at least 100 ns with all clocks running.
+
+Test interface
+--------------
+
+``test_mode``, ``occ_enable`` and ``occ_two_pulses`` are static during a test. In shift, ``scan_clk`` clocks every scan register through eight chains from ``scan_in[k]`` to ``scan_out[k]``. In capture the tester holds ``scan_clk`` low, lowers ``scan_en`` for at least 40 ns, and the selected OCC passes one or two full PLL pulses to its domain, as the specification describes.

@@ -1,0 +1,401 @@
+Osimo-ALIC specification
+========================
+
+The adjacent leakage interference canceller (``alic``) removes the distortion that the upstream amplifier of a DOCSIS 4.0 full-duplex cable modem leaks into the four downstream OFDM channels beside the FDX band. The distortion is modelled as a memory polynomial of the transmit signal. The block forms the first-, third- and fifth-order terms of every transmit sample, filters them with complex weights per channel and transmit-occupancy state, and subtracts the result from the received samples. An adaptation engine estimates the weights from captured blocks of basis terms and residual error.
+
+One instance sits in the modem SoC between the receive channelizer and the OFDM demodulators. The block is one flat level in ASAP7, clocked at 1.0 GHz, with about 50,000 placed cells and 12 SRAM macros. The ports and registers are specified in the interface document (Osimo-ALIC interface), which is the reference for verification.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   tx_* --> port regs --> basis generators --> FIFO write  ==(clk_tx | clk_dp)==>  FIFO read --> pairing
+                                                                                                 |
+   rx_* --> port regs ---------------------------------------------------------------------> pairing
+                                                                                                 |
+            weights (2 x fakeram7_64x256) <---- {chan, occ} -------------------------------------+
+                      |                                                                          |
+                      v                                                                          v
+               weight copies --> 6 x TAPS complex products --> sum --> round --> subtract --> out_*
+                                                                                        |
+   capture (8 x fakeram_256x64) <-- basis, occupancy ---------- residual error <--------+
+          |
+          v
+   adaptation engine --> read-modify-write of weights in idle slots
+
+   ring_in_* --> ring node (registers, handshakes) --> ring_out_*
+
+Transmit samples arrive on ``clk_tx`` at 819.2 MS/s with a channel tag and a 3-bit occupancy state. Receive samples arrive on ``clk_dp`` (1.0 GHz), valid on 1,024 of every 1,250 cycles on average. Both PLLs are locked to one reference, so the two sample rates are equal and the FIFO level is constant on average. Both streams carry the channels in the same order (0, 1, 2, 3).
+
+Number formats
+--------------
+
+All values are two's complement. Every right shift is arithmetic and rounds toward minus infinity unless a rounding constant is added first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - definition
+   * - transmit sample (i, q)
+     - 12 + 12
+     - port value
+   * - receive and output sample (i, q)
+     - 14 + 14
+     - port value
+   * - power p
+     - 24 (unsigned)
+     - i*i + q*q, at most 2^23
+   * - x1
+     - 12 + 12
+     - (i, q)
+   * - x3
+     - 16 + 16
+     - ((i*p) >>> 19, (q*p) >>> 19), always in range
+   * - x5
+     - 16 + 16
+     - ((x3i*p) >>> 23, (x3q*p) >>> 23), always in range
+   * - basis vectors
+     - 16 + 16
+     - phi0 = 16*x1, phi1 = x3, phi2 = x5
+   * - weight w(b, t)
+     - 16 + 16
+     - (wr, wi) for branch b = 0..2 and tap t = 0..TAPS-1
+   * - residual error e
+     - 14 + 14
+     - the output sample of a paired sample
+
+The largest x3 and x5 magnitudes are reached at i = q = -2048, where p = 2^23 and both terms equal -2^15, so no saturation is needed in the basis generators.
+
+Transmit side and FIFO
+----------------------
+
+The transmit port registers feed the basis generators, a pipeline of six multipliers on ``clk_tx`` (i*i, q*q, i*p, q*p, x3i*p, x3q*p). A sample is accepted while the transmit side is enabled (``TX_CTRL.enable``) and out of reset. Every accepted sample receives a 16-bit sequence number, counted from the transmit reset, and is written into the FIFO as one 128-bit word.
+
+.. list-table:: FIFO word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - channel
+   * - 4:2
+     - occupancy state
+   * - 16:5, 28:17
+     - x1 i, q
+   * - 44:29, 60:45
+     - x3 i, q
+   * - 76:61, 92:77
+     - x5 i, q
+   * - 108:93
+     - sequence number
+   * - 127:109
+     - zero
+
+The FIFO holds 64 words in two ``fakeregfile_64x64`` macros, bits 63:0 in one and 127:64 in the other. It is written on ``clk_tx`` and read on ``clk_dp``, with Gray-coded pointers crossing through two-flop synchronizers. The read side keeps the head word in a register, so the pairing logic can pop one word in every cycle. An accepted sample that finds the FIFO full is dropped, its sequence number is still used, and the overflow counter increments.
+
+Pairing
+-------
+
+The pairing rule decides which FIFO word is subtracted from which receive sample. It uses the sequence numbers, so a restart never changes the transmit-to-receive lag that the weights were learned at.
+
+The read side is in one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - behaviour
+   * - bypass
+     - Entered by ``rst_dp_n`` and while ``CTRL.cancel_en`` is 0 or no configuration has arrived since the reset. Every sample passes uncancelled and FIFO words are discarded, one per cycle.
+   * - search
+     - The offset is unknown. Head words are discarded, one per cycle, until the head carries channel 0 and the FIFO holds at least ``PAIR_DEPTH`` words. The next valid receive sample with channel 0 pops that word, and the offset D = head sequence - receive sequence (16-bit) is stored.
+   * - locked
+     - Every valid receive sample expects the word whose sequence number is E = receive sequence + D. A matching word with the same channel is popped and paired.
+   * - resync
+     - Head words older than E are discarded, one per cycle. A receive sample whose expected word is at the head is paired and the state returns to locked. Any other sample passes uncancelled.
+
+The receive sequence counts every valid receive sample outside bypass and is cleared by ``rst_dp_n``. In locked, an empty FIFO counts an underflow and a head with another sequence number leads to resync. A head with the expected sequence number but another channel counts a mismatch, is discarded, and drops the offset. The offset is also dropped when the transmit side is reset. Dropping the offset clears every weight valid bit, because the next search can lock at another lag. Every exit from locked clears the filter delay lines, aborts the capture block in progress, and counts a restart.
+
+Each overflow or underflow moves the head away from E and the read side recovers through resync at the same lag. The pairing depth is 32 words by default. With the head register and the pointer synchronizers, the read side sees a level that lags the write side by up to six words, so the margin is about 26 words each way. The specification allows the running count of valid receive samples to differ from 0.8192 per ``clk_dp`` cycle by at most 20 samples, measured from any start, which keeps 6 words of the margin in reserve.
+
+Filter
+------
+
+For a paired sample of channel c with a valid weight word W(c, occupancy), the filter forms
+
+.. code-block:: text
+
+   S_r = sum over b, t of ( wr(b,t) * pr(b,t) - wi(b,t) * pi(b,t) )
+   S_i = sum over b, t of ( wr(b,t) * pi(b,t) + wi(b,t) * pr(b,t) )
+   y   = (S + 2^15) >>> 16                  each component
+   out = saturate14(rx - y)                 each component
+
+where p(b, t) is phi_b of the t-th earlier paired sample of the same channel (t = 0 is the sample itself). The sums are exact, with no rounding before the final shift. Samples that are not paired, or whose weight word is not valid, leave unchanged (out = rx).
+
+The earlier basis terms come from a delay line per channel and branch with TAPS - 1 entries. Every paired sample pushes its terms, whether its weights are valid or not. The delay lines are cleared by ``rst_dp_n`` and whenever pairing leaves the locked state.
+
+``TAPS`` is a parameter from 1 to 3, set to 2. The array holds 4 x 3 x TAPS real 16 x 16 multipliers. The real parts of the weights live in one weight macro and feed the multipliers of the products wr*pr and wr*pi. The imaginary parts live in the other and feed wi*pi and wi*pr. Each macro therefore serves its own half of the array.
+
+Weight memory
+-------------
+
+The 32 weight words (4 channels x 8 occupancy states) sit in two ``fakeram7_64x256`` macros at address {0, channel, occupancy}. Weight k = b*TAPS + t occupies bits 16k+15:16k, the real part in ``u_ram_re`` and the imaginary part in ``u_ram_im``. Unused bits are written as zero.
+
+The filter reads the word in the cycle after the pop. A cycle without a filter read is an idle slot. Idle slots carry, in this order of priority, a ring write commit, a ring read, an engine read and an engine write. A write is seen by every filter read issued after it at the macro port and by none before. With receive samples on 82% of cycles, 18% of cycles are idle.
+
+Each word has a valid bit. The bits are cleared by ``rst_dp_n`` and when the pairing offset is dropped. A ring write commit writes the whole word from the ring's holding registers in one idle slot and sets its bit. Engine writes never change a valid bit.
+
+Capture
+-------
+
+Eight ``fakeram_256x64`` macros hold one 256-entry block per channel, macro A and macro B at the same entry address. The engine arms one channel at a time. Each paired sample of that channel writes macro A when it is popped and macro B when its output is formed, which keeps the 64 bits of macro A out of the filter pipeline.
+
+.. list-table:: capture entry
+   :header-rows: 1
+
+   * - macro
+     - bits
+     - field
+   * - A
+     - 11:0, 23:12
+     - x1 i, q
+   * - A
+     - 39:24, 55:40
+     - x3 i, q
+   * - A
+     - 58:56
+     - occupancy state
+   * - B
+     - 15:0, 31:16
+     - x5 i, q
+   * - B
+     - 45:32, 59:46
+     - residual error i, q
+
+The block is full when entry 255 of macro B is written. An exit from the locked state restarts the block at entry 0. The engine reads only full blocks, so capture writes and engine reads never meet on one macro.
+
+Adaptation engine
+-----------------
+
+The engine runs on ``clk_dp`` and serves the channels in turn. For each channel it keeps a Hermitian 3 x 3 basis-correlation estimate R as three real diagonal entries S00, S11, S22 and three complex entries S10, S20, S21, each 36 bits, cleared by ``rst_dp_n``. A block of channel c is processed for one occupancy state s in four steps.
+
+1. Every entry of the block updates R. For each stored (i, j), with q = conj(phi_i) * phi_j computed exactly and shifted right by 12, the entry is replaced by S - (S >>> LAMBDA) + q, each component in 36-bit arithmetic. This update completes in one cycle, because a pipeline stage inside it would break the recursion.
+2. If the word (c, s) is valid when the block starts, every entry with occupancy s adds e * conj(phi_b) of the entry t places earlier to the gradient g(b, t), for every branch b and every tap t with k >= t. The first TAPS - 1 entries of a block are skipped for the later taps, because their earlier terms were not captured. The accumulators are 40 bits wide and start from zero.
+3. For each tap, the gradient is decorrelated by one forward Gauss-Seidel sweep over the branches with power-of-two diagonal terms. With n_b = floor(log2(S_bb)) and the ratio m_bj = saturate18(S_bj shifted left by 15 - n_j):
+
+   .. code-block:: text
+
+      v0 = g0
+      v1 = saturate40(g1 - m10 * v0)
+      v2 = saturate40(g2 - m20 * v0 - m21 * v1)
+      dw_b = saturate16(v_b shifted left by 16 - n_b - MU)
+
+   Each complex product is exact and shifted right by 15. A negative left shift is an arithmetic right shift. If any S_bb is zero or negative, the word is left alone.
+4. The engine reads the word (c, s) in an idle slot, adds dw with 16-bit saturation, and writes it back in a later idle slot. The write-back is skipped if the word is not valid when read, and dropped and counted if a ring write commit reached the same word in between.
+
+LAMBDA sets the forgetting factor 1 - 2^-LAMBDA of R (reset value 6, 0 to 14). MU scales the step (reset value 12). A full step corresponds to MU = 12 - LAMBDA + log2(N), where N is the number of entries of state s in the block, so the reset values take about half a step for 32 entries a state. The engine runs one block per ``ENG_CMD`` write, or continuously while ``CTRL.adapt_en`` is set, taking the channels in turn and advancing each channel's state after every block.
+
+Register ring
+-------------
+
+Control and status go through a node on the SoC's register ring, clocked by ``clk_ring`` (100 MHz). The protocol and the register map are in the interface document. The ring registers hold the master copy of the configuration. The configuration of the ``clk_dp`` domain (``CTRL``, ``PAIR_DEPTH``, ``ENG_PARAM``) crosses as one bundle by a four-phase request and acknowledge handshake with the data held. ``TX_CTRL`` crosses to ``clk_tx`` the same way. Status crosses back as snapshots that the node requests continuously. Weight words and capture entries are moved by commands through the same kind of handshake.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - ``clk_dp``
+     - receive PLL, through its OCC
+     - 1.000 ns
+     - 30 / 8 ps
+   * - ``clk_tx``
+     - transmit PLL, through its OCC
+     - 1.2207 ns
+     - 37 / 8 ps
+   * - ``clk_ring``
+     - port, through a test multiplexer
+     - 10 ns
+     - 30 / 8 ps
+   * - ``scan_clk``
+     - tester
+     - 10 ns
+     - 30 / 8 ps
+
+The three functional clocks are asynchronous to each other. Every crossing uses a two-flop synchronizer or a handshake with held data, and is bounded to 1.0 ns of data-path delay in the constraints.
+
+Each OCC is built from a two-flop synchronizer of ``scan_en``, a small state machine and counter on the ungated PLL clock, an integrated clock gate (``ICGx2_ASAP7_75t_SL``) and a glitch-free AND-OR multiplexer (``AO22x2_ASAP7_75t_SL``) between the gated PLL clock and ``scan_clk``. The functional path passes the same two cells, with the gate held open and the multiplexer on the PLL clock while ``test_mode`` is low. The gate's own test enable is tied low. The ``clk_ring`` domain takes ``clk_ring`` or ``scan_clk`` through one more AND-OR cell selected by ``test_mode``.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows at most 350 ps of insertion delay and 80 ps of skew in each fast domain, in ``func`` and ``capture``, at both corners. Both are measured from the clock port to every register and macro clock pin behind the OCC output, the OCC included. The OCC's own control registers sit ahead of its gate and exchange no data with the domain, so they are left out of the skew figure, and their path into the gate is timed as a clock-gating check.
+
+.. list-table:: insertion budget at SS
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - port to OCC
+     - 15
+   * - OCC gate and multiplexer (SLVT)
+     - 55
+   * - clock tree
+     - 250
+   * - kept in reserve
+     - 30
+   * - total
+     - 350
+
+Each clock port lies on the edge nearest its domain and each OCC is placed at the centre of its domain's sinks. The tree uses SLVT buffers routed on M5 to M7, and the macro clock pins hang on the register tree, not on a tree of their own.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - timed clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_dp``, ``clk_tx``, ``clk_ring``
+   * - ``shift``
+     - 1
+     - free
+     - ``scan_clk`` on every scan register, ``clk_dp`` and ``clk_tx`` on the OCC control registers
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk_dp`` and ``clk_tx`` at full rate, ``scan_clk`` on the ring domain
+
+In ``shift`` a maximum delay of 1.0 ns bounds ``scan_en`` to every scan enable and clock-gate test enable, so that every enable has settled well within the OCC's wait.
+
+OCC sequence and tester timing
+------------------------------
+
+In ``test_mode`` the OCC rests with the multiplexer on ``scan_clk`` and the gate closed. A capture is performed as follows.
+
+1. The tester drives ``scan_clk`` low and then drives ``scan_en`` low.
+2. The OCC whose ``occ_enable`` bit is set sees the synchronized ``scan_en`` low (two or three PLL cycles) and waits 8 more PLL cycles.
+3. It removes the ``scan_clk`` select in one cycle and sets the PLL select in the next. Both happen while both inputs of the multiplexer are low.
+4. It opens the gate for exactly one PLL cycle, or two when ``occ_two_pulses`` is set, so one or two full PLL pulses reach the domain.
+5. It closes the gate and, in the next cycle, switches back to ``scan_clk`` while ``scan_clk`` is still low.
+6. It rearms only after the synchronized ``scan_en`` is high again.
+
+The whole sequence takes at most 17 PLL cycles, 20.8 ns on ``clk_tx``. The tester must therefore keep ``scan_en`` low for at least 40 ns and ``scan_clk`` low from before ``scan_en`` falls until ``scan_en`` rises. A ``scan_clk`` edge may follow the rise of ``scan_en`` after 2 ns, because the multiplexer is back on ``scan_clk`` long before. At most one ``occ_enable`` bit may be set. An OCC whose bit is clear passes no pulse.
+
+Resets
+------
+
+``rst_dp_n``, ``rst_tx_n`` and ``rst_ring_n`` are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain. Control registers use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. Data registers have no reset. In ``test_mode`` each synchronizer is bypassed, so the tester controls the resets directly. Weight and capture memories are never cleared by a reset.
+
+A domain that sees another domain's reset does so through a reset synchronizer that asserts asynchronously, followed by two plain synchronizer flops. Only the output of the plain flops reaches live logic, because an asynchronous assertion could otherwise be seen by some flops of one cycle and not by others.
+
+.. list-table:: reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_dp_n``
+     - The receive path, pairing, filter, capture control, engine and the ``clk_dp`` side of the ring crossings return to reset. The FIFO is flushed. All weight valid bits and the correlation estimates are cleared. Outputs are invalid during the reset and the domain stays in bypass until the ring node has sent the configuration again.
+   * - ``rst_tx_n``
+     - The transmit side returns to reset and stops accepting samples. The FIFO is flushed, the pairing offset is dropped and every weight valid bit is cleared. Receive samples pass uncancelled until pairing locks again. The transmit side stays disabled until the ring node has sent ``TX_CTRL`` again.
+   * - ``rst_ring_n``
+     - The ring node and every ring register return to reset values, and the node sends the reset configuration to both domains. Cancellation therefore stops until ``CTRL`` is written again. A handshake in progress is completed or abandoned cleanly, because every request waits for the acknowledge to fall before the next one.
+
+When a domain enters reset, the ring node abandons any handshake with it, marks a pending command as failed, and answers every write, command and status read for that domain with an error, without accepting it. A status snapshot taken while the domain was in reset is discarded.
+
+Each FIFO side keeps its pointer frozen for 8 of its own cycles after it sees either reset, and only then clears it and holds it at zero while either reset is seen. The other side has therefore stopped before a pointer jumps by more than one Gray step.
+
+Every reset must be asserted for at least 100 ns, with all clocks running. This covers the slowest chain that a reset must clear: the reset synchronizer and two plain flops on ``clk_ring`` (30 ns), the abandoned handshake, the 8-cycle pointer freeze on ``clk_tx`` (9.8 ns), and the 8-cycle pipeline of ``clk_dp``. Resets may be asserted together and released in any order.
+
+Latency
+-------
+
+Latency is counted in ``clk_dp`` cycles from the edge that captures a receive sample in its port register to the edge that launches its output from the output register. The specification allows at most 10 cycles. The design takes 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - receive port registers, FIFO head word in the read-side register
+   * - 1
+     - pop, weight address to both macros, delay-line read, capture macro A write
+   * - 2
+     - weight read (218 ps in the abstract view, an estimate), registered in copies at each multiplier group
+   * - 3, 4
+     - real multipliers, two stages
+   * - 5, 6
+     - carry-save sum of all products for I and for Q, then the final adders
+   * - 7
+     - subtraction from the delayed receive sample, rounding, saturation
+   * - 8
+     - output register, capture macro B write
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wider than tall, fixed at RTL freeze from the scan-inserted netlist's cell area and the macro area at 52% utilization. Signals route on M1 to M7, and M8 and M9 carry power.
+
+.. list-table:: macros
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 2
+     - 468
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 8
+     - 5,618
+   * - total
+     -
+     - 12
+     - 9,198
+
+With the planned 7,500 um2 of standard cells, the core is (7,500 + 9,198) / 0.52 = 32,100 um2, or about 219 x 146 um. Every macro has its signal pins on the west edge in M4 when placed in R0, so macros are placed in R0 or MY only, with the pin edge facing the logic that it serves.
+
+- The transmit port registers, the basis generators and the FIFO write side lie in a band along the west edge, with ``clk_tx`` and the ``tx_*`` pins. The FIFO macros stand at the east side of the band with their pin edges facing east to the read side. The write side reaches their pins over the macros on M5 to M7.
+- The weight macros lie along the north edge either side of a central column that holds the receive and output registers under the ``rx_*`` and ``out_*`` pins. The west macro is in MY and the east one in R0, so both pin edges face the column.
+- The filter array fills the centre, each half under its weight macro.
+- The capture macros lie along the south edge in back-to-back pairs (R0 and MY), two pin edges facing each shared channel. Each channel is sized for the hold buffers of its 64-bit inputs, about five buffers a pin. The adaptation engine lies between the capture macros and the filter, and its correlation update is placed as one compact group.
+- The ring node and the scan, reset and test pins lie at the west end of the south edge.
+
+Power
+-----
+
+Standard-cell rails run on M1 and M2 and straps on M5 and M6. M7 carries signals and the via stacks between M6 and M8. M8 and M9 carry the mesh that the SoC grid joins. The macro power pins on M4 join the M5 and M6 straps over each macro. The static drop is limited to 3% of the supply on each rail at the SS corner, fed at the SoC grid's connection points described in the integration notes.
+
+For the drop analysis the macros are taken at 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64``. These figures, and every timing figure through the abstract SRAM views, are estimates.
+
+Test
+----
+
+Every flop except the reset synchronizers and the OCC control registers is replaced by a scan flop after the floorplan. Eight chains are stitched by location after a first global placement, each inside one clock domain, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Clock gates other than the OCC gates take ``scan_en`` on their test enable. ``scan_en`` is distributed by a buffer tree.
+
+Threshold voltages
+------------------
+
+RVT is the primary flavour for flops and most logic. LVT and SLVT serve critical paths (the correlation update among them) and the clock tree. SLVT is limited to 25% of the cells, counted by the project's own script.
