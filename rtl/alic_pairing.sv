@@ -62,6 +62,20 @@ module alic_pairing (
   logic        mismatch;
   logic        counting;
 
+  // the level register still counts a word popped in the previous cycle
+  logic       pop_last;
+  logic [6:0] level_now;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      pop_last <= 1'b0;
+    end else begin
+      pop_last <= pop;
+    end
+  end
+
+  assign level_now = level - {6'd0, pop_last};
+
   assign seq_match = head_seq == expected;
   assign chan_match = head_chan == s0_chan;
   assign head_old = (head_seq - expected) >= 16'h8000;
@@ -86,9 +100,9 @@ module alic_pairing (
       case (state)
         SEARCH: begin
           // a full fifo holds the oldest words, so trim it toward the depth as well
-          if (head_valid && (head_chan != 2'd0 || level > {1'b0, cfg_depth} + 7'd4)) begin
+          if (head_valid && (head_chan != 2'd0 || level_now > {1'b0, cfg_depth} + 7'd4)) begin
             pop = 1'b1;
-          end else if (head_valid && level >= {1'b0, cfg_depth} && s0_valid && s0_chan == 2'd0) begin
+          end else if (head_valid && level_now >= {1'b0, cfg_depth} && s0_valid && s0_chan == 2'd0) begin
             pop = 1'b1;
             paired = 1'b1;
             lock = 1'b1;
@@ -226,7 +240,7 @@ module alic_pairing (
       cnt_underflow <= cnt_underflow + {15'd0, underflow};
       cnt_mismatch <= cnt_mismatch + {15'd0, mismatch};
       cnt_uncancelled <= cnt_uncancelled + {14'd0, uncancelled_step};
-      cnt_restart <= cnt_restart + {15'd0, leave_locked & state_next != BYPASS};
+      cnt_restart <= cnt_restart + {15'd0, leave_locked};
     end
   end
 
