@@ -1,0 +1,57 @@
+source [file dirname [info script]]/settings.tcl
+load_checkpoint
+
+# first placement, for the scan order and the correlation fence
+global_placement -timing_driven -routability_driven -density $place_density
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+# the correlation recursion closes in one cycle, so its unit is held together in a fence where the first
+# placement put it, sized at half density so that repair buffers find room
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set members {}
+set member_area 0.0
+set sum_x 0.0
+set sum_y 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_eng/u_corr/* [plain_name [$inst getName]]]} {
+    lappend members $inst
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+}
+if {[llength $members] > 0} {
+  set side [expr {round(sqrt($member_area / 0.5) * $dbu)}]
+  set core [$block getCoreArea]
+  set x0 [expr {min(max(round($sum_x / [llength $members]) - $side / 2, [$core xMin]), [$core xMax] - $side)}]
+  set y0 [expr {min(max(round($sum_y / [llength $members]) - $side / 2, [$core yMin]), [$core yMax] - $side)}]
+  set region [odb::dbRegion_create $block correlation]
+  odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
+  set group [odb::dbGroup_create $region correlation]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "correlation fence: %d cells, %.1f um2, %.1f um square at %.1f %.1f um" [llength $members] \
+    $member_area [expr {$side / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+}
+
+global_placement -timing_driven -routability_driven -density $place_density -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement
+
+# results
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file place_timing.rpt]
+
+save_checkpoint
