@@ -1,0 +1,7 @@
+OCC_SEED ?= 1
+OCC_FLAGS ?=
+OCC_SOURCES = tests/occ/tb_occ.sv $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv) $(wildcard tb/cells/*.sv)
+
+.PHONY: occ-sim
+occ-sim:
+	poppy sim $(OCC_SOURCES) --top tb_occ --seed $(OCC_SEED) $(OCC_FLAGS)
