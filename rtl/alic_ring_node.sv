@@ -155,7 +155,7 @@ module alic_ring_node #(
         6'h04: status = (write_access && tx_in_reset) ? STATUS_ERROR : STATUS_OK;
         6'h05, 6'h11: begin
           if (!write_access) begin
-            status = STATUS_BAD;
+            status = STATUS_OK;
           end else if (dp_in_reset) begin
             status = STATUS_ERROR;
           end else if (cmd_busy || (in_data[5:0] == 6'h05 && eng_busy_seen)) begin
@@ -232,8 +232,8 @@ module alic_ring_node #(
   always_ff @(posedge clk_ring) begin
     if (for_node) begin
       ring_out_data <= {in_data[31:24], 1'b1, write_access, status, 4'd0, in_data[15:0]};
-    end else if (payload && !access_write) begin
-      ring_out_data <= access_ok ? read_data : 32'd0;
+    end else if (payload) begin
+      ring_out_data <= !access_ok ? 32'd0 : access_write ? in_data : read_data;
     end else begin
       ring_out_data <= in_data;
     end
