@@ -197,7 +197,7 @@ Registers
      - ``ENG_PARAM``
      - RW
      - dp
-     - 0x0C6
+     - 0x0E6
      - 3:0 ``LAMBDA``, 9:4 ``MU``
    * - 0x04
      - ``TX_CTRL``
@@ -211,12 +211,12 @@ Registers
      - dp
      -
      - 1:0 channel, 4:2 occupancy state: process one block
-   * - 0x08 to 0x10
-     - ``WBUF0`` to ``WBUF8``
+   * - 0x08 and up
+     - ``WBUF0`` to ``WBUF(n-1)``
      - RW
      - ring
-     - 0
-     - ``WBUFk`` = {wi, wr} of weight k = b*TAPS + t; 3*TAPS used
+     - not reset
+     - ``WBUFk`` = {wi, wr} of weight k = b*TAPS + t, n = max(3*TAPS, 4) registers (6 at TAPS = 2)
    * - 0x11
      - ``WCMD``
      - WO
@@ -228,7 +228,7 @@ Registers
      - RO
      - ring
      - 0
-     - 0 busy, 1 last command failed by a ``clk_dp`` reset, 2 capture read refused
+     - 0 busy, 1 last command failed by a ``clk_dp`` reset, 2 capture read refused, 3 engine command refused because the engine had turned busy
    * - 0x20
      - ``PAIR_STATUS``
      - RO
@@ -284,7 +284,7 @@ Registers
      - 0
      - 6:0 level seen by the read side
 
-Any other address, and a write to a read-only register, is answered with status 3. Reads of a write-only register return zero. Counters are 16 bits, wrap, and are cleared only by their domain's reset.
+Any other address, and a write to a read-only register, is answered with status 3. Reads of a write-only register return zero, and every answer other than OK carries a zero data word. Counters are 16 bits, wrap, and are cleared only by their domain's reset. The flags of ``CMD_STATUS`` are cleared when the next command is accepted. ``WBUF`` is not reset, so a weight word that is still being committed stays intact across ``rst_ring_n``.
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~

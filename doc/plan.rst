@@ -111,13 +111,13 @@ The read side is in one of four states.
    * - bypass
      - Entered by ``rst_dp_n`` and while ``CTRL.cancel_en`` is 0 or no configuration has arrived since the reset. Every sample passes uncancelled and FIFO words are discarded, one per cycle.
    * - search
-     - The offset is unknown. Head words are discarded, one per cycle, until the head carries channel 0 and the FIFO holds at least ``PAIR_DEPTH`` words. The next valid receive sample with channel 0 pops that word, and the offset D = head sequence - receive sequence (16-bit) is stored.
+     - The offset is unknown. Head words are discarded, one per cycle, until the head carries channel 0 and the FIFO holds between ``PAIR_DEPTH`` and ``PAIR_DEPTH`` + 4 words. The upper bound matters when the transmit stream starts first and fills the FIFO with its oldest words. The next valid receive sample with channel 0 pops that word, and the offset D = head sequence - receive sequence (16-bit) is stored.
    * - locked
      - Every valid receive sample expects the word whose sequence number is E = receive sequence + D. A matching word with the same channel is popped and paired.
    * - resync
      - Head words older than E are discarded, one per cycle. A receive sample whose expected word is at the head is paired and the state returns to locked. Any other sample passes uncancelled.
 
-The receive sequence counts every valid receive sample outside bypass and is cleared by ``rst_dp_n``. In locked, an empty FIFO counts an underflow and a head with another sequence number leads to resync. A head with the expected sequence number but another channel counts a mismatch, is discarded, and drops the offset. The offset is also dropped when the transmit side is reset. Dropping the offset clears every weight valid bit, because the next search can lock at another lag. Every exit from locked clears the filter delay lines, aborts the capture block in progress, and counts a restart.
+The receive sequence counts every valid receive sample outside bypass and is cleared by ``rst_dp_n``. In locked, an empty FIFO counts an underflow and a head with another sequence number leads to resync. A head with the expected sequence number but another channel counts a mismatch, is discarded, and drops the offset. The offset is also dropped when the transmit side is reset. Entering bypass drops the offset as well. Dropping the offset clears every weight valid bit, because the next search can lock at another lag. Every exit from locked clears the filter delay lines, aborts the capture block in progress, and counts a restart.
 
 Each overflow or underflow moves the head away from E and the read side recovers through resync at the same lag. The pairing depth is 32 words by default. With the head register and the pointer synchronizers, the read side sees a level that lags the write side by up to six words, so the margin is about 26 words each way. The specification allows the running count of valid receive samples to differ from 0.8192 per ``clk_dp`` cycle by at most 20 samples, measured from any start, which keeps 6 words of the margin in reserve.
 
@@ -196,7 +196,7 @@ The engine runs on ``clk_dp`` and serves the channels in turn. For each channel 
    Each complex product is exact and shifted right by 15. A negative left shift is an arithmetic right shift. If any S_bb is zero or negative, the word is left alone.
 4. The engine reads the word (c, s) in an idle slot, adds dw with 16-bit saturation, and writes it back in a later idle slot. The write-back is skipped if the word is not valid when read, and dropped and counted if a ring write commit reached the same word in between.
 
-LAMBDA sets the forgetting factor 1 - 2^-LAMBDA of R (reset value 6, 0 to 14). MU scales the step (reset value 12). A full step corresponds to MU = 12 - LAMBDA + log2(N), where N is the number of entries of state s in the block, so the reset values take about half a step for 32 entries a state. The engine runs one block per ``ENG_CMD`` write, or continuously while ``CTRL.adapt_en`` is set, taking the channels in turn and advancing each channel's state after every block.
+LAMBDA sets the forgetting factor 1 - 2^-LAMBDA of R (reset value 6, 0 to 14). MU scales the step (reset value 14). The loop gain of one block is N x 2^(12 - MU - LAMBDA), where N is the number of entries of state s in the block. Because the power-of-two divisor lies between half the diagonal term and the term itself, the update is stable for a gain of at most 1. The reset values give a gain of 1 for a block whose 256 entries all carry one state, and less otherwise. The engine runs one block per ``ENG_CMD`` write, or continuously while ``CTRL.adapt_en`` is set, taking the channels in turn and advancing each channel's state after every block.
 
 Register ring
 -------------
