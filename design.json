@@ -85,10 +85,22 @@
       "tb/alic_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ring",
+      "+test=start_order",
+      "+test=pair_errors",
+      "+test=load_limit",
+      "+test=weight_switch",
+      "+test=adaptation",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_sweep",
+      "+test=engine_race",
+      "+test=occ"
     ]
   },
   "spec": "doc/plan.rst",
