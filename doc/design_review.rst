@@ -19,7 +19,7 @@ First review
      - The transmit stream starts first and fills the FIFO in 78 ns, so the read side pairs at a lag of up to 64 words, which the 2-bit tag check cannot see because 64 is a multiple of 4. After a transmit reset alone the lag comes back about 20 words off.
      - serious
      - A pairing depth register and the search rule (discard to a channel-0 head, wait for the depth and a channel-0 receive sample). Restarts after underflow, overflow or a mismatch go through sequence numbers (see R2-1), and every cause is counted.
-     - bench ``pairing``
+     - bench ``start_order`` and ``pair_errors``
    * - DR-2
      - 82% of 1.0 GHz is 820 MS/s against 819.2 MS/s of transmit, so a FIFO at 32 words empties after 40 us.
      - serious
@@ -29,7 +29,7 @@ First review
      - Two back-to-back samples: the second one's weights arrive a cycle late when read ahead from the head word, and an engine read in an idle slot can replace held weights.
      - serious
      - The weights are read in the cycle after the pop with the popped word's address, and the basis word waits one cycle. Latency is 8 cycles.
-     - bench ``weights``
+     - bench ``weight_switch``
    * - DR-4
      - Port wire, gate, glitch-free OR and bypass multiplexer and a 260 ps tree add up to 360 ps, over the 350 ps insertion limit.
      - serious
@@ -49,22 +49,22 @@ First review
      - With ``scan_en`` on the OCC gate's test enable, the gate opens while the multiplexer still selects the PLL clock. If the switch back waits for the ``scan_en`` synchronizer, a tester edge soon after ``scan_en`` rises misses this domain.
      - serious
      - The OCC gate's test enable is tied low, and the multiplexer switches back right after the last pulse while ``scan_clk`` is low. The least time that ``scan_en`` stays low is specified.
-     - OCC simulation (both OCCs, one and two pulses)
+     - OCC simulation (both OCCs, one and two pulses), bench ``occ``
    * - DR-8
      - The data-path side raises a status handshake, its reset then clears the held word and the ring samples the cleared word. After a data-path reset alone, ring reads still show written values. A write to a domain in reset waits and is applied later.
      - serious
      - The ring node sees each domain's reset, answers an access to a domain in reset with an error without accepting it, discards status captured during that reset, and sends the configuration again after it.
-     - bench ``resets`` and ``ring``
+     - bench ``resets``, ``reset_sweep`` and ``ring``
    * - DR-9
      - With the weights read ahead, a write to a held head's address was seen by some later samples and not by others.
      - minor
      - The read order of DR-3. A write is seen by every sample whose read follows it at the macro port.
-     - bench ``weights``
+     - bench ``weight_switch``
    * - DR-10
      - A four-entry delay line holds only the previous term per channel, and the first entry of a captured block has no captured predecessor.
      - minor
      - A delay line of 4 x (TAPS - 1) entries per branch. The engine skips the first TAPS - 1 entries of a block for the later taps.
-     - simulations at TAPS 1 and 3 against the model, bench ``adapt``
+     - simulations at TAPS 1 and 3 against the model, bench ``adaptation``
    * - DR-11
      - About 890 macro inputs with 50 ps of hold at both corners take about 4,400 buffers, 9% more than the size estimate.
      - minor
@@ -79,7 +79,7 @@ First review
      - No reset clears the weight macros, so the first paired samples are cancelled with arbitrary weights.
      - minor
      - A valid bit per weight word, cleared by ``rst_dp_n`` and set by a ring write. Samples with an invalid word pass uncancelled and the engine leaves the word alone.
-     - bench ``weights``
+     - bench ``weight_switch``
    * - DR-14
      - The 36-bit shift, subtract and accumulate of the correlation update needs 870 to 970 ps in RVT at SS.
      - minor
@@ -102,12 +102,12 @@ Second review
      - Pairing locks at lag L and the weights are learned there. A later restart by the depth rule just misses a channel-0 sample and locks four words later, so the valid weights are applied at lag L + 4 and add distortion.
      - serious
      - Every transmit word carries a 16-bit sequence number, dropped words included. The lock stores the offset between the two sequences and every later restart pairs at that offset. A transmit reset or a tag mismatch drops the offset and clears every weight valid bit.
-     - bench ``pairing`` (offset read before and after underflow and overflow)
+     - bench ``pair_errors`` (offset read before and after underflow and overflow)
    * - R2-2
      - A foreign reset, asserted asynchronously, is used as data by the domain that sees it. Near a clock edge one flop sees it and another does not, leaving a request pending after an error answer, or corrupting one receive sample.
      - serious
      - Two plain synchronizer flops follow the asynchronous capture before any live logic uses a foreign reset. Each FIFO side freezes its pointer for 8 cycles before clearing it, so the other side has stopped first. The minimum reset length covers this.
-     - bench ``resets`` (reset swept across a handshake), crossing check
+     - bench ``resets`` and ``reset_sweep`` (reset swept across a handshake), crossing check
    * - R2-3
      - The only rule on ``rx_valid`` was 1,024 valid cycles in 1,250. A burst of 1,024 followed by 226 idle cycles overflows the FIFO after 39 idle cycles and underflows during the burst.
      - serious
@@ -117,4 +117,4 @@ Second review
      - A 192-bit weight word written 32 bits at a time becomes valid after the first part. An engine read-modify-write around a ring write also loses the ring's word.
      - serious
      - The ring fills holding registers and commits the whole word in one idle slot, and only then sets the valid bit. An engine write-back to a word that the ring wrote after the engine's read is dropped and counted.
-     - bench ``weights`` and ``ring``
+     - bench ``weight_switch``, ``engine_race`` and ``ring``

@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow from the synthesized netlist. Slack is the worst over every mode and corner that the run reports, in ps. Overflow is in global-route edges, DRC counts markers of the kit deck (router markers in brackets), and area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synthesis trial
+     - 6fc9cd4
+     - synthesis
+     - -97 (ideal clocks)
+     - -13,109
+     -
+     -
+     -
+     - 6,069
+     -
+   * - density study
+     - 6fc9cd4
+     - global route
+     - +10.5
+     - 0
+     - +10.0
+     - 1 to 153
+     -
+     - 7,021
+     - placement_density
+   * - first flow
+     - 0673d73
+     - GDS
+     - +17.9 (flow, func SS)
+     - 0
+     - +10.1
+     - 3
+     - (0)
+     - 7,353
+     -
+   * - first sign-off
+     - 0673d73
+     - sign-off
+     - -237.2
+     - -7,516
+     - -46.5
+     - 3
+     - 552 (0)
+     - 7,353
+     - first_signoff
