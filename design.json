@@ -79,6 +79,7 @@
       "rtl/models/fakeram7_64x256.sv",
       "rtl/models/fakeram_256x64.sv",
       "rtl/models/fakeregfile_64x64.sv",
+      "tb/cells/AO22x1_ASAP7_75t_R.sv",
       "tb/cells/AO22x2_ASAP7_75t_SL.sv",
       "tb/cells/ICGx2_ASAP7_75t_SL.sv",
       "tb/alic_tb_pkg.sv",

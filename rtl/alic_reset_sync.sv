@@ -18,7 +18,18 @@ module alic_reset_sync (
     end
   end
 
-  // the tester drives the reset directly in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The tester drives the reset directly in test mode. The bypass is one kept AND-OR cell, so
+  // that test_mode held low blocks the raw reset and no merged gate carries it past the stages.
+  logic functional;
+
+  assign functional = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(rst_in_n),
+    .A2(test_mode),
+    .B1(stage2),
+    .B2(functional),
+    .Y (rst_out_n)
+  );
 
 endmodule
