@@ -6,14 +6,10 @@ set_clock_uncertainty -setup 30 [get_clocks {clk_dp clk_ring}]
 set_clock_uncertainty -setup 37 [get_clocks clk_tx]
 set_clock_uncertainty -hold 8 [get_clocks {clk_dp clk_tx clk_ring}]
 
-# clock multiplexers
-# Each multiplexer passes its functional input, as test_mode low selects it. The case is set on the cells' own
-# pins and not on test_mode, because test_mode low would also hold the OCC gate enable at 1, and the timer then
-# passes no clock edge through the gate.
-set_case_analysis 1 [get_pins {u_occ_dp.u_mux.u_cell/A2 u_occ_tx.u_mux.u_cell/A2 u_ring_clk_mux.u_cell/A2}]
-# scan_clk is deselected at every multiplexer
-set_case_analysis 0 [get_pins {u_occ_dp.u_mux.u_cell/B2 u_occ_tx.u_mux.u_cell/B2 u_ring_clk_mux.u_cell/B2}]
-
+# test controls
+# test_mode low holds each OCC gate open, selects the functional input of every clock multiplexer and takes each
+# reset from the second stage of its synchronizer.
+set_case_analysis 0 [get_ports test_mode]
 # scan_en stays low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
@@ -23,7 +19,7 @@ source /opt/signoff/sdc.tcl
 source constraints/alic_samples.sdc
 set ring_clock clk_ring
 source constraints/alic_ring.sdc
-set static_inputs {test_mode occ_enable[*] occ_two_pulses}
+set static_inputs {occ_enable[*] occ_two_pulses}
 source constraints/alic_static.sdc
 source constraints/alic_resets.sdc
 source constraints/alic_crossings.sdc
