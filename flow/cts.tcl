@@ -78,8 +78,9 @@ set cts_options [expr {[info exists ::env(ALIC_CTS_OPTIONS)] ? $::env(ALIC_CTS_O
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -balance_levels -repair_clock_nets {*}$cts_options
 
-# each memory clock pin joins the register leaf of its own clock whose buffer stands nearest, one
-# memory a leaf, because a far or shared leaf clocked a memory some 60 ps after most of its registers
+# Each memory clock pin gets a buffer of its own beside the pin, a twin of the nearest register leaf buffer of
+# its clock and driven from the same net, so that the memory is clocked with the registers of that leaf. Hung on
+# the leaf itself, a far memory put up to 70 um of wire on a small leaf buffer, over the clock slew limit.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -91,41 +92,46 @@ foreach inst [$block getInsts] {
   }
   set driver [driver_of $net]
   if {$driver ne "NULL"} {
-    lassign [[$driver getInst] getLocation] x y
-    dict set leaves [$net getName] [list $x $y $net [[clock_root $net] getName]]
+    set leaf_buffer [$driver getInst]
+    lassign [$leaf_buffer getLocation] x y
+    dict set leaves [$net getName] [list $x $y $leaf_buffer [[clock_root $net] getName]]
   }
 }
-set taken {}
+set count 0
 foreach macro_clock $macro_clocks {
   lassign $macro_clock iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance inf
   dict for {name leaf} $leaves {
-    lassign $leaf x y net leaf_root
-    if {$leaf_root ne $root || $name in $taken} {
+    lassign $leaf x y leaf_buffer leaf_root
+    if {$leaf_root ne $root} {
       continue
     }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf_buffer
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no register leaf of clock $root left for [plain_name [[$iterm getInst] getName]]"
+    error "no register leaf of clock $root for [plain_name [[$iterm getInst] getName]]"
   }
-  $iterm connect $best
-  lappend taken [$best getName]
-  puts [format "%s/%s on %s, %.1f um from its buffer" [plain_name [[$iterm getInst] getName]] \
+  $iterm connect [[$best findITerm A] getNet]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $pin \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_memory_$count -net_name clknet_memory_$count
+  incr count
+  puts [format "%s/%s beside a twin of %s, which stands %.1f um away" [plain_name [[$iterm getInst] getName]] \
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # timing with the tree in place
 set ::clock_tree_built 1
-read_sdc $::env(ALIC_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
 report_clock_skew
 report_clock_latency
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin

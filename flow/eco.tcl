@@ -1,10 +1,10 @@
 source [file dirname [info script]]/settings.tcl
-load_checkpoint
-set_propagated_clock [all_clocks]
+load_checkpoint propagated
 
-# extracted parasitics of the routed block, one file a corner
+# extracted parasitics of the routed block, one set for both corners
+set spef [file rootname $::env(ALIC_IN)].spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(ALIC_SPEF_[string toupper $corner])
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -17,7 +17,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+# only real misses are repaired here, without the flow's margins, because every new cell costs a reroute
+repair_timing -setup -hold
 detailed_placement
 
 # the nets of new, moved or resized cells lose their wires, so that the router takes them again

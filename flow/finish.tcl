@@ -1,6 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-load_checkpoint
-set_propagated_clock [all_clocks]
+load_checkpoint propagated
 
 # fill
 filler_placement $fill_cells

@@ -6,10 +6,38 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 source [file dirname [info script]]/scan_stitch.tcl
 
-# the correlation recursion closes in one cycle, so its unit is held together in a fence where the first
-# placement put it, sized at half density so that repair buffers find room
+# a buffer at each input port that meets logic directly, the chain heads included
+# buffer_ports leaves out inputs that a mode holds by case analysis, so these are inserted one by one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer_$name -net_name ${name}_buffered]
+  # timing repair removes buffers on paths with slack, these included
+  set_dont_touch $buffer
+  puts "input port [$bterm getName]: buffer added ahead of [llength $loads] pins"
+}
+
+# the correlation recursion closes in one cycle, so its unit is held together in a fence where the first
+# placement put it, sized at half density so that repair buffers find room
 set members {}
 set member_area 0.0
 set sum_x 0.0

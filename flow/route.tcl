@@ -1,6 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-load_checkpoint
-set_propagated_clock [all_clocks]
+load_checkpoint propagated
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers

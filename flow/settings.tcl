@@ -133,12 +133,23 @@ proc find_instance {pattern} {
 }
 
 # checkpoints
-proc load_checkpoint {} {
+# The flow repairs against its own constraints, which hold every mode's paths at once. After the tree the port
+# delays count from the mean clock arrival, so the constraints are read once the tree's delays can be estimated.
+set flow_sdc constraints/alic_flow.sdc
+
+proc load_checkpoint {{clocks ideal}} {
   read_libraries
   read_db $::env(ALIC_IN)
-  read_sdc $::env(ALIC_SDC)
   set_parasitics
   set_dont_use $::dont_use_cells
+  if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+  }
+  read_sdc $::flow_sdc
+  if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_checkpoint {} {
