@@ -52,7 +52,63 @@ The three resets are asynchronous, active low, and must be asserted for at least
 Power
 -----
 
-The block has one supply net ``VDD`` and one ground ``VSS``. The SoC joins the M9 mesh at its bump grid. The static drop budget of the block is 3% of the supply on each rail at the SS corner, fed at the SoC grid's connection points on M9 as listed in the sign-off configuration. In a hierarchy the drops of the levels add, so the SoC's own budget must leave this share to the block.
+The block has one supply net ``VDD`` and one ground ``VSS``. Cells take them from rails on M1 and M2, which join
+straps on M5 and M6 at a 5.4 um pitch. Above them a mesh of 1.6 um straps on M8 (east to west) and M9 (north to
+south) has one VDD and one VSS strap every 10.8 um, and 0.544 um M7 straps under the M9 straps carry the via
+stacks from M6 up to the mesh. The memories take their M4 supply pins from the M5 and M6 straps that run over
+them. The SoC joins the block on M9 only.
+
+The drop analysis feeds the mesh at the SoC's bumps and nowhere else. The bump array assumed over the block is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - pitch of each rail, in both directions
+     - 43.2 um
+   * - VSS bumps
+     - at the centres of the squares of VDD bumps
+   * - pad
+     - 16 um square
+   * - bumps over the block
+     - 20 VDD, 15 VSS
+   * - first VDD bump, in block coordinates
+     - (10.76, 9.32) um
+
+The pitch follows from the block's size of about 220 x 148 um. It is four times the M9 strap pitch, so that every
+VDD bump lies over a VDD strap and a VSS strap runs 3.2 um from the centre of every VSS bump, inside its pad. It is
+also the coarsest such multiple that puts at least three rows of each rail over the block's 148 um height. At
+64.8 um the VSS rail would get two rows. The 16 um pads leave 14.5 um between neighbouring pads on the 30.5 um
+diagonal. The SoC must place the block so that its bumps fall as in the table.
+
+Each pad joins every strap of its rail that runs under it, and the sign-off configuration feeds the mesh at
+points 2 um apart along those straps over the length of the pad. Because M9 is thin, a single point for each bump
+would read about twice the drop. The points are generated from the routed layout by ``make power-sources``, which
+must be run again when the outline or the mesh changes.
+
+The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V), with the power of the workload run (83 mW). The
+memories are taken at 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each
+``fakeregfile_64x64``, so the figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - at
+     - worst drop at a standard cell
+   * - VDD
+     - 18.5 mV (2.93%)
+     - ``u_fifo.u_ram_lo.u_macro``
+     - 8.9 mV
+   * - VSS
+     - 13.3 mV (2.10%)
+     - ``u_fifo.u_ram_hi.u_macro``
+     - 6.7 mV
+
+The FIFO macros draw the most current for their area, and their supply pins see the worst drop. In a hierarchy
+the drops of the levels add, so the SoC's own budget must leave this share to the block.
 
 Test
 ----

@@ -13,15 +13,22 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-# M6 and M8 both run east to west: the M8 straps lie in the gaps between M6 pairs, and the
-# M9 straps reach down to M6 by via stacks through M7 and M8
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 3.8 -pitch $mesh_pitch -offset 1.9
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 5.4
+# M6 and M8 both run east to west, so the M8 straps lie in the gaps between M6 pairs and M7 straps under
+# the M9 straps join the two. M7 is kept to 0.544 um, because the rule deck allows no M7 wider than 0.64 um
+# and a bare stack from M6 to M9 would leave pads as wide as the M9 strap. The three run at half the mesh
+# pitch, because at the full pitch the FIFO macros saw 3.4% of drop.
+set stack_width 0.544
+set top_pitch [expr {$mesh_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width $stack_width -spacing [expr {2 * $mesh_width - $stack_width}] \
+  -pitch $top_pitch -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 3.8 -pitch $top_pitch -offset 1.9
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_width -pitch $top_pitch -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the via arrays are spread to the spacing that the rule deck asks for, wider than the LEF's
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# the via arrays are spread to the spacing that the rule deck asks for (45 nm on V6), wider than the LEF's
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memories: the core straps on M5 and M6 run over them and reach their M4 rails
