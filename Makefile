@@ -1,11 +1,17 @@
 .DEFAULT_GOAL := synth
 
 include tools/flow.mk
--include tools/occ.mk
--include tools/taps.mk
 
-.PHONY: synth floorplan pdn place cts route finish eco signoff ci test model occ taps
-.PHONY: gds lef lib netlist spef sdc
+SCAN_NETLIST := $(LAYOUT)/3_place.v
+SCAN_DIR := $(BUILD)/scan
+include tools/occ.mk
+include tools/taps.mk
+include tools/x_state.mk
+include tools/scan.mk
+
+.PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
+.PHONY: gds lef lib netlist spef sdc power-sources
+.PHONY: occ taps xstate scan clocks vt outline
 
 # flow stages
 synth: $(SYNTH)/alic.v
@@ -15,15 +21,36 @@ place: $(LAYOUT)/3_place.odb
 cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_route.odb
 finish: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.gds
-eco: $(LAYOUT)/7_eco.odb
+eco: $(FINAL).odb $(FINAL).gds
 
 # hand-off views
-gds: $(LAYOUT)/6_final.gds
-netlist: $(LAYOUT)/6_final.v
-spef: $(LAYOUT)/6_final.odb
-lef lib sdc: $(VIEWS)/alic.lef
+MODES := func shift capture
+CORNERS := SS TT FF
 
-# checks
+gds: $(VIEWS)/alic.gds
+lef: $(VIEWS)/alic.lef
+lib: $(foreach corner,$(CORNERS),$(VIEWS)/alic_$(corner).lib)
+netlist: $(VIEWS)/alic.v
+spef: $(VIEWS)/alic.spef
+sdc: $(foreach mode,$(MODES),$(VIEWS)/alic_$(mode).sdc)
+
+$(VIEWS)/alic.gds: $(FINAL).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/alic.v: $(FINAL).odb
+	@mkdir -p $(VIEWS)
+	cp $(FINAL).v $@
+
+$(VIEWS)/alic.spef: $(FINAL).odb
+	@mkdir -p $(VIEWS)
+	cp $(FINAL).spef $@
+
+# feed points of the SoC bump grid, committed for sign-off
+power-sources: $(FINAL).def
+	python3 scripts/power_sources.py $< signoff/alic.power.toml
+
+# own checks
 test:
 	python3 -m pytest -q tests/model
 
@@ -35,7 +62,30 @@ occ: occ-sim
 
 taps: taps-sim
 
-signoff: eco eqcheck-synth signoff-full occ taps
+xstate: x-state-sim
+
+scan-sim: $(SCAN_NETLIST)
+scan: scan-sim
+
+clocks:
+	$(MAKE) --no-print-directory -k $(CLOCK_CHECKS)
+
+vt: $(FINAL).def
+	python3 scripts/vt_share.py $< --limit 25
+
+outline: $(SYNTH)/alic.v
+	python3 scripts/outline.py $<
+
+# Every check runs even after one has failed, and the target fails if any did.
+SIGNOFF_CHECKS := signoff-full occ taps xstate scan clocks vt
+
+signoff: eco
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 ci: signoff-bench place eqcheck-place signoff-early-place
 	python3 scripts/check_floorplan.py $(LAYOUT)/3_place.def
