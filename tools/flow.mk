@@ -9,6 +9,8 @@ BUILD := build
 SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
 VIEWS := $(BUILD)/views
+# the ECO stage's database is the one that is signed off and handed over
+FINAL = $(LAYOUT)/7_eco
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG := signoff/alic.toml
 
@@ -50,7 +52,7 @@ $(SYNTH)/alic.v: $(STAMPS)/synth.sum
 
 # layout stages
 # $(call stage,NUMBER_NAME,SCRIPT,INPUT,MORE_FILES)
-LAYOUT_ENV = ALIC_SDC=constraints/alic_func.sdc ALIC_THREADS=$(THREADS) ALIC_REPORTS=$(LAYOUT)/reports
+LAYOUT_ENV = ALIC_SDC=constraints/alic_flow.sdc ALIC_THREADS=$(THREADS) ALIC_REPORTS=$(LAYOUT)/reports
 
 define stage
 $(eval $(call content,$(1),$(3) $(2) $(FLOW_SETTINGS) $(CONSTRAINTS) $(4)))
@@ -71,12 +73,13 @@ $(eval $(call stage,7_eco,flow/eco.tcl,$(LAYOUT)/6_final.odb))
 $(LAYOUT)/%.def: $(LAYOUT)/%.odb
 	@test -f $@
 
-$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.odb scripts/merge_gds.py
-	python3 scripts/merge_gds.py $(LAYOUT)/6_final.def $@
+$(LAYOUT)/%.gds: $(LAYOUT)/%.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(LAYOUT)/$*.def $@
 
-# netlist of a layout stage
-$(LAYOUT)/%.v: $(LAYOUT)/%.odb tools/netlist.tcl
-	ALIC_IN=$< ALIC_OUT=$@ $(LAYPNR) -log $(LAYOUT)/$*.netlist.log tools/netlist.tcl > /dev/null
+# stitched netlist of the placed design, for the scan shift simulation
+$(LAYOUT)/3_place.v: $(LAYOUT)/3_place.odb tools/netlist.tcl
+	ALIC_IN=$< ALIC_OUT=$@ $(LAYPNR) -log $(LAYOUT)/3_place.netlist.log tools/netlist.tcl > /dev/null \
+	  || { tail -20 $(LAYOUT)/3_place.netlist.log; exit 1; }
 
 # equivalence
 # The checker refuses paths through links and inputs in its own folder, so each job runs in the real build
@@ -117,16 +120,43 @@ signoff-early-place: $(LAYOUT)/3_place.def
 signoff-bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/alic.bench
 
-signoff-full: $(LAYOUT)/6_final.gds $(LAYOUT)/6_final.def $(SYNTH)/alic.v
+signoff-full: $(FINAL).gds $(FINAL).def $(SYNTH)/alic.v
 	$(SIGNOFF)
 
 # hand-off views
-$(VIEWS)/alic.lef $(VIEWS)/alic_SS.lib $(VIEWS)/alic_TT.lib $(VIEWS)/alic_FF.lib &: $(LAYOUT)/6_final.odb tools/views.tcl $(CONSTRAINTS)
-	@mkdir -p $(VIEWS)
-	for corner in SS TT FF; do \
-	  ALIC_IN=$(LAYOUT)/6_final.odb ALIC_VIEWS=$(VIEWS) ALIC_CORNER=$$corner \
-	    $(LAYPNR) -log $(VIEWS)/$$corner.log tools/views.tcl > /dev/null || exit 1; \
+# The timing models are written one corner a session, from a copy of the constraints without driving cells,
+# because the model would count the driver into every arc.
+UNDRIVEN := $(VIEWS)/undriven
+VIEW_ENV = ALIC_IN=$(FINAL).odb ALIC_SPEF=$(FINAL).spef ALIC_VIEWS=$(VIEWS)
+
+$(UNDRIVEN)/constraints/alic_func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(UNDRIVEN)/constraints
+	for file in $(CONSTRAINTS); do \
+	  sed -e '/^[[:space:]]*set_driving_cell/d' -e 's#constraints/#$(UNDRIVEN)/constraints/#g' $$file > $(UNDRIVEN)/$$file; \
 	done
+
+$(VIEWS)/alic_%.lib: $(FINAL).odb tools/views.tcl $(UNDRIVEN)/constraints/alic_func.sdc
+	$(VIEW_ENV) ALIC_CORNER=$* ALIC_SDC=$(UNDRIVEN)/constraints/alic_func.sdc \
+	  $(LAYPNR) -log $(VIEWS)/alic_$*.log tools/views.tcl > /dev/null || { tail -20 $(VIEWS)/alic_$*.log; exit 1; }
+
+$(VIEWS)/alic.lef: $(VIEWS)/alic_SS.lib
+	@test -f $@
+
+$(VIEWS)/alic_%.sdc: $(FINAL).odb tools/constraints.tcl $(CONSTRAINTS)
+	@mkdir -p $(VIEWS)
+	$(VIEW_ENV) ALIC_MODE=$* $(LAYPNR) -log $(VIEWS)/alic_$*.sdc.log tools/constraints.tcl > /dev/null \
+	  || { tail -20 $(VIEWS)/alic_$*.sdc.log; exit 1; }
+
+# clock insertion and skew behind each OCC, on the routed design
+CLOCK_CHECKS := $(foreach mode,func capture,$(foreach corner,ss ff,clock-$(mode)-$(corner)))
+
+.PHONY: $(CLOCK_CHECKS)
+$(CLOCK_CHECKS): clock-%: $(FINAL).odb
+	@mkdir -p $(LAYOUT)/reports
+	ALIC_MODE=$(word 1,$(subst -, ,$*)) ALIC_CORNER=$(word 2,$(subst -, ,$*)) ALIC_SDC=constraints/alic_$(word 1,$(subst -, ,$*)).sdc \
+	  ALIC_IN=$(FINAL).odb ALIC_SPEF=$(FINAL).spef ALIC_REPORTS=$(LAYOUT)/reports \
+	  $(LAYPNR) -log $(LAYOUT)/reports/clock_tree_$*.log scripts/clock_tree_report.tcl > /dev/null; \
+	status=$$?; sed -n '/^clk_[a-z]* /,/left out/p' $(LAYOUT)/reports/clock_tree_$*.log; exit $$status
 
 .PHONY: eqcheck-synth eqcheck-place signoff-early-synth signoff-early-place signoff-bench signoff-full
 eqcheck-synth: $(BUILD)/eqcheck/synth/report.json
