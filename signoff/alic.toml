@@ -1,10 +1,10 @@
-include = "signoff/alic.limits.toml"
+include = ["signoff/alic.limits.toml", "signoff/alic.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/alic.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "build/layout/7_eco.def"
+gds = "build/layout/7_eco.gds"
 
 # modes
 [[mode]]
@@ -62,31 +62,14 @@ scheme = "qualified"
 from = ["u_ring.*"]
 reason = "configuration, command and status words held stable from request to acknowledge and read only after the synchronized request"
 
-# OCC scan enable
-[[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-to = ["u_occ_dp.u_sync.*", "u_occ_tx.u_sync.*"]
-modes = ["shift"]
-reason = "each OCC sees scan_en through a two-stage synchronizer on its PLL clock"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["shift"]
-reason = "scan enables and clock-gate test enables follow the port within one fast cycle, and the tester moves scan_en only while scan_clk is low"
-
 # test controls and scan ports
+# scan_en and scan_in have no entry. func and capture hold scan_en low, so scan_in reaches no register there,
+# and shift times both ports against scan_clk, which that mode times together with the PLL clocks of the OCC
+# synchronizers.
 [[crossing]]
 scheme = "static"
 from = ["test_mode", "occ_enable*", "occ_two_pulses"]
 reason = "set by the tester before a pattern and held through it"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in*"]
-modes = ["func", "capture"]
-reason = "with scan_en low the scan inputs of the chain heads are deselected"
 
 [[crossing]]
 scheme = "other"
@@ -106,19 +89,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the others after the floorplan and the chains are stitched after global placement"
-
-# The SoC grid feeds each rail through a bump array of 43.2 um pitch: every second M9 strap of the rail (the
-# mesh pitch is 21.6 um) in rows 43.2 um apart. The points follow the outline frozen at RTL freeze.
-[power.sources]
-VDD = [
-  ["M9", 8.36, 12.96], ["M9", 51.56, 12.96], ["M9", 94.76, 12.96], ["M9", 137.96, 12.96], ["M9", 181.16, 12.96],
-  ["M9", 8.36, 56.16], ["M9", 51.56, 56.16], ["M9", 94.76, 56.16], ["M9", 137.96, 56.16], ["M9", 181.16, 56.16],
-  ["M9", 8.36, 99.36], ["M9", 51.56, 99.36], ["M9", 94.76, 99.36], ["M9", 137.96, 99.36], ["M9", 181.16, 99.36],
-  ["M9", 8.36, 142.56], ["M9", 51.56, 142.56], ["M9", 94.76, 142.56], ["M9", 137.96, 142.56], ["M9", 181.16, 142.56],
-]
-VSS = [
-  ["M9", 33.16, 12.96], ["M9", 76.36, 12.96], ["M9", 119.56, 12.96], ["M9", 162.76, 12.96], ["M9", 205.96, 12.96],
-  ["M9", 33.16, 56.16], ["M9", 76.36, 56.16], ["M9", 119.56, 56.16], ["M9", 162.76, 56.16], ["M9", 205.96, 56.16],
-  ["M9", 33.16, 99.36], ["M9", 76.36, 99.36], ["M9", 119.56, 99.36], ["M9", 162.76, 99.36], ["M9", 205.96, 99.36],
-  ["M9", 33.16, 142.56], ["M9", 76.36, 142.56], ["M9", 119.56, 142.56], ["M9", 162.76, 142.56], ["M9", 205.96, 142.56],
-]
