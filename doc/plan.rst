@@ -72,7 +72,7 @@ The largest x3 and x5 magnitudes are reached at i = q = -2048, where p = 2^23 an
 Transmit side and FIFO
 ----------------------
 
-The transmit port registers feed the basis generators, a pipeline of six multipliers on ``clk_tx`` (i*i, q*q, i*p, q*p, x3i*p, x3q*p). A sample is accepted while the transmit side is enabled (``TX_CTRL.enable``) and out of reset. Every accepted sample receives a 16-bit sequence number, counted from the transmit reset, and is written into the FIFO as one 128-bit word.
+The transmit port registers feed the basis generators, a pipeline of six multipliers on ``clk_tx`` (i*i, q*q, i*p, q*p, x3i*p, x3q*p). A sample is accepted while the transmit side is enabled (``TX_CTRL.enable``), out of reset, and not flushing the FIFO. Every accepted sample receives a 16-bit sequence number, counted from the transmit reset, and is written into the FIFO as one 128-bit word.
 
 .. list-table:: FIFO word
    :header-rows: 1
@@ -111,7 +111,7 @@ The read side is in one of four states.
    * - bypass
      - Entered by ``rst_dp_n`` and while ``CTRL.cancel_en`` is 0 or no configuration has arrived since the reset. Every sample passes uncancelled and FIFO words are discarded, one per cycle.
    * - search
-     - The offset is unknown. Head words are discarded, one per cycle, until the head carries channel 0 and the FIFO holds between ``PAIR_DEPTH`` and ``PAIR_DEPTH`` + 4 words. The upper bound matters when the transmit stream starts first and fills the FIFO with its oldest words. The next valid receive sample with channel 0 pops that word, and the offset D = head sequence - receive sequence (16-bit) is stored.
+     - The offset is unknown. Head words are discarded, one per cycle, until the head carries channel 0 and the FIFO holds at least ``PAIR_DEPTH`` words. A FIFO that holds more than ``PAIR_DEPTH`` + 8 words is trimmed, one word per cycle, until it holds at most ``PAIR_DEPTH`` words. This matters when the transmit stream starts first and fills the FIFO with its oldest words. The eight words between the two thresholds leave about ten cycles, in which a channel-0 receive sample arrives, so the lock comes at a level between ``PAIR_DEPTH`` and ``PAIR_DEPTH`` + 8. The next valid receive sample with channel 0 pops that word, and the offset D = head sequence - receive sequence (16-bit) is stored.
    * - locked
      - Every valid receive sample expects the word whose sequence number is E = receive sequence + D. A matching word with the same channel is popped and paired.
    * - resync
@@ -119,7 +119,7 @@ The read side is in one of four states.
 
 The receive sequence counts every valid receive sample outside bypass and is cleared by ``rst_dp_n``. In locked, an empty FIFO counts an underflow and a head with another sequence number leads to resync. A head with the expected sequence number but another channel counts a mismatch, is discarded, and drops the offset. The offset is also dropped when the transmit side is reset. Entering bypass drops the offset as well. Dropping the offset clears every weight valid bit, because the next search can lock at another lag. Every exit from locked clears the filter delay lines, aborts the capture block in progress, and counts a restart.
 
-Each overflow or underflow moves the head away from E and the read side recovers through resync at the same lag. The pairing depth is 32 words by default. With the head register and the pointer synchronizers, the read side sees a level that lags the write side by up to six words, so the margin is about 26 words each way. The specification allows the running count of valid receive samples to differ from 0.8192 per ``clk_dp`` cycle by at most 20 samples, measured from any start, which keeps 6 words of the margin in reserve.
+Each overflow or underflow moves the head away from E and the read side recovers through resync at the same lag. The pairing depth is 32 words by default, so pairing locks at a level of 32 to 40 words. The FIFO holds 66 words with the head register and the macro output register, and the pointer synchronizers let the two sides' views of the level differ by up to six words. The margin is therefore 66 - 40 - 6 = 20 words above the lock level and 32 - 6 = 26 words below it. The specification allows the running count of valid receive samples to differ from 0.8192 per ``clk_dp`` cycle by at most 20 samples, measured from any start, which fits both margins.
 
 Filter
 ------

@@ -242,9 +242,9 @@ def taps_case(folder, taps, seed, samples=400, prefill=40, depth=32):
         expected.append(out.chan | to_field(out.i, 14) << 2 | to_field(out.q, 14) << 16)
     assert model.pairing.restart == 0
 
-    # search trims the prefill to PAIR_DEPTH + 4 words before the first receive sample pairs
+    # a prefill within PAIR_DEPTH + 8 words is not trimmed, so the first word pairs
     offset = model.pairing.offset
-    assert offset == prefill - (depth + 4)
+    assert offset == 0
 
     weight_table = []
     for chan in range(4):

@@ -70,7 +70,10 @@ class Pairing:
         if self.state == BYPASS:
             self.fifo.clear()
         elif self.state == SEARCH:
-            while self.fifo and (self.fifo[0].chan != 0 or len(self.fifo) > self.depth + 4):
+            if len(self.fifo) > self.depth + 8:
+                while self.fifo and (self.fifo[0].chan != 0 or len(self.fifo) > self.depth):
+                    self.fifo.popleft()
+            while self.fifo and self.fifo[0].chan != 0:
                 self.fifo.popleft()
         elif self.state == RESYNC:
             expected = (self.rx_seq + self.offset) & 0xFFFF

@@ -76,6 +76,22 @@ module alic_pairing (
 
   assign level_now = level - {6'd0, pop_last};
 
+  // search trim
+  // A transmit stream that starts first leaves its oldest words in a full fifo, so search trims
+  // from above depth + 8 down to depth. A single threshold could trim in step with the
+  // channel-0 receive samples and never lock, which the eight-word window prevents.
+  logic trimming;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp || state != SEARCH) begin
+      trimming <= 1'b0;
+    end else if (level_now > {1'b0, cfg_depth} + 7'd8) begin
+      trimming <= 1'b1;
+    end else if (level_now <= {1'b0, cfg_depth}) begin
+      trimming <= 1'b0;
+    end
+  end
+
   assign seq_match = head_seq == expected;
   assign chan_match = head_chan == s0_chan;
   assign head_old = (head_seq - expected) >= 16'h8000;
@@ -99,8 +115,7 @@ module alic_pairing (
     end else begin
       case (state)
         SEARCH: begin
-          // a full fifo holds the oldest words, so trim it toward the depth as well
-          if (head_valid && (head_chan != 2'd0 || level_now > {1'b0, cfg_depth} + 7'd4)) begin
+          if (head_valid && (head_chan != 2'd0 || (trimming && level_now > {1'b0, cfg_depth}))) begin
             pop = 1'b1;
           end else if (head_valid && level_now >= {1'b0, cfg_depth} && s0_valid && s0_chan == 2'd0) begin
             pop = 1'b1;

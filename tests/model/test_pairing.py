@@ -143,18 +143,27 @@ def test_search_trims_a_full_fifo_to_the_depth():
         assert pairing.push(word(seq))
     assert not pairing.push(word(64)) and pairing.overflow == 1
     paired, _ = pairing.receive(0)
-    assert paired.seq == 28 and pairing.offset == 28
-    assert len(pairing.fifo) == 35
+    assert paired.seq == 32 and pairing.offset == 32
+    assert len(pairing.fifo) == 31
 
 
-@pytest.mark.parametrize("words, first", [(36, 0), (37, 4)])
-def test_search_keeps_at_most_four_words_over_the_depth(words, first):
+@pytest.mark.parametrize("words, first", [(36, 0), (40, 0), (44, 12)])
+def test_search_trims_above_eight_words_over_the_depth(words, first):
     pairing = Pairing(depth=32)
     pairing.enable()
     for seq in range(words):
         pairing.push(word(seq))
     paired, _ = pairing.receive(0)
     assert paired.seq == first and len(pairing.fifo) == words - first - 1
+
+
+def test_search_waits_for_the_depth_after_a_trim():
+    pairing = Pairing(depth=32)
+    pairing.enable()
+    for seq in range(41):
+        pairing.push(word(seq))
+    assert pairing.receive(0) == (None, set())
+    assert pairing.fifo[0].seq == 12 and len(pairing.fifo) == 29
 
 
 def test_bypass_from_locked_drops_the_offset():

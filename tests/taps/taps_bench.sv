@@ -235,9 +235,8 @@ module taps_bench #(
       fail($sformatf("%0d outputs for %0d receive samples", outputs, SAMPLES));
     end
     ring_read(PAIR_STATUS, status);
-    // search trims the prefill to the depth plus four, so the lock comes at word 4
-    if (status[1:0] != 2'd2 || status[31:16] != 16'd4) begin
-      fail($sformatf("PAIR_STATUS %h, expected locked with offset 4", status));
+    if (status[1:0] != 2'd2 || status[31:16] != 16'd0) begin
+      fail($sformatf("PAIR_STATUS %h, expected locked with offset 0", status));
     end
     ring_read(CNT_UNCANCELLED, status);
     if (status[15:0] != 16'd0) begin
