@@ -63,8 +63,9 @@ set macro_row_halo 1.08
 # macros stand on multiples of the row height and the M4 track pitch, so that their pins meet tracks
 set macro_pitch_y 2.16
 
-# the frozen outline (core width and height in um); ALIC_CORE overrides it before freeze
-set core_size {215.514 143.910}
+# the outline frozen at RTL freeze, as scripts/outline.py gives it for that netlist (core width
+# and height in um); ALIC_CORE overrides it for trials
+set core_size {215.460 143.640}
 if {[info exists ::env(ALIC_CORE)]} {
   set core_size $::env(ALIC_CORE)
 }
