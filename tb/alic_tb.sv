@@ -176,6 +176,7 @@ module alic_tb;
   // transmit driver
 
   bit tx_on = 1'b0;
+  bit tx_manual = 1'b0;
   int tx_skip = 0;
   int tx_budget = -1;
   int tx_chan_counter = 0;
@@ -205,6 +206,7 @@ module alic_tb;
     forever begin
       @(posedge clk_tx);
       #0.2;
+      if (tx_manual) continue;
       if (tx_on && tx_skip > 0) begin
         tx_skip--;
         tx_valid = 1'b0;
@@ -566,6 +568,7 @@ module alic_tb;
   bit ring_expect_header = 1'b1;
   bit ring_lock = 1'b0;
   bit ring_quiet = 1'b0;
+  bit ring_manual = 1'b0;
 
   initial begin
     forever begin
@@ -589,7 +592,9 @@ module alic_tb;
         if (!ring_quiet) fail($sformatf("ring packet %08h cut after its header", ring_header));
         ring_have_header = 1'b0;
       end
-      if (ring_send.size() > 0) begin
+      if (ring_manual) begin
+        continue;
+      end else if (ring_send.size() > 0) begin
         ring_in_valid = 1'b1;
         if (ring_expect_header) ring_header_sent.push_back(ring_cycle);
         ring_expect_header = !ring_expect_header;
@@ -1307,6 +1312,16 @@ module alic_tb;
     wait_command();
     reg_read(REG_CMD_STATUS, data);
     if (data[2] !== 1'b1) fail("capture read while armed was not refused");
+
+    // the block never fills, so a receive-side reset frees the engine for a command that must be accepted
+    pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+    wait_ns(500.0);
+    reg_read(REG_ENG_STATUS, data);
+    if (data[1:0] !== 2'b00) fail($sformatf("ENG_STATUS %08h after the receive-side reset", data));
+    reg_write(REG_ENG_CMD, 32'h1);
+    wait_command();
+    reg_read(REG_CMD_STATUS, data);
+    if (data[3:1] !== 3'b000) fail($sformatf("CMD_STATUS %08h after an accepted engine command", data));
   endtask
 
   // common set-up
@@ -1605,11 +1620,11 @@ module alic_tb;
     logic [63:0] word_a, word_b;
     logic [31:0] data;
     int first_rx, tx_base, rx_base;
-    longint distance[6], residual[6], linear[6];
+    longint distance[10], residual[10], linear[10];
     logic [4:0] address;
-    int block_chan[6] = '{0, 3, 1, 2, 0, 0};
-    int block_lambda[6] = '{6, 10, 2, 6, 6, 6};
-    int block_amplitude[6] = '{2047, 2047, 2047, 40, 2047, 2047};
+    int block_chan[10] = '{0, 3, 1, 2, 0, 0, 1, 2, 3, 1};
+    int block_lambda[10] = '{6, 10, 2, 3, 5, 7, 1, 14, 0, 9};
+    int block_amplitude[10] = '{2047, 2047, 2047, 40, 2047, 2047, 2047, 2047, 2047, 1200};
 
     check_basis_vectors("tests/cases/basis");
     check_filter_vectors("tests/cases/filter");
@@ -1622,7 +1637,10 @@ module alic_tb;
     engine.lambda = 6;
     engine.mu = 14;
     engine.taps = taps;
-    for (int c = 0; c < 4; c++) write_weights(5'(c * 8 + STATE), random_weights());
+
+    // Channel 2 gets its word only before its own first block, so that a block of another channel that
+    // reads channel 2's valid bit is seen.
+    for (int c = 0; c < 4; c++) if (c != 2) write_weights(5'(c * 8 + STATE), random_weights());
     configure();
     tx_base = tx_count;
     rx_base = rx_count;
@@ -1638,18 +1656,20 @@ module alic_tb;
     target[32 * taps +: 32] = {16'(150), 16'(300)};
     if (taps > 1) target[63:32] = {16'(900), 16'(-1100)};
     leak_weights = target;
-    for (int c = 0; c < 4; c++) write_weights(5'(c * 8 + STATE), '0);
+    for (int c = 0; c < 4; c++) if (c != 2) write_weights(5'(c * 8 + STATE), '0);
     leak_on = 1'b1;
     wait_ns(1000.0);
 
-    // channel 0 converges over its three blocks, the others exercise other LAMBDA values and macros
-    for (int block = 0; block < 6; block++) begin
+    // Every block takes another LAMBDA. MU is 20 - min(LAMBDA, 8), because a few blocks build up no more
+    // correlation than LAMBDA 8 holds, so the loop gain stays near 1 and channel 0 still converges.
+    for (int block = 0; block < 10; block++) begin
       address = 5'(block_chan[block] * 8 + STATE);
+      if (!sb_valid[address]) write_weights(address, '0);
       if (block_lambda[block] != engine.lambda) begin
-        reg_write(REG_ENG_PARAM, 32'(block_lambda[block]) | 32'(20 - block_lambda[block]) << 4);
         engine.lambda = block_lambda[block];
-        engine.mu = 20 - block_lambda[block];
-        wait_ns(1000.0);
+        engine.mu = 20 - (engine.lambda < 8 ? engine.lambda : 8);
+        reg_write(REG_ENG_PARAM, 32'(engine.lambda) | 32'(engine.mu) << 4);
+        wait_ns(500.0);
       end
       tx_amplitude = block_amplitude[block];
       traffic(1'b1);
@@ -1660,6 +1680,15 @@ module alic_tb;
       sb_weight_next[address] = expected_word;
       sb_valid_next[address] = 1'b1;
       sb_has_next[address] = engine.updated;
+      if (block == 1) begin
+        // ring reads while the engine works on the block: the weight read is served, the capture read refused
+        read_weights(5'(STATE), back);
+        if (back !== sb_weight[STATE]) fail($sformatf("weight word %0d reads %h while the engine is busy", STATE, back));
+        reg_write(REG_WCMD, 32'h200 | 32'(block_chan[block]) << 10);
+        wait_command();
+        reg_read(REG_CMD_STATUS, data);
+        if (data[3:2] !== 2'b01) fail($sformatf("CMD_STATUS %08h after a capture read while the engine is busy", data));
+      end
       wait_engine();
       reg_read(REG_ENG_STATUS, data);
       if (data[15:8] !== 8'(block + 1)) fail($sformatf("ENG_BLOCKS reads %0d after %0d blocks", data[15:8], block + 1));
@@ -1669,11 +1698,13 @@ module alic_tb;
       end
       settle_weights();
       sb_weight[address] = back;
-      for (int k = 0; k < 256; k += (k == 192 ? 63 : 64)) begin
-        read_capture(block_chan[block], k, word_a, word_b);
-        if (word_a !== engine.block_a[k] || word_b !== engine.block_b[k]) begin
-          fail($sformatf("block %0d entry %0d captured %016h %016h, expected %016h %016h", block, k, word_a, word_b,
-                         engine.block_a[k], engine.block_b[k]));
+      if (block < 6) begin
+        for (int k = (block == 0 ? 0 : 255); k < 256; k += (k == 192 ? 63 : 64)) begin
+          read_capture(block_chan[block], k, word_a, word_b);
+          if (word_a !== engine.block_a[k] || word_b !== engine.block_b[k]) begin
+            fail($sformatf("block %0d entry %0d captured %016h %016h, expected %016h %016h", block, k, word_a, word_b,
+                           engine.block_a[k], engine.block_b[k]));
+          end
         end
       end
       residual[block] = 0;
@@ -1714,7 +1745,8 @@ module alic_tb;
     localparam int DEPTH = 20;
     logic [31:0] data, answer;
     logic [1:0] status;
-    int previous;
+    int previous, count, overflow;
+    realtime resumed;
 
     // all three from the start state
     pulse_reset(1'b1, 1'b1, 1'b1, 100.0);
@@ -1750,6 +1782,36 @@ module alic_tb;
     reg_read(REG_PAIR_STATUS, data);
     if (data[1:0] == 2'd0) fail("configuration not sent again after the receive-side reset");
     relock(8'h11);
+    wait_ns(1000.0);
+    check_level(DEPTH);
+
+    // receive stream paused 15 ns after a receive-side reset, transmit stream running
+    // The node needs at least three clk_ring edges to see the release, so the configuration cannot have
+    // arrived yet and every sample up to then passes in bypass, where nothing is counted.
+    read_counter(REG_CNT_OVERFLOW, overflow);
+    pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+    wait_ns(15.0);
+    rx_on = 1'b0;
+    wait_ns(500.0);
+    read_counter(REG_CNT_UNCANCELLED, count);
+    if (count != 0) fail($sformatf("CNT_UNCANCELLED reads %0d for samples sent before the configuration", count));
+    settle_weights();
+    write_all_weights(8'h11);
+
+    // the search trims the FIFO, so it never fills while nothing is popped
+    wait_ns(2000.0);
+    reg_read(REG_FIFO_LEVEL, data);
+    if (int'(data[6:0]) < DEPTH - 3 || int'(data[6:0]) > DEPTH + 8 + 6) begin
+      fail($sformatf("FIFO_LEVEL reads %0d in search with the receive stream paused", data[6:0]));
+    end
+    read_counter(REG_CNT_OVERFLOW, count);
+    expect_count("CNT_OVERFLOW", overflow, count, 0, 0);
+    previous = lock_count;
+    rx_on = 1'b1;
+    resumed = $realtime;
+    wait_lock(previous, 1000.0);
+    $display("NOTE pairing locked %0.0f ns after the receive stream resumed", $realtime - resumed);
+    sb_strict = 1'b1;
     wait_ns(1000.0);
     check_level(DEPTH);
 
@@ -1828,6 +1890,31 @@ module alic_tb;
     if (status !== OK || answer[31:8] !== 24'h0A1101) begin
       fail($sformatf("ID read behind the first one after the ring reset answered %0d with %08h", status, answer));
     end
+
+    // words on the ring input during a ring reset
+    // They end after the second clk_ring edge that follows the release, the last edge at which the two-flop
+    // synchronizer still holds the node in reset, so nothing may leave the node.
+    ring_hold();
+    ring_manual = 1'b1;
+    @(posedge clk_ring);
+    #2.0;
+    ring_in_valid = 1'b1;
+    ring_in_data = {8'h17, 1'b0, 1'b0, 22'h0};
+    pulse_reset(1'b0, 1'b0, 1'b1, 100.0);
+    repeat (2) @(posedge clk_ring);
+    #2.0;
+    ring_in_valid = 1'b0;
+    count = 0;
+    repeat (10) begin
+      @(posedge clk_ring);
+      #1.0;
+      if (ring_out_valid !== 1'b0) count++;
+    end
+    if (count != 0) fail($sformatf("%0d ring words left the node after words sent during its reset", count));
+    ring_manual = 1'b0;
+    ring_release();
+    wait_ns(100.0);
+    read_taps();
   endtask
 
   // reset sweeps across ring writes
@@ -2103,41 +2190,74 @@ module alic_tb;
     end
   endtask
 
-  task automatic shift(input int cycles);
-    scan_clk_hold = 1'b0;
-    repeat (cycles) @(posedge scan_clk);
-    @(negedge scan_clk);
-    scan_clk_hold = 1'b1;
-    wait_ns(10.0);
+  // mode changes
+  // Both happen while clk_ring and clk_dp are low and scan_clk is held, so no clock sees a short pulse.
+  // With scan_en high and no scan_clk edge the scan flops of a netlist keep their state, which RTL and
+  // netlists then share. The ring is given two idle cycles first, so that its output is not frozen on the
+  // last word of an answer.
+  task automatic enter_test_mode();
+    repeat (2) @(negedge clk_ring);
+    @(negedge clk_dp);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge clk_ring);
+    @(negedge clk_dp);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+  endtask
+
+  task automatic read_level(output int level);
+    logic [31:0] data;
+    wait_ns(400.0);
+    reg_read(REG_FIFO_LEVEL, data);
+    level = int'(data[6:0]);
+  endtask
+
+  // transmit samples accepted in one capture, counted as FIFO words once functional clocking is back
+  task automatic tx_capture(input logic [1:0] select, input bit two, input int added, inout int level);
+    int earlier;
+    earlier = level;
+    occ_enable = select;
+    occ_two_pulses = two;
+    enter_test_mode();
+    tx_valid = 1'b1;
+    wait_ns(30.0);
+    capture(1);
+    tx_valid = 1'b0;
+    leave_test_mode();
+    read_level(level);
+    if (level - earlier != added) begin
+      fail($sformatf("%0d words entered the FIFO in a capture with occ_enable %b and occ_two_pulses %0d, expected %0d",
+                     level - earlier, select, two, added));
+    end
   endtask
 
   task automatic test_occ();
     logic [13:0] first, second, third, fourth;
+    int level;
     first = 14'h0123;
     second = 14'h1a5a;
     third = 14'h2c3c;
     fourth = 14'h0f0f;
     rx_manual = 1'b1;
-    ring_quiet = 1'b1;
-    test_mode = 1'b1;
-    scan_en = 1'b1;
+    scan_clk_hold = 1'b1;
     occ_enable = 2'b01;
     occ_two_pulses = 1'b0;
 
-    // shift clocking, resets driven directly
-    rst_dp_n = 1'b0;
-    rst_tx_n = 1'b0;
-    rst_ring_n = 1'b0;
+    // pipeline filled functionally
     hold_rx(first);
-    shift(12);
-    rst_dp_n = 1'b1;
-    rst_tx_n = 1'b1;
-    rst_ring_n = 1'b1;
-    shift(12);
-    expect_output(first, "after shift");
+    start_up(100.0);
+    wait_dp(LATENCY + 4);
+    expect_output(first, "after functional clocking");
+    enter_test_mode();
+    hold_rx(second);
+    wait_ns(30.0);
+    expect_output(first, "after entering test mode");
 
     // one pulse a capture: the sample moves one stage each time
-    hold_rx(second);
     for (int count = 1; count <= LATENCY + 1; count++) begin
       capture(1);
       expect_output(count <= LATENCY ? first : second, $sformatf("after %0d single-pulse captures", count));
@@ -2160,12 +2280,28 @@ module alic_tb;
       expect_output(third, $sformatf("after captures with occ_enable %b", occ_enable));
     end
 
-    // back to shift
-    occ_enable = 2'b01;
-    shift(12);
-    expect_output(fourth, "after shift following the captures");
-    test_mode = 1'b0;
-    scan_en = 1'b0;
+    // back to functional clocking
+    leave_test_mode();
+    wait_dp(LATENCY + 4);
+    expect_output(fourth, "after leaving test mode");
+
+    // transmit OCC, counted in FIFO words
+    // Channel 0 heads and a pairing depth above the count keep the search from discarding or popping them.
+    rx_valid = 1'b0;
+    tx_manual = 1'b1;
+    tx_valid = 1'b0;
+    tx_chan = 2'd0;
+    tx_occ = 3'd0;
+    tx_i = 12'h3a5;
+    tx_q = 12'hc5a;
+    start_up(100.0);
+    configure(48);
+    read_level(level);
+    tx_capture(2'b10, 1'b0, 1, level);
+    tx_capture(2'b10, 1'b1, 2, level);
+    tx_capture(2'b01, 1'b1, 0, level);
+    tx_capture(2'b00, 1'b0, 0, level);
+    tx_capture(2'b10, 1'b0, 1, level);
     scan_clk_hold = 1'b0;
   endtask
 
