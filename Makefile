@@ -87,5 +87,5 @@ signoff: eco
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
-ci: signoff-bench place eqcheck-place signoff-early-place
-	python3 scripts/check_floorplan.py $(LAYOUT)/3_place.def
+ci: test signoff-bench place eqcheck-place signoff-early-place
+	python3 scripts/check_floorplan.py $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/1_floorplan.def
