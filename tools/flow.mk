@@ -118,7 +118,7 @@ signoff-early-place: $(LAYOUT)/3_place.def
 	$(SIGNOFF) --early $< --out $(BUILD)/signoff/alic.early
 
 signoff-bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/alic.bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/alic.bench
 
 signoff-full: $(FINAL).gds $(FINAL).def $(SYNTH)/alic.v
 	$(SIGNOFF)
