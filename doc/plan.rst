@@ -294,6 +294,8 @@ In ``test_mode`` the OCC rests with the multiplexer on ``scan_clk`` and the gate
 5. It closes the gate and, in the next cycle, switches back to ``scan_clk`` while ``scan_clk`` is still low.
 6. It rearms only after the synchronized ``scan_en`` is high again.
 
+When ``test_mode`` rises, the OCC starts in the state of step 6, so entering test mode never starts a capture before a shift has been seen.
+
 The whole sequence takes at most 17 PLL cycles, 20.8 ns on ``clk_tx``. The tester must therefore keep ``scan_en`` low for at least 40 ns and ``scan_clk`` low from before ``scan_en`` falls until ``scan_en`` rises. A ``scan_clk`` edge may follow the rise of ``scan_en`` after 2 ns, because the multiplexer is back on ``scan_clk`` long before. At most one ``occ_enable`` bit may be set. An OCC whose bit is clear passes no pulse.
 
 Resets

@@ -56,3 +56,33 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 552 (0)
      - 7,353
      - first_signoff
+   * - closure
+     - b60780b to a09790d
+     - sign-off checks
+     - +26.9
+     - 0
+     - +7.1
+     - 1 to 3
+     - 0 (0)
+     - 7,240
+     - timing_closure
+   * - second sign-off
+     - 8da7a7d
+     - sign-off
+     - +29.8
+     - 0
+     - +7.6
+     - 1 to 3
+     - 0 (0)
+     - 7,162
+     - second_signoff
+   * - final sign-off
+     - c83dd17
+     - sign-off, PASS
+     - +29.8
+     - 0
+     - +7.6
+     - 1 to 3
+     - 0 (0)
+     - 7,162
+     - final_signoff
