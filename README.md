@@ -67,7 +67,7 @@ The build needs the tools listed in [tools/README.rst](tools/README.rst), the AS
 | `tests/` | model tests, generated vectors, OCC, TAPS, four-state and scan simulations |
 | `constraints/` | SDC of the `func`, `shift` and `capture` modes and the flow's own |
 | `flow/` | layout scripts, one per stage |
-| `scripts/` | own checks and helpers (outline, floorplan check, clock tree, Vt share, GDS merge, picture) |
+| `scripts/` | own checks and small scripts (outline, floorplan check, clock tree, Vt share, GDS merge, picture) |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
