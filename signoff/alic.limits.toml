@@ -103,3 +103,9 @@ min = 819.2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze from the 52% starting utilization: die 219.780 x 147.960 um
+[[goal]]
+figure = "die_area_um2"
+min = 32518
+max = 32519
