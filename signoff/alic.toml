@@ -1,10 +1,14 @@
 include = ["signoff/alic.limits.toml", "signoff/alic.power.toml"]
 design = "design.json"
 
+# build folder, for runs on a trial layout
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/alic.v"
-def = "build/layout/7_eco.def"
-gds = "build/layout/7_eco.gds"
+synth = "$build/synth/alic.v"
+def = "$build/layout/7_eco.def"
+gds = "$build/layout/7_eco.gds"
 
 # modes
 [[mode]]
