@@ -49,6 +49,10 @@ foreach dir $includes {
     lappend options -include $dir
   }
 }
+# the size study synthesizes other array widths
+if {[info exists env(ALIC_TAPS)]} {
+  lappend options -parameter TAPS=$env(ALIC_TAPS)
+}
 read_rtl -top alic {*}$options $sources
 
 # registers pair by name with the RTL for the sign-off comparison
