@@ -3,7 +3,7 @@ Osimo-ALIC specification
 
 The adjacent leakage interference canceller (``alic``) removes the distortion that the upstream amplifier of a DOCSIS 4.0 full-duplex cable modem leaks into the four downstream OFDM channels beside the FDX band. The distortion is modelled as a memory polynomial of the transmit signal. The block forms the first-, third- and fifth-order terms of every transmit sample, filters them with complex weights per channel and transmit-occupancy state, and subtracts the result from the received samples. An adaptation engine estimates the weights from captured blocks of basis terms and residual error.
 
-One instance sits in the modem SoC between the receive channelizer and the OFDM demodulators. The block is one flat level in ASAP7, clocked at 1.0 GHz, with about 50,000 placed cells and 12 SRAM macros. The ports and registers are specified in the interface document (Osimo-ALIC interface), which is the reference for verification.
+One instance sits in the modem SoC between the receive channelizer and the OFDM demodulators. The block is one flat level in ASAP7, clocked at 1.0 GHz, with about 46,000 placed cells and 12 SRAM macros. The ports and registers are specified in the interface document (Osimo-ALIC interface), which is the reference for verification.
 
 Data flow
 ---------
@@ -347,6 +347,37 @@ Latency is counted in ``clk_dp`` cycles from the edge that captures a receive sa
      - subtraction from the delayed receive sample, rounding, saturation
    * - 8
      - output register, capture macro B write
+
+Size
+----
+
+The array width sets the size. Synthesis of the frozen RTL at the slow corner (``make size``, which runs the project's synthesis script at each width) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - cells
+     - registers
+     - standard-cell area (um2)
+     - placed cells, estimated
+   * - 1
+     - 30,880
+     - 6,689
+     - 4,473
+     - 33,100
+   * - 2
+     - 42,700
+     - 8,891
+     - 6,242
+     - 45,806 (laid out)
+   * - 3
+     - 56,101
+     - 11,157
+     - 8,136
+     - 60,200
+
+Scan replaces flops one for one, and tap cells, port buffers, the clock trees and hold repair add 7.3% to the cell count at ``TAPS`` = 2. The estimates for 1 and 3 apply that ratio. ``TAPS`` = 2 comes nearest the 50,000 placed cells first planned, and the planned size is about 46,000 placed cells. The cell counts include the 12 macros, and the areas leave them out (8,997 um2 in synthesis). Repair in the layout then takes the standard-cell area to about 7,200 um2 at ``TAPS`` = 2.
 
 Floorplan
 ---------
