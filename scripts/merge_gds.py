@@ -61,7 +61,10 @@ def main():
             print(f"merge_gds: error: {cell.name} is placed nowhere")
             errors += 1
 
-    merged.write(args.gds_file)
+    # no time stamps, so that the same DEF always gives the same GDS
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.gds_file, save_options)
     print(f"merge_gds: wrote {args.gds_file}, {merged.cells()} cells, {errors} errors")
     return 1 if errors else 0
 
