@@ -8,6 +8,7 @@ include tools/occ.mk
 include tools/taps.mk
 include tools/x_state.mk
 include tools/scan.mk
+include tools/faults.mk
 include tools/size.mk
 
 .PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
