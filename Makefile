@@ -78,6 +78,22 @@ vt: $(FINAL).def
 outline: $(SYNTH)/alic.v
 	python3 scripts/outline.py $<
 
+# critical paths of the last sign-off run, and layout pictures
+.PHONY: paths pictures
+SIGNOFF_RUN := $(BUILD)/signoff/alic
+PICTURES := $(BUILD)/pictures
+
+paths:
+	python3 scripts/path_record.py $(SIGNOFF_RUN) --def $(FINAL).def --out $(BUILD)/records/paths.rst \
+	  --threads $(THREADS)
+
+pictures: $(FINAL).def
+	@mkdir -p $(PICTURES)
+	ALIC_DEF=$(FINAL).def ALIC_PICTURES=$(PICTURES) ALIC_THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -no_init -exit scripts/layout_picture.tcl > $(PICTURES)/pictures.log 2>&1 \
+	  || { tail -20 $(PICTURES)/pictures.log; exit 1; }
+	@grep '^wrote ' $(PICTURES)/pictures.log
+
 # Every check runs even after one has failed, and the target fails if any did.
 SIGNOFF_CHECKS := signoff-full occ taps xstate scan clocks vt
 

@@ -1,27 +1,130 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lef [concat $platform/lef/asap7_tech_1x_201209.lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
-    $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef] {
-  if {![string match *SRAM* $lef]} {
-    read_lef $lef
-  }
+source [file dirname [info script]]/../flow/settings.tcl
+
+foreach file $lef_files {
+  read_lef $file
 }
 read_def $::env(ALIC_DEF)
 
-# placed cells, pins and blockages; power and wires only when asked for
-set options {
-  {Instances/Physical/*} false
-  {Misc/Instances/Names} true
-  {Misc/Instances/Pins} false
-  {Blockages/*} true
-}
-lappend options {Nets/Power} [expr {[info exists ::env(ALIC_GRID)] && $::env(ALIC_GRID)}]
-lappend options {Nets/Ground} [expr {[info exists ::env(ALIC_GRID)] && $::env(ALIC_GRID)}]
-lappend options {Nets/Signal} [expr {[info exists ::env(ALIC_WIRES)] && $::env(ALIC_WIRES)}]
-lappend options {Nets/Clock} [expr {[info exists ::env(ALIC_WIRES)] && $::env(ALIC_WIRES)}]
-set display {}
-foreach {control visible} $options {
-  lappend display -display_option [list $control $visible]
+set block [ord::get_db_block]
+set folder [file normalize $::env(ALIC_PICTURES)]
+file mkdir $folder
+set views [expr {[info exists ::env(ALIC_VIEWS)] ? $::env(ALIC_VIEWS) : {placed routed routed_corner clocks}}]
+set width [expr {[info exists ::env(ALIC_PICTURE_WIDTH)] ? $::env(ALIC_PICTURE_WIDTH) : 1200}]
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
 }
 
-set width [expr {[info exists ::env(ALIC_PICTURE_WIDTH)] ? $::env(ALIC_PICTURE_WIDTH) : 1200}]
-save_image -width $width {*}$display $::env(ALIC_PICTURE)
+# clock nets by domain
+# Each domain is traced forward from its port through buffers, gates and multiplexers. A net that two ports
+# reach, such as an OCC output that scan_clk also drives, stays with the first port in this list. The highlight
+# groups draw red, yellow, cyan and magenta.
+set domains {clk_dp 4 clk_tx 1 clk_ring 2 scan_clk 3}
+set clock_nets {}
+set clock_cells {}
+foreach {port group} $domains {
+  set frontier [list [[$block findBTerm $port] getNet]]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    dict set clock_nets [$net getName] $group
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && [$next getSigType] eq "CLOCK"} {
+          dict set clock_cells [[$iterm getInst] getName] $group
+          lappend frontier $next
+        }
+      }
+    }
+  }
+}
+puts "clock nets: [dict size $clock_nets], clock tree cells: [dict size $clock_cells]"
+
+# corner crop at the macro nearest the south-west corner of the die
+# The window holds the top of that macro's pin edge, the channel beside it and the cells above.
+set die [$block getDieArea]
+set nearest ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set distance [expr {[$box xMin] - [$die xMin] + [$box yMin] - [$die yMin]}]
+  if {$nearest eq "" || $distance < $best} {
+    set nearest $inst
+    set best $distance
+  }
+}
+set box [$nearest getBBox]
+set pin_edge [expr {[$nearest getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+set corner_x [microns $pin_edge]
+set corner_y [microns [$box yMax]]
+set corner_area [lmap value [list [expr {$corner_x - 12}] [expr {$corner_y - 12}] [expr {$corner_x + 24}] [expr {$corner_y + 12}]] {
+  format %.3f $value
+}]
+puts "corner crop at [$nearest getName]: $corner_area"
+
+proc show {control visible} {
+  gui::set_display_controls $control visible $visible
+}
+
+proc picture {view args} {
+  set file $::folder/alic_$view.png
+  file delete $file
+  save_image -width $::width {*}$args $file
+  if {![file isfile $file]} {
+    error "no picture written for $view"
+  }
+  puts "wrote $file"
+}
+
+proc draw {} {
+  gui::fit
+  show {Instances/Physical/*} false
+  show {Misc/Instances/Names} true
+  show {Misc/Instances/Pins} false
+  show {Misc/Scale bar} true
+  show {Blockages/*} true
+  show {Nets/Power} false
+  show {Nets/Ground} false
+
+  if {"placed" in $::views} {
+    show {Nets/Signal} false
+    show {Nets/Clock} false
+    picture placed
+  }
+
+  show {Nets/Signal} true
+  show {Nets/Clock} true
+  if {"routed" in $::views} {
+    picture routed
+  }
+  if {"routed_corner" in $::views} {
+    show {Misc/Instances/Pins} true
+    picture routed_corner -area $::corner_area
+    show {Misc/Instances/Pins} false
+  }
+
+  # clock nets and tree cells in the colour of their domain over the bare cells
+  if {"clocks" in $::views} {
+    show {Nets/Signal} false
+    dict for {name group} $::clock_nets {
+      gui::highlight_net $name $group
+    }
+    dict for {name group} $::clock_cells {
+      gui::highlight_inst $name $group
+    }
+    picture clocks
+    gui::clear_highlights -1
+  }
+}
+
+# highlights need the viewer, which runs off screen here
+gui::show draw false
