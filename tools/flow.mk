@@ -8,7 +8,7 @@ THREADS ?= 4
 BUILD := build
 SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
-VIEWS := $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 # the ECO stage's database is the one that is signed off and handed over
 FINAL = $(LAYOUT)/7_eco
 STAMPS := $(BUILD)/stamps
@@ -52,7 +52,11 @@ $(SYNTH)/alic.v: $(STAMPS)/synth.sum
 
 # layout stages
 # $(call stage,NUMBER_NAME,SCRIPT,INPUT,MORE_FILES)
-LAYOUT_ENV = ALIC_SDC=constraints/alic_flow.sdc ALIC_THREADS=$(THREADS) ALIC_REPORTS=$(LAYOUT)/reports
+# checks through placement, with laypnr's own warnings for constraints that match nothing
+CHECK_HOOK := tools/layout_checks.tcl
+STAGE_CHECKS := flow/check_place.tcl $(CHECK_HOOK)
+LAYOUT_ENV = ALIC_SDC=constraints/alic_flow.sdc ALIC_THREADS=$(THREADS) ALIC_REPORTS=$(LAYOUT)/reports \
+  ALIC_CHECK_HOOK=$(CHECK_HOOK)
 
 define stage
 $(eval $(call content,$(1),$(3) $(2) $(FLOW_SETTINGS) $(CONSTRAINTS) $(4)))
@@ -62,9 +66,9 @@ $(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sum
 	  $(LAYPNR) -log $(LAYOUT)/$(1).log $(2) > /dev/null || { tail -20 $(LAYOUT)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(SYNTH)/alic.v,flow/scan_swap.tcl scripts/outline.py))
-$(eval $(call stage,2_pdn,flow/pdn.tcl,$(LAYOUT)/1_floorplan.odb))
-$(eval $(call stage,3_place,flow/place.tcl,$(LAYOUT)/2_pdn.odb,flow/scan_stitch.tcl))
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(SYNTH)/alic.v,flow/scan_swap.tcl scripts/outline.py $(STAGE_CHECKS)))
+$(eval $(call stage,2_pdn,flow/pdn.tcl,$(LAYOUT)/1_floorplan.odb,$(STAGE_CHECKS)))
+$(eval $(call stage,3_place,flow/place.tcl,$(LAYOUT)/2_pdn.odb,flow/scan_stitch.tcl $(STAGE_CHECKS)))
 $(eval $(call stage,4_cts,flow/cts.tcl,$(LAYOUT)/3_place.odb))
 $(eval $(call stage,5_route,flow/route.tcl,$(LAYOUT)/4_cts.odb))
 $(eval $(call stage,6_final,flow/finish.tcl,$(LAYOUT)/5_route.odb))
