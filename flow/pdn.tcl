@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/check_place.tcl
 load_checkpoint
 
 # supplies
