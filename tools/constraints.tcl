@@ -9,4 +9,14 @@ read_spef $::env(ALIC_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/alic_$::env(ALIC_MODE).sdc
 set_propagated_clock [all_clocks]
-write_sdc -map_hpins $::env(ALIC_VIEWS)/alic_$::env(ALIC_MODE).sdc
+set sdc $::env(ALIC_OUT)
+write_sdc -map_hpins -digits 6 $sdc
+
+# The driver is named by its cell alone, so that the timer takes it from whichever corner it has loaded.
+set file [open $sdc]
+set text [read $file]
+close $file
+regsub -all -line -- {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+set file [open $sdc w]
+puts -nonewline $file $text
+close $file

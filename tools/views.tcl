@@ -14,8 +14,4 @@ set ::clock_tree_built 1
 read_sdc $::env(ALIC_SDC)
 set_propagated_clock [all_clocks]
 
-set views $::env(ALIC_VIEWS)
-write_timing_model -library_name alic_$corner $views/alic_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef $views/alic.lef
-}
+write_timing_model -library_name alic_$corner $::env(ALIC_OUT)
