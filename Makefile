@@ -12,7 +12,7 @@ include tools/faults.mk
 include tools/size.mk
 
 .PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
-.PHONY: gds lef lib netlist spef sdc power-sources
+.PHONY: gds lef lib netlist spef sdc views-check views-check-lef power-sources
 .PHONY: occ taps xstate scan clocks vt outline
 
 # flow stages
@@ -26,9 +26,6 @@ finish: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.gds
 eco: $(FINAL).odb $(FINAL).gds
 
 # hand-off views
-MODES := func shift capture
-CORNERS := SS TT FF
-
 gds: $(VIEWS)/alic.gds
 lef: $(VIEWS)/alic.lef
 lib: $(foreach corner,$(CORNERS),$(VIEWS)/alic_$(corner).lib)
@@ -44,9 +41,22 @@ $(VIEWS)/alic.v: $(FINAL).odb
 	@mkdir -p $(VIEWS)
 	cp $(FINAL).v $@
 
-$(VIEWS)/alic.spef: $(FINAL).odb
-	@mkdir -p $(VIEWS)
-	cp $(FINAL).spef $@
+# view checks, against the layout, the port budgets and the last whole sign-off run
+SIGNOFF_RUN ?= $(BUILD)/signoff/alic
+MEMORIES := fakeregfile_64x64 fakeram7_64x256 fakeram_256x64
+CHECK_VIEWS = python3 scripts/check_views.py check --limits signoff/alic.limits.toml --signoff $(SIGNOFF_RUN) \
+  --signoff-report $(SIGNOFF_RUN)/report.json --def $(FINAL).def --lef $(VIEWS)/alic.lef --netlist $(VIEWS)/alic.v \
+  --spef $(VIEWS)/alic.spef --sdc-func $(VIEWS)/alic_func.sdc --macro-dir $(PLATFORM) --memories $(MEMORIES) \
+  --memory-count 12 --liberty $(foreach corner,$(CORNERS),$(corner)=$(VIEWS)/alic_$(corner).lib) \
+  --model $(foreach corner,$(CORNERS),$(corner)=$(VIEW_CHECKS)/model_$(corner).txt) \
+  --sdc $(foreach mode,$(MODES),$(mode)=$(VIEWS)/alic_$(mode).sdc) \
+  --flat $(foreach report,$(FLAT_REPORTS),$(patsubst flat_%.txt,%,$(notdir $(report)))=$(report))
+
+views-check: lef lib netlist spef sdc $(FLAT_REPORTS) $(MODEL_REPORTS)
+	$(CHECK_VIEWS)
+
+views-check-lef: lef
+	$(CHECK_VIEWS) --sections lef
 
 # feed points of the SoC bump grid, committed for sign-off
 power-sources: $(FINAL).def

@@ -1,4 +1,4 @@
-include = ["signoff/alic.limits.toml", "signoff/alic.power.toml", "signoff/alic.faults.toml", "signoff/alic.stop_faults.toml"]
+include = ["signoff/alic.limits.toml", "signoff/alic.power.toml", "signoff/alic.faults.toml", "signoff/alic.stop_faults.toml", "signoff/alic.views_faults.toml"]
 design = "design.json"
 
 # build folder, for runs on a trial layout
