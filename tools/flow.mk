@@ -114,6 +114,8 @@ $(eval $(call equivalence,place,$(LAYOUT)/3_place.v))
 
 # sign-off runs
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# --release and --record for a release run
+SIGNOFF_FLAGS ?=
 
 signoff-early-synth: $(SYNTH)/alic.v
 	$(SIGNOFF) --early $< --out $(BUILD)/signoff/alic.early-synth
@@ -125,7 +127,7 @@ signoff-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/alic.bench
 
 signoff-full: $(FINAL).gds $(FINAL).def $(SYNTH)/alic.v
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # hand-off views
 MODES := func shift capture
