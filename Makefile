@@ -13,7 +13,7 @@ include tools/size.mk
 
 .PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
 .PHONY: gds lef lib netlist spef sdc views-check views-check-lef power-sources
-.PHONY: occ taps xstate scan clocks vt outline
+.PHONY: occ taps xstate scan clocks vt outline floorplan-check
 
 # flow stages
 synth: $(SYNTH)/alic.v
@@ -104,8 +104,12 @@ pictures: $(FINAL).def
 	  || { tail -20 $(PICTURES)/pictures.log; exit 1; }
 	@grep '^wrote ' $(PICTURES)/pictures.log
 
-# Every check runs even after one has failed, and the target fails if any did.
-SIGNOFF_CHECKS := signoff-full occ taps xstate scan clocks vt
+floorplan-check: $(LAYOUT)/3_place.def
+	python3 scripts/check_floorplan.py $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/1_floorplan.def
+
+# Every check runs even after one has failed, and the target fails if any did. The view checks read the
+# whole sign-off run, so they come after it.
+SIGNOFF_CHECKS := signoff-full test model floorplan-check occ taps xstate scan clocks vt views-check
 
 signoff: eco
 	@failed=""; \
@@ -115,5 +119,4 @@ signoff: eco
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
-ci: test signoff-bench place eqcheck-place signoff-early-place
-	python3 scripts/check_floorplan.py $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/1_floorplan.def
+ci: test signoff-bench place eqcheck-place signoff-early-place floorplan-check
