@@ -32,10 +32,29 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# memories: the core straps on M5 and M6 run over them and reach their M4 rails
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters -orient {R0 MY} \
+# capture and weight memories: the core straps on M5 and M6 run over them and reach their M4 rails
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} -orient {R0 MY} \
   -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# FIFO register files
+# Each draws about 6.5 mW over 234 um2, at least four times the density of the other memories. With the core
+# straps alone, two M5 straps of a net cross one and meet its M4 rails 2 to 3 um from the middle, where the
+# drop analysis draws the current, and that gave the worst drop of the block. Their own grid lays M5 straps
+# across the whole array and a pair of M7 stacks over its middle, tied to the core M6 and M8 straps. It has no
+# halo, so that the core M7 stacks beside the macro stay whole.
+set fifo_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_64x64] getWidth]]
+set strap_pair [expr {2 * 0.12 + 0.072}]
+set fifo_straps [expr {int(($fifo_width - $strap_pair) / $fifo_strap_pitch) + 1}]
+set fifo_margin [expr {($fifo_width - ($fifo_straps - 1) * $fifo_strap_pitch - $strap_pair) / 2}]
+define_pdn_grid -name fifo -voltage_domains CORE -macro -cells fakeregfile_64x64 -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch $fifo_strap_pitch -offset [expr {$fifo_margin + 0.06}]
+add_pdn_stripe -grid fifo -layer M7 -width $stack_width -spacing $stack_width -pitch $fifo_width \
+  -offset [expr {$fifo_width / 2 - $stack_width}]
+add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}
+add_pdn_connect -grid fifo -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid fifo -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

@@ -88,6 +88,8 @@ set pin_layer_we M4
 set strap_pitch 5.4
 set mesh_pitch 21.6
 set mesh_width 1.6
+# M5 strap pitch over the FIFO register files, for each net
+set fifo_strap_pitch 1.2
 
 # placement
 # denser than the platform's 0.60, because with the correlation fence where the unit wants to be this gave
