@@ -421,7 +421,9 @@ Power
 
 Standard-cell rails run on M1 and M2 and straps on M5 and M6. M7 carries signals and the via stacks between M6 and M8. M8 and M9 carry the mesh that the SoC grid joins. The macro power pins on M4 join the M5 and M6 straps over each macro. The static drop is limited to 3% of the supply on each rail at the SS corner, fed at the SoC grid's connection points described in the integration notes.
 
-For the drop analysis the macros are taken at 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64``. These figures, and every timing figure through the abstract SRAM views, are estimates.
+The FIFO register files draw the most current for their area, about four times that of a capture macro. Each has a grid of its own: seven M5 straps of each net at a 1.2 um pitch across the array, tied to its M4 rails and to the M6 straps, and one M7 stack over its middle up to the M8 straps. With the core straps alone, two M5 straps a net met the rails, and the stacks stood beside the macro, so most of the drop built up inside its outline.
+
+The drop analysis takes each macro's power from its typical-only Liberty view on the workload and adds 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64``. These figures, and every timing figure through the abstract SRAM views, are estimates.
 
 Test
 ----
