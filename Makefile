@@ -10,6 +10,7 @@ include tools/x_state.mk
 include tools/scan.mk
 include tools/faults.mk
 include tools/size.mk
+include tools/mutants.mk
 
 .PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
 .PHONY: gds lef lib netlist spef sdc views-check views-check-lef power-sources
@@ -109,7 +110,7 @@ floorplan-check: $(LAYOUT)/3_place.def
 
 # Every check runs even after one has failed, and the target fails if any did. The view checks read the
 # whole sign-off run, so they come after it.
-SIGNOFF_CHECKS := signoff-full test model floorplan-check occ taps xstate scan clocks vt views-check
+SIGNOFF_CHECKS := signoff-full test model mutants floorplan-check occ taps xstate scan clocks vt views-check
 
 signoff: eco
 	@failed=""; \

@@ -196,12 +196,14 @@ The engine runs on ``clk_dp`` and serves the channels in turn. For each channel 
    Each complex product is exact and shifted right by 15. A negative left shift is an arithmetic right shift. If any S_bb is zero or negative, the word is left alone.
 4. The engine reads the word (c, s) in an idle slot, adds dw with 16-bit saturation, and writes it back in a later idle slot. The write-back is skipped if the word is not valid when read, and dropped and counted if a ring write commit reached the same word in between.
 
+Two parts of the solver matter only at the edge of its range. Every q of a diagonal term is at most 2^19, so with ``LAMBDA`` at most 14 the term stays at or below 2^33 and reaches it only after some 230,000 entries (about 900 blocks) of full-scale transmit samples. The octaves of n_b from 33 up are therefore reached in no run of practical length. The sign test of S11 never decides alone, because |x5| <= |x3| for every sample, so S11 >= S22 at all times and S22 > 0 implies S11 > 0. Both are kept so that the solver is correct for any correlation it is given, and a unit test of the solver covers every n_b from 0 to 34 and every sign of each diagonal term.
+
 LAMBDA sets the forgetting factor 1 - 2^-LAMBDA of R (reset value 6, 0 to 14). MU scales the step (reset value 14). The loop gain of one block is N x 2^(12 - MU - LAMBDA), where N is the number of entries of state s in the block. Because the power-of-two divisor lies between half the diagonal term and the term itself, the update is stable for a gain of at most 1. The reset values give a gain of 1 for a block whose 256 entries all carry one state, and less otherwise. The engine runs one block per ``ENG_CMD`` write, or continuously while ``CTRL.adapt_en`` is set, taking the channels in turn and advancing each channel's state after every block.
 
 Register ring
 -------------
 
-Control and status go through a node on the SoC's register ring, clocked by ``clk_ring`` (100 MHz). The protocol and the register map are in the interface document. The ring registers hold the master copy of the configuration. The configuration of the ``clk_dp`` domain (``CTRL``, ``PAIR_DEPTH``, ``ENG_PARAM``) crosses as one bundle by a four-phase request and acknowledge handshake with the data held. ``TX_CTRL`` crosses to ``clk_tx`` the same way. Status crosses back as snapshots that the node requests continuously. Weight words and capture entries are moved by commands through the same kind of handshake.
+Control and status go through a node on the SoC's register ring, clocked by ``clk_ring`` (100 MHz). The protocol and the register map are in the interface document. The ring registers hold the master copy of the configuration. The configuration of the ``clk_dp`` domain (``CTRL``, ``PAIR_DEPTH``, ``ENG_PARAM``) crosses as one bundle by a four-phase request and acknowledge handshake with the data held. The node sends the bundle once for each write and after each reset, so the handshake is idle between writes. A write is stored one ``clk_ring`` cycle after the node takes in its data word, the request rises in the next cycle, and the ``clk_dp`` domain loads the new values three of its cycles later. At the nominal clocks every receive sample that arrives 25 ns or more after the data word was taken in therefore sees the write, unless a transfer of the bundle was still in flight, which the write then waits for. ``TX_CTRL`` crosses to ``clk_tx`` the same way. Status crosses back as snapshots that the node requests continuously. Weight words and capture entries are moved by commands through the same kind of handshake.
 
 Clocks
 ------

@@ -41,6 +41,7 @@ module alic_tb;
   logic clk_tx = 1'b0;
   logic clk_ring = 1'b0;
   logic scan_clk = 1'b0;
+  logic scan_pulse = 1'b0;
   logic rst_dp_n = 1'b0;
   logic rst_tx_n = 1'b0;
   logic rst_ring_n = 1'b0;
@@ -72,7 +73,7 @@ module alic_tb;
     .clk_dp(clk_dp),
     .clk_tx(clk_tx),
     .clk_ring(clk_ring),
-    .scan_clk(scan_clk),
+    .scan_clk(scan_clk | scan_pulse),
     .rst_dp_n(rst_dp_n),
     .rst_tx_n(rst_tx_n),
     .rst_ring_n(rst_ring_n),
@@ -1523,6 +1524,8 @@ module alic_tb;
   task automatic test_weight_switch();
     weights_t weights, back;
     logic [31:0] data;
+    int first, checked;
+    realtime taken;
 
     // channels 2 and 3 without weights
     start_up();
@@ -1549,6 +1552,31 @@ module alic_tb;
     end
     read_weights(5'(3 * 8 + 2), back);
     if (back !== sb_weight[26]) fail("weight word 26 reads back wrong");
+
+    // cancellation switched off, timed from the clk_ring edge that takes in the data word
+    wait_ns(300.0);
+    sb_strict = 1'b0;
+    first = rx_count;
+    ring_hold();
+    ring_send.push_back({NODE_ID, 1'b0, 1'b1, 6'h0, REG_CTRL});
+    ring_send.push_back(32'h0);
+    wait (ring_send.size() == 0);
+    @(posedge clk_ring);
+    taken = $realtime;
+    ring_collect(1);
+    if (ring_answer_header.size() != 1 || ring_answer_header[0][21:20] !== OK) fail("CTRL write not answered OK");
+    ring_release();
+    wait_ns(200.0);
+    checked = 0;
+    for (int index = first; index < rx_count; index++) begin
+      if (rx_time_record[index & MASK] < taken + 25.0 || rx_time_record[index & MASK] > taken + 150.0) continue;
+      checked++;
+      if (rx_out_record[index & MASK] !== {rx_q_record[index & MASK], rx_i_record[index & MASK]}) begin
+        fail($sformatf("rx %0d sent %0.2f ns after the CTRL write was taken in was still cancelled", index,
+                       rx_time_record[index & MASK] - taken));
+      end
+    end
+    if (checked < 50) fail($sformatf("only %0d samples after the CTRL write", checked));
     traffic(1'b0);
     wait_outputs();
   endtask
@@ -2209,6 +2237,14 @@ module alic_tb;
     scan_en = 1'b0;
   endtask
 
+  // one scan_clk pulse while the generator is held, rising at a clk_ring fall, away from every port change
+  task automatic scan_clock_pulse();
+    @(negedge clk_ring);
+    scan_pulse = 1'b1;
+    wait_ns(5.0);
+    scan_pulse = 1'b0;
+  endtask
+
   task automatic read_level(output int level);
     logic [31:0] data;
     wait_ns(400.0);
@@ -2279,6 +2315,24 @@ module alic_tb;
       capture(LATENCY + 2);
       expect_output(third, $sformatf("after captures with occ_enable %b", occ_enable));
     end
+
+    // slow capture on scan_clk
+    // With no OCC enabled both rest on scan_clk, and with scan_en low the scan flops of a netlist take their
+    // functional inputs. The transmit and ring ports are held still, because their domains see these pulses too.
+    occ_enable = 2'b00;
+    tx_manual = 1'b1;
+    ring_manual = 1'b1;
+    ring_in_valid = 1'b0;
+    scan_en = 1'b0;
+    wait_ns(30.0);
+    for (int count = 1; count <= LATENCY + 1; count++) begin
+      scan_clock_pulse();
+      expect_output(count <= LATENCY ? third : fourth, $sformatf("after %0d scan_clk pulses without an OCC", count));
+    end
+    scan_en = 1'b1;
+    wait_ns(30.0);
+    tx_manual = 1'b0;
+    ring_manual = 1'b0;
 
     // back to functional clocking
     leave_test_mode();
