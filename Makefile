@@ -108,15 +108,19 @@ pictures: $(FINAL).def
 floorplan-check: $(LAYOUT)/3_place.def
 	python3 scripts/check_floorplan.py $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/1_floorplan.def
 
-# Every check runs even after one has failed, and the target fails if any did. The view checks read the
-# whole sign-off run, so they come after it.
-SIGNOFF_CHECKS := signoff-full test model mutants floorplan-check occ taps xstate scan clocks vt views-check
+# Every check runs even after one has failed, and the target fails if any did. The whole sign-off run goes on
+# beside the own checks, and the view checks read it, so they come last.
+OWN_CHECKS := test model mutants floorplan-check occ taps xstate scan clocks vt
 
 signoff: eco
 	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
+	$(MAKE) --no-print-directory signoff-full > $(BUILD)/signoff-full.out 2>&1 & full=$$!; \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$full || failed="$$failed signoff-full"; \
+	cat $(BUILD)/signoff-full.out; \
+	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 

@@ -1,66 +1,251 @@
-Integration notes
-=================
+Osimo-ALIC integration notes
+============================
 
-``alic`` is delivered as a hard block with its GDS, LEF abstract, Liberty views at SS and FF, gate-level netlist, SPEF and the constraints of its three modes. These notes state what the SoC must provide around it.
+``alic`` is the adjacent leakage interference canceller of the modem SoC, placed between the receive channelizer and the OFDM demodulators. It is delivered as one flat hard block in ASAP7. The layout of the final sign-off run (commit c83dd17, SIGNOFF PASS) has a die of 219.780 x 147.960 um with a core of 215.460 x 143.640 um, 45,806 placed cells and 12 SRAM macros. Its function, clocking and resets are specified in the Osimo-ALIC specification, and what is seen at its ports and registers in the Osimo-ALIC interface.
 
 Placement in the SoC
 --------------------
 
-The receive input and the cancelled output are on the north edge, toward the channelizer and the demodulators. The transmit input and ``clk_tx`` are on the west edge, toward the modulator. The register ring, the scan ports, the resets and the test controls are on the south edge. ``clk_dp`` enters on the north edge and ``clk_ring`` and ``scan_clk`` on the south edge.
+Each interface sits on the edge that faces the logic it serves. The pin sides and layers below are those of the final sign-off run's layout.
 
-Signals inside the block use M1 to M7. M8 and M9 carry the block's power mesh, which the SoC grid joins from above. The SoC may route over the block on layers above M9 only.
+.. list-table:: pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pin layer
+   * - north
+     - ``clk_dp``, ``rx_*``, ``out_*``
+     - M5
+   * - west
+     - ``clk_tx``, ``tx_*``
+     - M4
+   * - south
+     - ``clk_ring``, ``ring_*``, ``scan_clk``, ``scan_*``, ``test_mode``, ``occ_*``, ``rst_*``
+     - M5
+
+Signals inside the block route on M1 to M7, and M8 and M9 carry the block's power mesh over the whole outline. The SoC therefore routes no signal over the block on M1 to M9.
+
+Hand-off views
+--------------
+
+Every view is built from the ECO stage's database (``build/layout/7_eco``), which is the database that sign-off judged. The make targets write into ``build/views/``.
+
+.. list-table:: hand-off views
+   :header-rows: 1
+
+   * - view
+     - make target
+     - build path
+     - run
+   * - GDS
+     - ``make gds``
+     - ``build/views/alic.gds``
+     - final sign-off run
+   * - LEF abstract
+     - ``make lef``
+     - ``build/views/alic.lef``
+     - final sign-off run
+   * - Liberty at SS, TT and FF
+     - ``make lib``
+     - ``build/views/alic_SS.lib``, ``alic_TT.lib``, ``alic_FF.lib``
+     - final sign-off run
+   * - gate-level netlist
+     - ``make netlist``
+     - ``build/views/alic.v``
+     - final sign-off run
+   * - SPEF
+     - ``make spef``
+     - ``build/views/alic.spef``
+     - final sign-off run
+   * - SDC of ``func``, ``shift`` and ``capture``
+     - ``make sdc``
+     - ``build/views/alic_func.sdc``, ``alic_shift.sdc``, ``alic_capture.sdc``
+     - final sign-off run
+
+The LEF abstract is written in the same step as the SS Liberty view. The Liberty views model the ``func`` mode and are written from a copy of the constraints without driving cells, so the SoC adds its own drivers. The ``shift`` and ``capture`` modes are timed with their SDC files and the netlist and SPEF. The kit has no layout for the three memories, so their cells are empty in the GDS and the SoC must merge the memory layouts before its own DRC and LVS.
 
 Clocks
 ------
 
-.. list-table::
+.. list-table:: clocks
    :header-rows: 1
 
    * - clock
      - period
-     - note
+     - source
    * - ``clk_dp``
      - 1.000 ns
-     - from the receive PLL
+     - receive PLL
    * - ``clk_tx``
-     - 1.2207 ns
-     - from the transmit PLL, locked to the same reference as the receive PLL
+     - 1.2207 ns (819.2 MHz)
+     - transmit PLL, locked to the same reference as the receive PLL
    * - ``clk_ring``
      - 10 ns
-     - register ring
+     - register ring, asynchronous to both PLL clocks
    * - ``scan_clk``
      - 10 ns
-     - tester, test mode only
+     - tester, used in test mode only
 
-Each fast clock passes the block's own OCC, a clock gate and an AND-OR multiplexer, before its tree. The insertion delay from each fast clock port to the registers and macros behind it is at most 350 ps in ``func`` and ``capture``, and the SoC tree balances the block against the channelizer and the demodulators with that figure. The measured figures are in the README of the repository.
+Every register of the block captures on the rising edge. Each fast clock passes the block's own OCC (a clock gate and an AND-OR multiplexer) before its tree. The insertion delay from each fast clock port to the registers and macro clock pins behind the OCC output, the OCC included, is at most 350 ps and the skew at most 80 ps in ``func`` and ``capture`` (Osimo-ALIC specification, Insertion delay and skew). The SoC tree balances ``clk_dp`` against the channelizer and the demodulators, and ``clk_tx`` against the logic that drives ``tx_*``, with the figures below. They come from the project's insertion and skew script on the layout of the final sign-off run, and are identical in ``func`` and ``capture``.
 
-Sample interfaces
------------------
+.. list-table:: clock arrival behind each OCC, final sign-off run
+   :header-rows: 1
 
-The channelizer must send receive samples with a running count within 20 samples of 0.8192 per ``clk_dp`` cycle, and both sample streams must carry the channels in the same order. Port budgets are 400 ps on ``rx_*``, 650 ps on ``tx_*`` and 450 ps on ``out_*``, counted from the mean clock arrival at the port registers. Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+   * - clock
+     - corner
+     - insertion (latest sink)
+     - earliest sink
+     - skew
+   * - ``clk_dp``
+     - SS
+     - 274.8 ps
+     - 255.1 ps
+     - 19.7 ps
+   * - ``clk_dp``
+     - FF
+     - 174.8 ps
+     - 158.2 ps
+     - 16.7 ps
+   * - ``clk_tx``
+     - SS
+     - 184.3 ps
+     - 176.0 ps
+     - 8.2 ps
+   * - ``clk_tx``
+     - FF
+     - 114.9 ps
+     - 107.7 ps
+     - 7.2 ps
 
-Register ring
--------------
+The latest ``clk_dp`` sink is the clock pin of a capture macro and the earliest ``clk_tx`` sink is the write clock pin of a FIFO macro. The OCC control registers sit ahead of the gate and are not counted.
 
-The node answers identifier 0x41 and forwards every word with a latency of two ``clk_ring`` cycles. Its ports have 4.0 ns each way. A ring master should wait for ``CMD_STATUS.busy`` to fall before it issues the next weight or capture command.
+Port timing
+-----------
+
+Every sample and ring port has its register next to the pin. Budgets are counted from the mean arrival of the reference clock's rising edge at the port registers. An input budget is the time after that edge by which the signal must be at the pin, and an output budget is the time that the SoC keeps before the next edge. Every input must be stable until the edge (minimum input delay 0), and no output changes before it (minimum output delay 0). The sign-off constraints drive every input, clock ports included, with ``BUFx4_ASAP7_75t_R`` and load every input and output with 5 fF.
+
+.. list-table:: port budgets
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - reference clock
+     - budget
+     - modes
+     - driver and load
+   * - receive samples
+     - ``rx_valid``, ``rx_chan[1:0]``, ``rx_i[13:0]``, ``rx_q[13:0]``
+     - ``clk_dp`` rising
+     - input 400 ps
+     - ``func``, ``capture``
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - transmit samples
+     - ``tx_valid``, ``tx_chan[1:0]``, ``tx_occ[2:0]``, ``tx_i[11:0]``, ``tx_q[11:0]``
+     - ``clk_tx`` rising
+     - input 650 ps
+     - ``func``, ``capture``
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - output samples
+     - ``out_valid``, ``out_chan[1:0]``, ``out_i[13:0]``, ``out_q[13:0]``
+     - ``clk_dp`` rising
+     - output 450 ps
+     - ``func``, ``capture``
+     - 5 fF
+   * - register ring
+     - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``, ``ring_out_data[31:0]``
+     - ``clk_ring`` rising
+     - input 4.0 ns, output 4.0 ns
+     - ``func``
+     - ``BUFx4_ASAP7_75t_R`` on inputs, 5 fF
+   * - scan data
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_clk`` rising
+     - input 2.0 ns, output 2.0 ns
+     - ``shift``
+     - ``BUFx4_ASAP7_75t_R`` on inputs, 5 fF
+   * - scan enable
+     - ``scan_en``
+     - ``scan_clk``
+     - 1.0 ns from the pin to every scan enable and clock-gate test enable, no hold check
+     - ``shift``, held low in ``func`` and ``capture``
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - test mode
+     - ``test_mode``
+     - static
+     - held by case analysis (0 in ``func``, 1 in ``shift`` and ``capture``), so no path from it is timed
+     - every mode
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - capture controls
+     - ``occ_enable[1:0]``, ``occ_two_pulses``
+     - static
+     - 1.0 ns from the pin, no hold check
+     - every mode
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - resets
+     - ``rst_dp_n``, ``rst_tx_n``, ``rst_ring_n``
+     - asynchronous
+     - 1.0 ns from the pin, no hold check
+     - every mode
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+
+In the modes that a row does not list, its ports capture nothing or are not read. There the constraints bound each port path to 1.0 ns and check no hold, so the SoC needs no timing on them. A 1.0 ns bound is a limit on the wire and logic inside the block, not a budget for the SoC.
+
+Sample streams
+--------------
+
+Both sample streams carry the channels in the order 0, 1, 2, 3. The channelizer must send at most one receive sample a cycle, and the running count of valid receive samples from any cycle to any later cycle must stay within 20 samples of 0.8192 per ``clk_dp`` cycle (Osimo-ALIC interface, Sample streams). Every valid receive sample leaves on ``out_*`` exactly 8 ``clk_dp`` cycles later with its channel tag, as the bench of the final sign-off run measured. No sample is dropped, reordered or delayed further, and a sample that cannot be cancelled leaves unchanged.
+
+Register ring and bring-up
+--------------------------
+
+The node answers identifier 0x41, so no other node on the SoC ring may use it. Every word leaves on ``ring_out_*`` exactly two ``clk_ring`` cycles after it arrives, whether the packet is for this node or not. A packet is a header and a data word, laid out as the header word table in the Register ring section of the Osimo-ALIC interface shows. A write of ``CTRL`` with ``cancel_en`` set, for example, is the header 0x4140_0001 followed by the data word 0x0000_0001. The node answers in place, with bit 23 of the header set and the status in bits 21:20. Register addresses, fields and reset values are those of the register table in the Registers section of the interface.
+
+The block is brought up from the register ring as follows.
+
+1. Hold ``test_mode`` and ``scan_en`` low. With ``clk_dp``, ``clk_tx`` and ``clk_ring`` running, assert ``rst_dp_n``, ``rst_tx_n`` and ``rst_ring_n`` for at least 100 ns and release them in any order (Osimo-ALIC interface, After a reset).
+2. Read ``ID`` (0x00). Bits 7:0 give ``TAPS``, which sets how many ``WBUF`` registers a weight word takes (3 x ``TAPS``, so ``WBUF0`` to ``WBUF5`` at 0x08 to 0x0D for the delivered ``TAPS`` = 2). ``ID`` is answered even while a domain is in reset.
+3. Read ``PAIR_STATUS`` (0x20, ``clk_dp`` domain) and ``CNT_OVERFLOW`` (0x22, ``clk_tx`` domain) until both are answered with status 0. Status 1 means that the node has not yet seen that domain's reset end, and the access must be repeated (Osimo-ALIC interface, Requests that meet).
+4. Write the configuration: ``PAIR_DEPTH`` (0x02) and ``ENG_PARAM`` (0x03) if their reset values (32 words, ``LAMBDA`` 6 and ``MU`` 14) do not suit, and ``TX_CTRL`` (0x04) with ``enable`` set. Each write is stored in the node at once and reaches its domain some hundreds of nanoseconds later (Osimo-ALIC interface, Configuration and status). A read returns the node's copy.
+5. Load the weights. For each of the 32 words at address {channel, state}, write ``WBUF0`` to ``WBUF5`` with {wi, wr} of weight k = b x ``TAPS`` + t, then write ``WCMD`` (0x11) with bit 8 set and the address in bits 4:0. Wait until ``CMD_STATUS`` (0x12) reads busy low, and check that bit 1 is clear. While busy is high, writes to ``WBUF``, ``WCMD`` and ``ENG_CMD`` are answered busy (status 2) and must be repeated (Osimo-ALIC interface, Weight and capture access). ``WVALID`` (0x27) then has bit {channel, state} set for every word written. The engine updates only valid words, so every word that is to adapt must be written first, with zeros if no earlier solution is known.
+6. Start pairing by writing ``CTRL`` (0x01) with ``cancel_en`` (bit 0) set. Read ``PAIR_STATUS`` until bits 1:0 read 2 (locked) and bit 2 (offset valid) is set. From then on every paired sample whose weight word is valid is cancelled. Read ``WVALID`` again to confirm that no word lost its valid bit before the lock.
+7. Start adaptation by writing ``CTRL`` with ``cancel_en`` and ``adapt_en`` (bit 1) set, or run single blocks by writing ``ENG_CMD`` (0x05) with a channel and an occupancy state. ``ENG_STATUS`` (0x26) counts finished blocks and dropped write-backs, and ``CNT_UNDERFLOW``, ``CNT_OVERFLOW``, ``CNT_MISMATCH``, ``CNT_UNCANCELLED`` and ``CNT_RESTART`` (0x21 to 0x25) count the events of the pairing.
+
+A ring write of a weight word while the filter and the engine are running is ordered as the table of the Requests that meet section of the Osimo-ALIC interface states. A sample sees the old or the new word, and every later sample sees the new one.
+
+Every weight valid bit is cleared when the pairing offset is dropped, which happens on a channel mismatch, on a transmit reset and when ``CTRL.cancel_en`` is cleared (Osimo-ALIC specification, Pairing). ``WVALID`` then reads zero and samples pass uncancelled. The weight memory keeps its contents, so the ring master can read each word back (``WCMD`` with bit 8 clear) and commit it again, or load new words as in step 5.
 
 Resets
 ------
 
-The three resets are asynchronous, active low, and must be asserted for at least 100 ns with every clock running. They may be asserted in any combination and released in any order. In test mode the reset synchronizers are bypassed and the tester drives the resets.
+The three resets are asynchronous and active low. Each must be asserted for at least 100 ns with every clock running, and they may be asserted in any combination and released in any order (Osimo-ALIC specification, Resets). No port accepts a transfer while the logic behind it is in reset, and ``out_valid`` is low while ``rst_dp_n`` is asserted. After a reset of one domain alone the ring master goes on as follows.
+
+.. list-table:: ring master after a reset of one domain
+   :header-rows: 1
+
+   * - reset
+     - what the block does
+     - what the ring master does
+   * - ``rst_dp_n``
+     - The node sends the configuration again, and pairing restarts when it arrives. Weight valid bits and correlation estimates are cleared.
+     - Waits for status 0 from ``clk_dp`` registers, then repeats step 5.
+   * - ``rst_tx_n``
+     - The node sends ``TX_CTRL`` again. The FIFO is flushed, the offset is dropped and weight valid bits are cleared. Pairing locks again by itself.
+     - Waits for status 0 from ``clk_tx`` registers, then repeats step 5.
+   * - ``rst_ring_n``
+     - Every ring register except ``WBUF`` returns to its reset value, and the reset configuration stops cancellation and disables the transmit side.
+     - Repeats steps 4 to 7.
+
+In test mode the reset synchronizers are bypassed and the tester drives the resets directly.
 
 Power
 -----
 
-The block has one supply net ``VDD`` and one ground ``VSS``. Cells take them from rails on M1 and M2, which join
-straps on M5 and M6 at a 5.4 um pitch. Above them a mesh of 1.6 um straps on M8 (east to west) and M9 (north to
-south) has one VDD and one VSS strap every 10.8 um, and 0.544 um M7 straps under the M9 straps carry the via
-stacks from M6 up to the mesh. The memories take their M4 supply pins from the M5 and M6 straps that run over
-them. The SoC joins the block on M9 only.
+The block has one supply net ``VDD`` and one ground ``VSS``, and its supply pins are the M9 straps of the mesh. Cells take the supply from rails on M1 and M2, which join straps on M5 and M6 at a 5.4 um pitch. Above them a mesh of 1.6 um straps on M8 (east to west) and M9 (north to south) has one VDD and one VSS strap every 10.8 um, and 0.544 um M7 straps under the M9 straps carry the via stacks from M6 up to the mesh. The memories take their M4 supply pins from the M5 and M6 straps that run over them. The SoC joins the block on M9 only.
 
 The drop analysis feeds the mesh at the SoC's bumps and nowhere else. The bump array assumed over the block is:
 
-.. list-table::
+.. list-table:: bump array over the block
    :header-rows: 1
 
    * - item
@@ -72,26 +257,17 @@ The drop analysis feeds the mesh at the SoC's bumps and nowhere else. The bump a
    * - pad
      - 16 um square
    * - bumps over the block
-     - 20 VDD, 15 VSS
+     - 20 VDD in four rows, 15 VSS in three rows
    * - first VDD bump, in block coordinates
-     - (10.76, 9.32) um
+     - (10.76, 9.18) um
 
-The pitch follows from the block's size of about 220 x 148 um. It is four times the M9 strap pitch, so that every
-VDD bump lies over a VDD strap and a VSS strap runs 3.2 um from the centre of every VSS bump, inside its pad. It is
-also the coarsest such multiple that puts at least three rows of each rail over the block's 148 um height. At
-64.8 um the VSS rail would get two rows. The 16 um pads leave 14.5 um between neighbouring pads on the 30.5 um
-diagonal. The SoC must place the block so that its bumps fall as in the table.
+The pitch is four times the M9 strap pitch of each rail, so every VDD bump lies over a VDD strap and a VSS strap runs 3.2 um from the centre of every VSS bump, inside its pad. It is also the coarsest such multiple that puts at least three rows of each rail over the block's height, because at 54 um the VSS rail would get only two rows. A VDD pad and its nearest VSS pads are 21.6 um apart in each direction, which leaves 5.6 um between their edges. The SoC must place the block so that its bumps fall as in the table.
 
-Each pad joins every strap of its rail that runs under it, and the sign-off configuration feeds the mesh at
-points 2 um apart along those straps over the length of the pad. Because M9 is thin, a single point for each bump
-would read about twice the drop. The points are generated from the routed layout by ``make power-sources``, which
-must be run again when the outline or the mesh changes.
+Each pad joins every strap of its rail that runs under it. The sign-off configuration feeds the mesh at points 2 um apart along those straps over the length of the pad, 180 points on VDD and 270 on VSS in the final sign-off run. The points are generated from the routed layout by ``make power-sources``, which must be run again when the outline or the mesh changes.
 
-The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V), with the power of the workload run (83 mW). The
-memories are taken at 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each
-``fakeregfile_64x64``, so the figures below are estimates.
+The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The final sign-off run took the power of the workload run at SS, 82.4 mW, of which 63.6 mW is in the memories by their Liberty views.
 
-.. list-table::
+.. list-table:: static drop at SS, final sign-off run
    :header-rows: 1
 
    * - rail
@@ -101,16 +277,99 @@ memories are taken at 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fake
    * - VDD
      - 18.5 mV (2.93%)
      - ``u_fifo.u_ram_lo.u_macro``
-     - 8.9 mV
+     - 10.0 mV
    * - VSS
-     - 13.3 mV (2.10%)
+     - 13.6 mV (2.16%)
      - ``u_fifo.u_ram_hi.u_macro``
-     - 6.7 mV
+     - 6.8 mV
 
-The FIFO macros draw the most current for their area, and their supply pins see the worst drop. In a hierarchy
-the drops of the levels add, so the SoC's own budget must leave this share to the block.
+The standard-cell column is read from the voltage maps of the same analysis. The FIFO macros draw the most current for their area, and their supply pins see the worst drop. The analysis holds the bumps at the ideal supply, so the drop of the SoC grid, the bumps and the package adds to these figures. The SoC's own budget must leave this share to the block.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` on ``scan_clk``. The reset synchronizers and the OCC control registers are not on the chains. In capture the tester selects one domain with ``occ_enable``, holds ``scan_clk`` low, and keeps ``scan_en`` low for at least 40 ns. A ``scan_clk`` edge may follow the rise of ``scan_en`` after 2 ns.
+In shift every scan register runs on ``scan_clk`` through eight chains from ``scan_in[k]`` to ``scan_out[k]``. The reset synchronizers and the OCC control registers are not on the chains. Each chain lies inside one clock domain, so it needs no lockup latch. A capture is made by the OCC of the domain that ``occ_enable`` selects, which passes one or two full pulses of its own PLL clock (Osimo-ALIC specification, OCC sequence and tester timing). The OCC counts on the ungated PLL clock, so the selected PLL must run at full rate throughout a capture.
+
+.. list-table:: test controls
+   :header-rows: 1
+
+   * - signal
+     - shift
+     - capture
+     - times the tester must keep
+   * - ``test_mode``
+     - 1
+     - 1
+     - set before a pattern and held through it, low in functional operation
+   * - ``scan_en``
+     - 1
+     - falls, then rises
+     - moves only while ``scan_clk`` is low, falls after ``scan_clk`` has gone low, stays low for at least 40 ns
+   * - ``occ_enable[1:0]``
+     - the value of the pattern
+     - 01 (``clk_dp``) or 10 (``clk_tx``)
+     - set before a pattern and held through it, never both bits set. An OCC whose bit is clear passes no pulse.
+   * - ``occ_two_pulses``
+     - the value of the pattern
+     - 0 for one pulse, 1 for two
+     - set before a pattern and held through it
+   * - ``scan_clk``
+     - 10 ns period, high for 5 ns and low for 5 ns as constrained
+     - held low
+     - low from before ``scan_en`` falls until ``scan_en`` rises, first edge at least 2 ns after ``scan_en`` rises
+
+The 40 ns covers the whole OCC sequence, which takes at most 17 PLL cycles (20.8 ns on ``clk_tx``). The shift data ports are timed at 2.0 ns against ``scan_clk``, as in the port budgets table.
+
+The chain lengths and domains below are the "scan chain" lines of the placement stage's log (``build/layout/3_place.log``) for the layout of the final sign-off run. The longest chain takes 1,245 ``scan_clk`` cycles to load, 12.45 us at 100 MHz.
+
+.. list-table:: scan chains, final sign-off run
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - domain
+     - flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_tx``
+     - 875
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk_dp``
+     - 1,245
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk_dp``
+     - 1,245
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk_ring``
+     - 512
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk_dp``
+     - 1,245
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk_dp``
+     - 1,245
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_dp``
+     - 1,245
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_dp``
+     - 1,243
+
+The ring chain captures nothing in ``capture``, because its domain stays on ``scan_clk``, which the tester holds low.
+
+Estimates
+---------
+
+The three memories have abstract, typical-only views, which serve at every corner. The following figures rest on them and are estimates:
+
+- Timing of every path that starts or ends at a memory. The constraints derate the memories' cell delays by 10% early and late, against 5% for the standard cells. The weight read takes 218 ps in the abstract view (Osimo-ALIC specification, Latency).
+- The clock arrival at the memory clock pins, whose load comes from the same views. The latest ``clk_dp`` sink and the earliest ``clk_tx`` sink are memory pins, so the insertion and skew figures of ``clk_dp`` and the skew of ``clk_tx`` depend on them.
+- The memory power, 63.6 mW of the 82.4 mW of the workload at SS in the final sign-off run.
+- The static drop, and most of all the drop at the FIFO macros, which is the worst on both rails. The Osimo-ALIC specification (Power) plans the memories at 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64``, 25 mW in all. The final sign-off run took their workload power from the Liberty views instead, which is the larger figure.
