@@ -6,6 +6,7 @@ MUTANT_DIR := $(BUILD)/mutants
 MUTANT_ROOT := $(shell realpath -m $(BUILD))/mutants
 UNIT_MUTANTS := 13 91
 PROVED_MUTANTS := 14
+MODEL_MUTANTS := 97 101
 SOLVE_TEST := tests/mutants/tb_engine_solve.sv
 
 .PHONY: mutants mutant-units mutant-proofs
@@ -57,7 +58,6 @@ $(MUTANT_DIR)/%/proof.done: $(MUTANT_DIR)/%/rtl.done tools/synth.tcl tools/eqche
 # that changes only the width of a clock pulse (97) or a macro read that nothing uses (101). The open model
 # checker proves these instead, on a miter of the original module and the mutated one that asserts equal
 # outputs at every step from a start of zeros.
-MODEL_MUTANTS := 97 101
 MODEL_SECONDS ?= 3600
 
 MODEL_97_MODULE := alic_occ
