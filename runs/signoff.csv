@@ -6,11 +6,11 @@ alic,core_area_um2,30948.7
 alic,die_area_um2,32518.6
 alic,excepted_endpoints,26926
 alic,exceptions,43
-alic,hold_slack_ns,0.007565
+alic,hold_slack_ns,0.007584
 alic,max_delays_ns,1
 alic,period_ns,1
-alic,power_mw,82.4495
-alic,setup_slack_ns,0.029839
+alic,power_mw,82.4521
+alic,setup_slack_ns,0.029037
 alic,synth_cells,42688
 alic,timed_endpoints,65012
-alic,wire_length_um,307024
+alic,wire_length_um,307015
