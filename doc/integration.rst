@@ -1,12 +1,12 @@
 Osimo-ALIC integration notes
 ============================
 
-``alic`` is the adjacent leakage interference canceller of the modem SoC, placed between the receive channelizer and the OFDM demodulators. It is delivered as one flat hard block in ASAP7. The layout of the final sign-off run (commit c83dd17, SIGNOFF PASS) has a die of 219.780 x 147.960 um with a core of 215.460 x 143.640 um, 45,806 placed cells and 12 SRAM macros. Its function, clocking and resets are specified in the Osimo-ALIC specification, and what is seen at its ports and registers in the Osimo-ALIC interface.
+``alic`` is the adjacent leakage interference canceller of the modem SoC, placed between the receive channelizer and the OFDM demodulators. It is delivered as one flat hard block in ASAP7. The layout of release 1.0 (commit b6f3c50, SIGNOFF PASS in the release run) has a die of 219.780 x 147.960 um with a core of 215.460 x 143.640 um, 45,806 placed cells and 12 SRAM macros. Its function, clocking and resets are specified in the Osimo-ALIC specification, and what is seen at its ports and registers in the Osimo-ALIC interface.
 
 Placement in the SoC
 --------------------
 
-Each interface sits on the edge that faces the logic it serves. The pin sides and layers below are those of the final sign-off run's layout.
+Each interface sits on the edge that faces the logic it serves. The pin sides and layers below are those of the release run's layout.
 
 .. list-table:: pins
    :header-rows: 1
@@ -41,29 +41,31 @@ Every view is built from the ECO stage's database (``build/layout/7_eco``), whic
    * - GDS
      - ``make gds``
      - ``build/views/alic.gds``
-     - final sign-off run
+     - release run
    * - LEF abstract
      - ``make lef``
      - ``build/views/alic.lef``
-     - final sign-off run
+     - release run
    * - Liberty at SS, TT and FF
      - ``make lib``
      - ``build/views/alic_SS.lib``, ``alic_TT.lib``, ``alic_FF.lib``
-     - final sign-off run
+     - release run
    * - gate-level netlist
      - ``make netlist``
      - ``build/views/alic.v``
-     - final sign-off run
+     - release run
    * - SPEF
      - ``make spef``
      - ``build/views/alic.spef``
-     - final sign-off run
+     - release run
    * - SDC of ``func``, ``shift`` and ``capture``
      - ``make sdc``
      - ``build/views/alic_func.sdc``, ``alic_shift.sdc``, ``alic_capture.sdc``
-     - final sign-off run
+     - release run
 
-The LEF abstract is written in the same step as the SS Liberty view. The Liberty views model the ``func`` mode and are written from a copy of the constraints without driving cells, so the SoC adds its own drivers. The ``shift`` and ``capture`` modes are timed with their SDC files and the netlist and SPEF. The kit has no layout for the three memories, so their cells are empty in the GDS and the SoC must merge the memory layouts before its own DRC and LVS.
+The LEF abstract obstructs M1 to M9 over the whole die, keeps every signal pin on the layer and at the place that the DEF has, and gives ``VDD`` and ``VSS`` as the 20 M9 straps of each net. The SPEF is extracted from the ECO stage's DEF with the kit's rules and via resistances, as sign-off extracts it, and one file serves SS, TT and FF because the kit has one set of rules. The Liberty views model the ``func`` mode and are written one corner a session from a copy of the constraints without driving cells, so the SoC adds its own drivers. The ``shift`` and ``capture`` modes are delivered as their SDC files, to be timed with the netlist and SPEF. Each SDC is flat and sources nothing, and each port delay counts from the arrival at one named register clock pin, chosen to match the reference that sign-off takes at SS and at FF.
+
+``make views-check`` holds the views to the layout and to the sign-off run: the LEF against the DEF, the Liberty ports and arcs against the port budgets, and each SDC read back by OpenSTA with the netlist and SPEF, whose worst setup and hold slack must lie within 1 ps of the sign-off run's at SS and FF. OpenSTA passes no rising clock edge through an ICG cell whose enable is held high, by the when condition of the cell's clock arc in the kit's sequential libraries, so the OCC's clock gates would stop ``clk_dp`` and ``clk_tx`` in ``func``. The view checks read copies of those libraries with that condition removed (``build/views/liberty/``), and the SoC's timer needs the same copies. The kit has no layout for the three memories, so their cells are empty in the GDS and the SoC must merge the memory layouts before its own DRC and LVS.
 
 Clocks
 ------
@@ -87,9 +89,9 @@ Clocks
      - 10 ns
      - tester, used in test mode only
 
-Every register of the block captures on the rising edge. Each fast clock passes the block's own OCC (a clock gate and an AND-OR multiplexer) before its tree. The insertion delay from each fast clock port to the registers and macro clock pins behind the OCC output, the OCC included, is at most 350 ps and the skew at most 80 ps in ``func`` and ``capture`` (Osimo-ALIC specification, Insertion delay and skew). The SoC tree balances ``clk_dp`` against the channelizer and the demodulators, and ``clk_tx`` against the logic that drives ``tx_*``, with the figures below. They come from the project's insertion and skew script on the layout of the final sign-off run, and are identical in ``func`` and ``capture``.
+Every register of the block captures on the rising edge. Each fast clock passes the block's own OCC (a clock gate and an AND-OR multiplexer) before its tree. The insertion delay from each fast clock port to the registers and macro clock pins behind the OCC output, the OCC included, is at most 350 ps and the skew at most 80 ps in ``func`` and ``capture`` (Osimo-ALIC specification, Insertion delay and skew). The SoC tree balances ``clk_dp`` against the channelizer and the demodulators, and ``clk_tx`` against the logic that drives ``tx_*``, with the figures below. They come from the project's insertion and skew script on the layout of the release run, and are identical in ``func`` and ``capture``. The Liberty views carry the same trees as clock-pin latency, from the clock port to the registers at zero input transition and without the port driver: ``clk_dp`` 207.1 to 240.4 ps at SS and 135.5 to 158.3 ps at FF, ``clk_tx`` 128.9 to 145.9 ps at SS and 85.2 to 96.7 ps at FF, and ``clk_ring`` 107.0 to 117.8 ps at SS and 69.9 to 77.8 ps at FF. The SoC balances its tree to the Liberty figures when it times the block through its views.
 
-.. list-table:: clock arrival behind each OCC, final sign-off run
+.. list-table:: clock arrival behind each OCC, release run
    :header-rows: 1
 
    * - clock
@@ -99,23 +101,23 @@ Every register of the block captures on the rising edge. Each fast clock passes 
      - skew
    * - ``clk_dp``
      - SS
-     - 274.8 ps
-     - 255.1 ps
-     - 19.7 ps
+     - 274.0 ps
+     - 254.4 ps
+     - 19.6 ps
    * - ``clk_dp``
      - FF
-     - 174.8 ps
-     - 158.2 ps
+     - 174.4 ps
+     - 157.8 ps
      - 16.7 ps
    * - ``clk_tx``
      - SS
-     - 184.3 ps
-     - 176.0 ps
-     - 8.2 ps
+     - 184.4 ps
+     - 176.1 ps
+     - 8.3 ps
    * - ``clk_tx``
      - FF
-     - 114.9 ps
-     - 107.7 ps
+     - 115.0 ps
+     - 107.8 ps
      - 7.2 ps
 
 The latest ``clk_dp`` sink is the clock pin of a capture macro and the earliest ``clk_tx`` sink is the write clock pin of a FIFO macro. The OCC control registers sit ahead of the gate and are not counted.
@@ -194,7 +196,7 @@ In the modes that a row does not list, its ports capture nothing or are not read
 Sample streams
 --------------
 
-Both sample streams carry the channels in the order 0, 1, 2, 3. The channelizer must send at most one receive sample a cycle, and the running count of valid receive samples from any cycle to any later cycle must stay within 20 samples of 0.8192 per ``clk_dp`` cycle (Osimo-ALIC interface, Sample streams). Every valid receive sample leaves on ``out_*`` exactly 8 ``clk_dp`` cycles later with its channel tag, as the bench of the final sign-off run measured. No sample is dropped, reordered or delayed further, and a sample that cannot be cancelled leaves unchanged.
+Both sample streams carry the channels in the order 0, 1, 2, 3. The channelizer must send at most one receive sample a cycle, and the running count of valid receive samples from any cycle to any later cycle must stay within 20 samples of 0.8192 per ``clk_dp`` cycle (Osimo-ALIC interface, Sample streams). Every valid receive sample leaves on ``out_*`` exactly 8 ``clk_dp`` cycles later with its channel tag, as the bench of the release run measured. No sample is dropped, reordered or delayed further, and a sample that cannot be cancelled leaves unchanged.
 
 Register ring and bring-up
 --------------------------
@@ -241,7 +243,7 @@ In test mode the reset synchronizers are bypassed and the tester drives the rese
 Power
 -----
 
-The block has one supply net ``VDD`` and one ground ``VSS``, and its supply pins are the M9 straps of the mesh. Cells take the supply from rails on M1 and M2, which join straps on M5 and M6 at a 5.4 um pitch. Above them a mesh of 1.6 um straps on M8 (east to west) and M9 (north to south) has one VDD and one VSS strap every 10.8 um, and 0.544 um M7 straps under the M9 straps carry the via stacks from M6 up to the mesh. The memories take their M4 supply pins from the M5 and M6 straps that run over them. The SoC joins the block on M9 only.
+The block has one supply net ``VDD`` and one ground ``VSS``, and its supply pins are the M9 straps of the mesh. Cells take the supply from rails on M1 and M2, which join straps on M5 and M6 at a 5.4 um pitch. Above them a mesh of 1.6 um straps on M8 (east to west) and M9 (north to south) has one VDD and one VSS strap every 10.8 um, and 0.544 um M7 straps under the M9 straps carry the via stacks from M6 up to the mesh. The memories take their M4 supply pins from the M5 and M6 straps that run over them. Each FIFO register file has a grid of its own, with seven M5 straps of each net at a 1.2 um pitch and one M7 stack over its middle, because it draws about four times the current of a capture macro for its area. The SoC joins the block on M9 only.
 
 The drop analysis feeds the mesh at the SoC's bumps and nowhere else. The bump array assumed over the block is:
 
@@ -263,11 +265,11 @@ The drop analysis feeds the mesh at the SoC's bumps and nowhere else. The bump a
 
 The pitch is four times the M9 strap pitch of each rail, so every VDD bump lies over a VDD strap and a VSS strap runs 3.2 um from the centre of every VSS bump, inside its pad. It is also the coarsest such multiple that puts at least three rows of each rail over the block's height, because at 54 um the VSS rail would get only two rows. A VDD pad and its nearest VSS pads are 21.6 um apart in each direction, which leaves 5.6 um between their edges. The SoC must place the block so that its bumps fall as in the table.
 
-Each pad joins every strap of its rail that runs under it. The sign-off configuration feeds the mesh at points 2 um apart along those straps over the length of the pad, 180 points on VDD and 270 on VSS in the final sign-off run. The points are generated from the routed layout by ``make power-sources``, which must be run again when the outline or the mesh changes.
+Each pad joins every strap of its rail that runs under it. The sign-off configuration feeds the mesh at points 2 um apart along those straps over the length of the pad, 180 points on VDD and 270 on VSS in the release run. The points are generated from the routed layout by ``make power-sources``, which must be run again when the outline or the mesh changes.
 
-The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The final sign-off run took the power of the workload run at SS, 82.4 mW, of which 63.6 mW is in the memories by their Liberty views.
+The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The release run took the power of the workload run at SS, 82.5 mW, of which 63.6 mW is in the memories by their Liberty views.
 
-.. list-table:: static drop at SS, final sign-off run
+.. list-table:: static drop at SS, release run
    :header-rows: 1
 
    * - rail
@@ -275,13 +277,13 @@ The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The final 
      - at
      - worst drop at a standard cell
    * - VDD
-     - 18.5 mV (2.93%)
+     - 11.5 mV (1.82%)
      - ``u_fifo.u_ram_lo.u_macro``
-     - 10.0 mV
+     - 9.5 mV
    * - VSS
-     - 13.6 mV (2.16%)
-     - ``u_fifo.u_ram_hi.u_macro``
-     - 6.8 mV
+     - 10.5 mV (1.67%)
+     - ``u_fifo.u_ram_lo.u_macro``
+     - 7.8 mV
 
 The standard-cell column is read from the voltage maps of the same analysis. The FIFO macros draw the most current for their area, and their supply pins see the worst drop. The analysis holds the bumps at the ideal supply, so the drop of the SoC grid, the bumps and the package adds to these figures. The SoC's own budget must leave this share to the block.
 
@@ -320,9 +322,9 @@ In shift every scan register runs on ``scan_clk`` through eight chains from ``sc
 
 The 40 ns covers the whole OCC sequence, which takes at most 17 PLL cycles (20.8 ns on ``clk_tx``). The shift data ports are timed at 2.0 ns against ``scan_clk``, as in the port budgets table.
 
-The chain lengths and domains below are the "scan chain" lines of the placement stage's log (``build/layout/3_place.log``) for the layout of the final sign-off run. The longest chain takes 1,245 ``scan_clk`` cycles to load, 12.45 us at 100 MHz.
+The chain lengths and domains below are the "scan chain" lines of the placement stage's log (``build/layout/3_place.log``) for the layout of the release run. The longest chain takes 1,245 ``scan_clk`` cycles to load, 12.45 us at 100 MHz.
 
-.. list-table:: scan chains, final sign-off run
+.. list-table:: scan chains, release run
    :header-rows: 1
 
    * - chain
@@ -371,5 +373,5 @@ The three memories have abstract, typical-only views, which serve at every corne
 
 - Timing of every path that starts or ends at a memory. The constraints derate the memories' cell delays by 10% early and late, against 5% for the standard cells. The weight read takes 218 ps in the abstract view (Osimo-ALIC specification, Latency).
 - The clock arrival at the memory clock pins, whose load comes from the same views. The latest ``clk_dp`` sink and the earliest ``clk_tx`` sink are memory pins, so the insertion and skew figures of ``clk_dp`` and the skew of ``clk_tx`` depend on them.
-- The memory power, 63.6 mW of the 82.4 mW of the workload at SS in the final sign-off run.
-- The static drop, and most of all the drop at the FIFO macros, which is the worst on both rails. The Osimo-ALIC specification (Power) plans the memories at 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64``, 25 mW in all. The final sign-off run took their workload power from the Liberty views instead, which is the larger figure.
+- The memory power, 63.6 mW of the 82.5 mW of the workload at SS in the release run.
+- The static drop, and most of all the drop at the FIFO macros, which is the worst on both rails. The analysis takes each memory's workload power from its Liberty view and adds 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64`` (Osimo-ALIC specification, Power).

@@ -86,3 +86,23 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,162
      - final_signoff
+   * - drop margin
+     - 24d33e2, built in a folder of its own
+     - sign-off checks
+     - +29.0
+     - 0
+     - +7.6
+     - 7
+     - 0 (0)
+     - 7,162
+     - drop_margin
+   * - sign-off record and release
+     - 1a24d76, b6f3c50
+     - sign-off, PASS
+     - +29.0
+     - 0
+     - +7.6
+     - 7
+     - 0 (0)
+     - 7,162
+     - release
