@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1 was reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -118,3 +118,31 @@ Second review
      - serious
      - The ring fills holding registers and commits the whole word in one idle slot, and only then sets the valid bit. An engine write-back to a word that the ring wrote after the engine's read is dropped and counted.
      - bench ``weight_switch``, ``engine_race`` and ``ring``
+
+Per-channel mute (release 1.1)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - The mute is applied at the output register, and capture macro B takes the output register, so a muted channel captures e = rx. With adaptation on, each block of that channel adds about one whole leakage model to its weights, and after the unmute the channel is worse than uncancelled.
+     - serious
+     - A residual register beside the output register, loaded as the output register of release 1.0, feeds macro B. The mute acts only in the output register's select, and the captured residual is specified as the release 1.0 output value whatever the mute.
+     - bench ``mute`` (captured residuals and weights of the muted channel unchanged by the mute), model unit tests of the mute
+   * - M-2
+     - A muted channel with valid weights is counted in ``CNT_UNCANCELLED`` on every sample. One channel carries 0.8192 / 4 = 0.2048 samples per ns, so the 16-bit counter wraps every 65,536 / 0.2048 = 320,000 ns (320 us) and no longer shows the other channels' misses.
+     - minor
+     - Muted samples are never counted, neither unpaired nor without a valid weight word.
+     - bench ``mute``, model unit tests of the mute
+   * - M-3
+     - A mute and an unmute of one channel in consecutive packets while a transfer of the configuration bundle is in flight are both answered OK, and the channel is never muted.
+     - minor
+     - Writes made during a transfer merge into the next one. The interface states this outcome among the requests that meet, with the least time (200 ns) that a mute bit must stay set to be certain to act.
+     - bench ``mute``

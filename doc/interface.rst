@@ -134,7 +134,7 @@ A transmit sample is transferred in every ``clk_tx`` cycle with ``tx_valid`` hig
 
 The receive stream may carry at most one sample a cycle. Its running count of valid samples, from any cycle to any later cycle, must stay within 20 samples of 0.8192 times the number of cycles. A stream outside this bound can overflow or underflow the FIFO, which is counted and recovered from but leaves samples uncancelled.
 
-Every valid receive sample leaves exactly 8 ``clk_dp`` cycles later on ``out_*``, with its channel tag. A sample that is not paired, or whose weight word is not valid, leaves with its value unchanged. No sample is dropped, reordered or delayed further.
+Every valid receive sample leaves exactly 8 ``clk_dp`` cycles later on ``out_*``, with its channel tag. A sample that is not paired, or whose weight word is not valid, leaves with its value unchanged. From release 1.1 so does every sample of a muted channel (see Per-channel mute). No sample is dropped, reordered or delayed further.
 
 No sample is accepted by a domain in reset. While ``rst_dp_n`` is asserted ``out_valid`` is low, and while ``rst_tx_n`` is asserted transmit samples are ignored.
 
@@ -186,7 +186,7 @@ Registers
      - RW
      - dp
      - 0
-     - 0 ``cancel_en``, 1 ``adapt_en``
+     - 0 ``cancel_en``, 1 ``adapt_en``, 5:2 ``mute[3:0]``, bit 2 + c for channel c
    * - 0x02
      - ``PAIR_DEPTH``
      - RW
@@ -258,7 +258,7 @@ Registers
      - RO
      - dp
      - 0
-     - 15:0, samples passed uncancelled outside bypass
+     - 15:0, samples passed uncancelled outside bypass, those of a muted channel excepted
    * - 0x25
      - ``CNT_RESTART``
      - RO
@@ -284,14 +284,39 @@ Registers
      - 0
      - 6:0 level seen by the read side
 
-Any other address, and a write to a read-only register, is answered with status 3. Reads of a write-only register return zero, and every answer other than OK carries a zero data word. Counters are 16 bits, wrap, and are cleared only by their domain's reset. The flags of ``CMD_STATUS`` are cleared when the next command is accepted. ``WBUF`` is not reset, so a weight word that is still being committed stays intact across ``rst_ring_n``.
+Release 1.1 adds the ``mute`` field of ``CTRL`` and leaves muted samples out of ``CNT_UNCANCELLED``. A ``CTRL`` write writes bits 5:0 together. Any other address, and a write to a read-only register, is answered with status 3. Reads of a write-only register return zero, and every answer other than OK carries a zero data word. Counters are 16 bits, wrap, and are cleared only by their domain's reset. The flags of ``CMD_STATUS`` are cleared when the next command is accepted. ``WBUF`` is not reset, so a weight word that is still being committed stays intact across ``rst_ring_n``.
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write to ``CTRL``, ``PAIR_DEPTH`` or ``ENG_PARAM`` is stored in the ring node at once and reaches the ``clk_dp`` domain with the rest of that bundle some hundreds of nanoseconds later. ``TX_CTRL`` reaches ``clk_tx`` the same way. Reads of these registers return the ring node's copy.
+A write to ``CTRL``, ``PAIR_DEPTH`` or ``ENG_PARAM`` is stored in the ring node at once and reaches the ``clk_dp`` domain with the rest of that bundle within 100 ns of the cycle in which the node takes in the data word. A write that finds a transfer of the bundle in flight waits for it, and every write made meanwhile is merged into the next transfer, which carries the ring node's copy as it stands when that transfer starts. ``TX_CTRL`` reaches ``clk_tx`` the same way. Reads of these registers return the ring node's copy.
 
 Status registers return the last snapshot that the ring node received. A snapshot is taken about once every 100 ns. An event that happens in the same cycle as a snapshot is counted in the next one, so the order of a counter read against an increment is free.
+
+Per-channel mute
+~~~~~~~~~~~~~~~~
+
+From release 1.1 firmware can pass one channel uncancelled for a while and resume at once, with the lock and every weight intact. A channel is muted while its bit of ``CTRL.mute`` is set. Each sample of a muted channel leaves on ``out_*`` with its received value (out = rx) and the usual latency. Pairing, the filter delay lines, capture and adaptation go on exactly as if the channel were not muted. The residual that is captured for adaptation is the value that the output would carry without the mute, so the weights of a muted channel keep adapting. The other channels are not affected in any way.
+
+The mute bits reach ``clk_dp`` in the configuration bundle together with the rest of ``CTRL``. Each receive sample takes its channel's bit once, in the cycle in which the sample is in its port register, and keeps that decision to the output. A bundle therefore acts from the receive sample that the port register captures at the ``clk_dp`` edge that loads the bundle, which is the sample presented on ``rx_*`` in the cycle before that edge. Every earlier sample leaves as decided before.
+
+A muted sample is never counted in ``CNT_UNCANCELLED``, neither when it is not paired nor when its weight word is not valid, so the counter keeps its meaning for the other channels.
+
+While ``cancel_en`` is 0 every channel passes uncancelled, as in release 1.0, and the mute bits change nothing.
+
+.. list-table:: mute bits and resets
+   :header-rows: 1
+
+   * - reset
+     - effect on the mute bits
+   * - ``rst_ring_n``
+     - The ring node's copy is cleared, and the reset configuration (every mute bit clear, ``cancel_en`` 0) is sent to ``clk_dp``.
+   * - ``rst_dp_n``
+     - The ``clk_dp`` copy is cleared, and the domain stays in bypass until the ring node sends the bundle again. The bundle then carries the ring node's copy, which the reset leaves as it was.
+   * - ``rst_tx_n``
+     - None.
+
+The ``ID`` register is the same in both releases. Firmware tells a release 1.1 block by writing a mute bit and reading ``CTRL`` back, because release 1.0 reads bits 5:2 as zero.
 
 Weight and capture access
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,6 +353,8 @@ Requests that meet
      - A write, a command or a status read for a domain whose reset is asserted, or not yet seen released by the ring node, is answered with status 1 and not accepted. Reads of ``ID``, ``WBUF``, ``CMD_STATUS`` and the configuration copies are answered normally.
    * - reset during a command
      - The command is abandoned, ``CMD_STATUS`` bit 1 is set and busy falls. The weight word may or may not have been written.
+   * - ``CTRL`` writes that set and then clear a mute bit in consecutive packets while a transfer of the configuration bundle is in flight (from release 1.1)
+     - Both are answered OK and the channel is never muted, because both writes are merged into the next transfer. A mute is certain to act only if its bit stays set in the ring node for at least 200 ns, the time of two whole transfers (the one that may be in flight at the write and the one that carries it).
 
 After a reset
 -------------

@@ -65,7 +65,7 @@ All values are two's complement. Every right shift is arithmetic and rounds towa
      - (wr, wi) for branch b = 0..2 and tap t = 0..TAPS-1
    * - residual error e
      - 14 + 14
-     - the output sample of a paired sample
+     - the output sample of a paired sample as release 1.0 forms it, whatever the mute (from release 1.1)
 
 The largest x3 and x5 magnitudes are reached at i = q = -2048, where p = 2^23 and both terms equal -2^15, so no saturation is needed in the basis generators.
 
@@ -117,7 +117,7 @@ The read side is in one of four states.
    * - resync
      - Head words older than E are discarded, one per cycle. A receive sample whose expected word is at the head is paired and the state returns to locked. Any other sample passes uncancelled.
 
-The receive sequence counts every valid receive sample outside bypass and is cleared by ``rst_dp_n``. In locked, an empty FIFO counts an underflow and a head with another sequence number leads to resync. A head with the expected sequence number but another channel counts a mismatch, is discarded, and drops the offset. The offset is also dropped when the transmit side is reset. Entering bypass drops the offset as well. Dropping the offset clears every weight valid bit, because the next search can lock at another lag. Every exit from locked clears the filter delay lines, aborts the capture block in progress, and counts a restart.
+The receive sequence counts every valid receive sample outside bypass and is cleared by ``rst_dp_n``. The count of uncancelled samples (``CNT_UNCANCELLED``) takes every valid sample outside bypass that is not paired, in cycle 0, and every paired sample whose weight word is not valid, at the weight check in cycle 2. From release 1.1 a sample of a muted channel is counted in neither, by the mute decision that it carries (see Filter). In locked, an empty FIFO counts an underflow and a head with another sequence number leads to resync. A head with the expected sequence number but another channel counts a mismatch, is discarded, and drops the offset. The offset is also dropped when the transmit side is reset. Entering bypass drops the offset as well. Dropping the offset clears every weight valid bit, because the next search can lock at another lag. Every exit from locked clears the filter delay lines, aborts the capture block in progress, and counts a restart.
 
 Each overflow or underflow moves the head away from E and the read side recovers through resync at the same lag. The pairing depth is 32 words by default, so pairing locks at a level of 32 to 40 words. The FIFO holds 66 words with the head register and the macro output register, and the pointer synchronizers let the two sides' views of the level differ by up to six words. The margin is therefore 66 - 40 - 6 = 20 words above the lock level and 32 - 6 = 26 words below it. The specification allows the running count of valid receive samples to differ from 0.8192 per ``clk_dp`` cycle by at most 20 samples, measured from any start, which fits both margins.
 
@@ -135,6 +135,8 @@ For a paired sample of channel c with a valid weight word W(c, occupancy), the f
 
 where p(b, t) is phi_b of the t-th earlier paired sample of the same channel (t = 0 is the sample itself). The sums are exact, with no rounding before the final shift. Samples that are not paired, or whose weight word is not valid, leave unchanged (out = rx).
 
+From release 1.1 the output stage also takes a mute decision for every sample. In cycle 0, while the sample is in the receive port register, the bit of its channel in the ``clk_dp`` copy of ``CTRL.mute`` is taken and carried with the sample down the pipeline. A configuration bundle therefore acts from the sample that the port register captures at the edge that loads the ``clk_dp`` configuration register. The output register selects the cancelled value only when the filter cancels and the sample is not muted, so a muted sample leaves unchanged (out = rx), straight from the output register and with the same latency. A residual register beside the output register is loaded exactly as the output register of release 1.0, with the cancelled value when the filter cancels and with rx otherwise. It feeds the capture. Pairing, the delay lines, the filter, capture and adaptation therefore run exactly as when the channel is not muted, and clearing the bit resumes cancellation from the next sample with the lock and the weights intact. In bypass (``CTRL.cancel_en`` = 0) every sample passes uncancelled as before and the mute bits change nothing. With every mute bit clear the block behaves as release 1.0, cycle for cycle.
+
 The earlier basis terms come from a delay line per channel and branch with TAPS - 1 entries. Every paired sample pushes its terms, whether its weights are valid or not. The delay lines are cleared by ``rst_dp_n`` and whenever pairing leaves the locked state.
 
 ``TAPS`` is a parameter from 1 to 3, set to 2. The array holds 4 x 3 x TAPS real 16 x 16 multipliers. The real parts of the weights live in one weight macro and feed the multipliers of the products wr*pr and wr*pi. The imaginary parts live in the other and feed wi*pi and wi*pr. Each macro therefore serves its own half of the array.
@@ -151,7 +153,7 @@ Each word has a valid bit. The bits are cleared by ``rst_dp_n`` and when the pai
 Capture
 -------
 
-Eight ``fakeram_256x64`` macros hold one 256-entry block per channel, macro A and macro B at the same entry address. The engine arms one channel at a time. Each paired sample of that channel writes macro A when it is popped and macro B when its output is formed, which keeps the 64 bits of macro A out of the filter pipeline.
+Eight ``fakeram_256x64`` macros hold one 256-entry block per channel, macro A and macro B at the same entry address. The engine arms one channel at a time. Each paired sample of that channel writes macro A when it is popped and macro B when its residual is formed, which keeps the 64 bits of macro A out of the filter pipeline. From release 1.1 macro B takes the residual register instead of the output register. A muted channel would otherwise capture e = rx, and with adaptation on, every block would add about one whole leakage model to its weights.
 
 .. list-table:: capture entry
    :header-rows: 1
@@ -196,14 +198,43 @@ The engine runs on ``clk_dp`` and serves the channels in turn. For each channel 
    Each complex product is exact and shifted right by 15. A negative left shift is an arithmetic right shift. If any S_bb is zero or negative, the word is left alone.
 4. The engine reads the word (c, s) in an idle slot, adds dw with 16-bit saturation, and writes it back in a later idle slot. The write-back is skipped if the word is not valid when read, and dropped and counted if a ring write commit reached the same word in between.
 
-Two parts of the solver matter only at the edge of its range. Every q of a diagonal term is at most 2^19, so with ``LAMBDA`` at most 14 the term stays at or below 2^33 and reaches it only after some 230,000 entries (about 900 blocks) of full-scale transmit samples. The octaves of n_b from 33 up are therefore reached in no run of practical length. The sign test of S11 never decides alone, because |x5| <= |x3| for every sample, so S11 >= S22 at all times and S22 > 0 implies S11 > 0. Both are kept so that the solver is correct for any correlation it is given, and a unit test of the solver covers every n_b from 0 to 34 and every sign of each diagonal term.
+Two parts of the solver matter only at the edge of its range. Every q of a diagonal term is at most 2^19, so with ``LAMBDA`` at most 14 the term stays at or below 2^33 and reaches it only after some 230,000 entries (about 900 blocks) of full-scale transmit samples. The octaves of n_b from 33 up are therefore reached in no run of practical length. The sign test of S11 never decides alone, because ``|x5| <= |x3|`` for every sample, so S11 >= S22 at all times and S22 > 0 implies S11 > 0. Both are kept so that the solver is correct for any correlation it is given, and a unit test of the solver covers every n_b from 0 to 34 and every sign of each diagonal term.
 
 LAMBDA sets the forgetting factor 1 - 2^-LAMBDA of R (reset value 6, 0 to 14). MU scales the step (reset value 14). The loop gain of one block is N x 2^(12 - MU - LAMBDA), where N is the number of entries of state s in the block. Because the power-of-two divisor lies between half the diagonal term and the term itself, the update is stable for a gain of at most 1. The reset values give a gain of 1 for a block whose 256 entries all carry one state, and less otherwise. The engine runs one block per ``ENG_CMD`` write, or continuously while ``CTRL.adapt_en`` is set, taking the channels in turn and advancing each channel's state after every block.
 
 Register ring
 -------------
 
-Control and status go through a node on the SoC's register ring, clocked by ``clk_ring`` (100 MHz). The protocol and the register map are in the interface document. The ring registers hold the master copy of the configuration. The configuration of the ``clk_dp`` domain (``CTRL``, ``PAIR_DEPTH``, ``ENG_PARAM``) crosses as one bundle by a four-phase request and acknowledge handshake with the data held. The node sends the bundle once for each write and after each reset, so the handshake is idle between writes. A write is stored one ``clk_ring`` cycle after the node takes in its data word, the request rises in the next cycle, and the ``clk_dp`` domain loads the new values three of its cycles later. At the nominal clocks every receive sample that arrives 25 ns or more after the data word was taken in therefore sees the write, unless a transfer of the bundle was still in flight, which the write then waits for. ``TX_CTRL`` crosses to ``clk_tx`` the same way. Status crosses back as snapshots that the node requests continuously. Weight words and capture entries are moved by commands through the same kind of handshake.
+Control and status go through a node on the SoC's register ring, clocked by ``clk_ring`` (100 MHz). The protocol and the register map are in the interface document. The ring registers hold the master copy of the configuration. The configuration of the ``clk_dp`` domain (``CTRL``, ``PAIR_DEPTH``, ``ENG_PARAM``) crosses as one bundle by a four-phase request and acknowledge handshake with the data held. From release 1.1 the bundle also carries the four mute bits of ``CTRL``, 22 bits in all. The node sends the bundle once for each write and after each reset, so the handshake is idle between writes. A write is stored one ``clk_ring`` cycle after the node takes in its data word, the request rises in the next cycle, and the ``clk_dp`` domain loads the new values three of its cycles later. At the nominal clocks every receive sample that arrives 25 ns or more after the data word was taken in therefore sees the write, unless a transfer of the bundle was still in flight, which the write then waits for. ``TX_CTRL`` crosses to ``clk_tx`` the same way. Status crosses back as snapshots that the node requests continuously. Weight words and capture entries are moved by commands through the same kind of handshake.
+
+Each edge of the handshake is seen through a two-flop synchronizer and acted on by the register after it. A change is therefore acted on within three cycles of the receiving clock. The first stage takes it at most one cycle after it arrives (a change inside the setup window of the nearest edge is taken at the next one), the second stage one cycle later and the register that acts one cycle after that. The constraints bound each crossing to 1.0 ns of data-path delay.
+
+.. list-table:: one transfer of the configuration bundle, longest case
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - ns
+   * - request rises, ``clk_dp`` loads the bundle and raises the acknowledge
+     - 3 ``clk_dp``
+     - 3
+   * - acknowledge rises, request falls
+     - 3 ``clk_ring``
+     - 30
+   * - request falls, acknowledge falls
+     - 3 ``clk_dp``
+     - 3
+   * - acknowledge falls, the next request can rise
+     - 3 ``clk_ring``
+     - 30
+   * - four crossings of 1.0 ns
+     -
+     - 4
+   * - whole transfer
+     -
+     - 70
+
+A write that finds a transfer just started waits up to 70 ns for it, and the transfer that carries it loads within 4 ns of its request. With the 10 ns in which the node stores it, a write therefore lands at most 10 + 70 + 4 = 84 ns after its data word was taken in, which the interface states as 100 ns. Writes made during a transfer merge, because the next transfer carries the ring copy as it is when that transfer starts. A mute bit is certain to reach ``clk_dp`` only if it stays set in the ring copy for two whole transfers, the one that may be in flight at the write and the one that carries it. That is 140 ns, specified as 200 ns.
 
 Clocks
 ------
@@ -348,7 +379,7 @@ Latency is counted in ``clk_dp`` cycles from the edge that captures a receive sa
    * - 7
      - subtraction from the delayed receive sample, rounding, saturation
    * - 8
-     - output register, capture macro B write
+     - output register and, from release 1.1, the residual register beside it, capture macro B write
 
 Size
 ----

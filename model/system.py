@@ -23,10 +23,11 @@ class Alic:
     own run time is not modelled.
     """
 
-    def __init__(self, taps=2, depth=32, lam=6, mu=14):
+    def __init__(self, taps=2, depth=32, lam=6, mu=14, mute=0):
         self.taps = taps
         self.lam = lam
         self.mu = mu
+        self.mute = mute
         self.pairing = Pairing(depth)
         self.tx_seq = 0
         self.weights = [[(0, 0)] * (3 * taps) for _ in range(32)]
@@ -70,10 +71,11 @@ class Alic:
             self.valid = [False] * 32
 
     def receive(self, chan, rx_i, rx_q):
+        muted = bool(self.mute >> chan & 1)
         word, events = self.pairing.receive(chan)
         self._events(events)
         if word is None:
-            if self.pairing.state != BYPASS:
+            if self.pairing.state != BYPASS and not muted:
                 self.uncancelled = (self.uncancelled + 1) & 0xFFFF
             return Output(chan, rx_i, rx_q, False, False)
 
@@ -87,18 +89,23 @@ class Alic:
 
         address = weight_address(chan, word.occ)
         if self.valid[address]:
-            out_i, out_q = cancel(rx_i, rx_q, phis, self.weights[address], self.taps)
+            error_i, error_q = cancel(rx_i, rx_q, phis, self.weights[address], self.taps)
             cancelled = True
         else:
-            out_i, out_q = rx_i, rx_q
+            error_i, error_q = rx_i, rx_q
             cancelled = False
-            self.uncancelled = (self.uncancelled + 1) & 0xFFFF
+            if not muted:
+                self.uncancelled = (self.uncancelled + 1) & 0xFFFF
 
+        # capture takes the residual that the output would carry unmuted, so a muted channel adapts on
         if chan == self.capture_chan:
-            self.entries.append(engine.Entry(word.terms, word.occ, out_i, out_q))
+            self.entries.append(engine.Entry(word.terms, word.occ, error_i, error_q))
             if len(self.entries) == engine.BLOCK_ENTRIES:
                 self._process_block()
-        return Output(chan, out_i, out_q, cancelled, True)
+
+        if muted:
+            return Output(chan, rx_i, rx_q, False, True)
+        return Output(chan, error_i, error_q, cancelled, True)
 
     def _process_block(self):
         chan = self.capture_chan
