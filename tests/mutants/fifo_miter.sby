@@ -7,11 +7,11 @@ multiclock on
 smtbmc yices
 
 [script]
-read_slang fakeregfile_64x64.sv AO22x1_ASAP7_75t_R.sv alic_sync.sv alic_reset_sync.sv alic_ram_fifo.sv alic_fifo.sv alic_fifo_mutant.sv fifo_miter.sv
+read_slang regfile_lane.sv AO22x1_ASAP7_75t_R.sv alic_sync.sv alic_reset_sync.sv alic_ram_fifo.sv alic_fifo.sv alic_fifo_mutant.sv fifo_miter.sv
 prep -top fifo_miter
 
 [files]
-fakeregfile_64x64.sv
+regfile_lane.sv
 AO22x1_ASAP7_75t_R.sv
 alic_sync.sv
 alic_reset_sync.sv
