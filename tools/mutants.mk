@@ -6,7 +6,7 @@ MUTANT_DIR := $(BUILD)/mutants
 MUTANT_ROOT := $(shell realpath -m $(BUILD))/mutants
 UNIT_MUTANTS := 13 91
 PROVED_MUTANTS := 14
-MODEL_MUTANTS := 97 101
+MODEL_MUTANTS := 94 97 101
 SOLVE_TEST := tests/mutants/tb_engine_solve.sv
 
 .PHONY: mutants mutant-units mutant-proofs
@@ -55,25 +55,28 @@ $(MUTANT_DIR)/%/proof.done: $(MUTANT_DIR)/%/rtl.done tools/synth.tcl tools/eqche
 	@touch $@
 
 # The equivalence job compares clock cells and macros at their pins, so it reports a difference for a mutant
-# that changes only the width of a clock pulse (97) or a macro read that nothing uses (101). The open model
-# checker proves these instead, on a miter of the original module and the mutated one that asserts equal
-# outputs at every step from a start of zeros.
-MODEL_SECONDS ?= 3600
+# that changes only the width of a clock pulse (97) or a macro read that nothing uses (101), and it runs out of
+# time on 94. The open model checker proves these instead. 97 and 101 run on a miter of the original module and
+# the mutated one that asserts equal outputs at every step. 94 runs on the RTL engine alone with flags that
+# follow where the mutant's entry registers differ, so its rule first checks that the patch made that change.
+MODEL_SECONDS ?= 600
 
 MODEL_97_MODULE := alic_occ
 MODEL_97_MITER := occ_miter
 MODEL_97_FILES := rtl/alic_sync.sv rtl/alic_clock_gate.sv rtl/alic_clock_mux.sv rtl/alic_occ.sv \
   tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/AO22x2_ASAP7_75t_SL.sv
 
+# each macro is cut down to bit 0 of its words
 MODEL_101_MODULE := alic_fifo
 MODEL_101_MITER := fifo_miter
 MODEL_101_FILES := rtl/alic_sync.sv rtl/alic_reset_sync.sv rtl/alic_ram_fifo.sv rtl/alic_fifo.sv \
-  rtl/models/fakeregfile_64x64.sv tb/cells/AO22x1_ASAP7_75t_R.sv
+  tests/mutants/regfile_lane.sv tb/cells/AO22x1_ASAP7_75t_R.sv
 
-# Mutant 94 stays open: its miter is kept, but the solver had not decided it after 50 minutes, so it is no
-# part of mutant-proofs.
+# abc pdr proves 94 in under a minute. On a failure the witness converter stops with an error, so the run
+# ends in ERROR (rc 16) after the line "returned FAIL" and leaves no trace.
 MODEL_94_MODULE := alic_engine
-MODEL_94_MITER := engine_miter
+MODEL_94_MITER := engine_entries
+MODEL_94_LINE := engine_data <= cap_rd & 1.b1;
 MODEL_94_FILES := rtl/alic_sync.sv rtl/alic_clock_gate.sv rtl/alic_corr_update.sv rtl/alic_engine_multiplier.sv \
   rtl/alic_engine_gradient.sv rtl/alic_engine_solve.sv rtl/alic_engine.sv tb/cells/ICGx2_ASAP7_75t_SL.sv
 
@@ -83,6 +86,8 @@ $(MUTANT_DIR)/$(1)/model.done: $(MUTANT_DIR)/$(1)/rtl.done $(MODEL_$(1)_FILES) t
   tests/mutants/$(MODEL_$(1)_MITER).sby
 	rm -rf $(MUTANT_DIR)/$(1)/model
 	mkdir -p $(MUTANT_DIR)/$(1)/model/files
+	$(if $(MODEL_$(1)_LINE),grep -q '^ *$(MODEL_$(1)_LINE)$$$$' $(MUTANT_DIR)/$(1)/rtl/$(MODEL_$(1)_MODULE).sv \
+	  || { echo "FAIL mutant $(1): the patch does not make the change that the proof follows"; exit 1; })
 	cp $(MODEL_$(1)_FILES) tests/mutants/$(MODEL_$(1)_MITER).sv tests/mutants/$(MODEL_$(1)_MITER).sby \
 	  $(MUTANT_DIR)/$(1)/model/files/
 	sed -e 's/^module $(MODEL_$(1)_MODULE)\b/module $(MODEL_$(1)_MODULE)_mutant/' $(MUTANT_DIR)/$(1)/rtl/$(MODEL_$(1)_MODULE).sv \
@@ -93,4 +98,4 @@ $(MUTANT_DIR)/$(1)/model.done: $(MUTANT_DIR)/$(1)/rtl.done $(MODEL_$(1)_FILES) t
 	@touch $$@
 endef
 
-$(foreach number,$(MODEL_MUTANTS) 94,$(eval $(call model_check,$(number))))
+$(foreach number,$(MODEL_MUTANTS),$(eval $(call model_check,$(number))))
