@@ -1,8 +1,13 @@
 .DEFAULT_GOAL := synth
 
 include tools/flow.mk
+include tools/eco.mk
+include tools/views.mk
 
-SCAN_NETLIST := $(LAYOUT)/3_place.v
+# release 1.0 shifts its placed netlist, release 1.1 its ECO netlist, which holds the new scan flops
+SCAN_NETLIST_1.0 := $(LAYOUT)/3_place.v
+SCAN_NETLIST_1.1 := $(FINAL_1.1).v
+SCAN_NETLIST := $(SCAN_NETLIST_$(RELEASE))
 SCAN_DIR := $(BUILD)/scan
 include tools/occ.mk
 include tools/taps.mk
@@ -13,8 +18,8 @@ include tools/size.mk
 include tools/mutants.mk
 
 .PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
-.PHONY: gds lef lib netlist spef sdc views-check views-check-lef power-sources
-.PHONY: occ taps xstate scan clocks vt outline floorplan-check
+.PHONY: power-sources
+.PHONY: occ taps xstate scan clocks vt outline floorplan-check floorplan-check-place
 
 # flow stages
 synth: $(SYNTH)/alic.v
@@ -24,58 +29,38 @@ place: $(LAYOUT)/3_place.odb
 cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_route.odb
 finish: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.gds
-eco: $(FINAL).odb $(FINAL).gds
-
-# hand-off views
-gds: $(VIEWS)/alic.gds
-lef: $(VIEWS)/alic.lef
-lib: $(foreach corner,$(CORNERS),$(VIEWS)/alic_$(corner).lib)
-netlist: $(VIEWS)/alic.v
-spef: $(VIEWS)/alic.spef
-sdc: $(foreach mode,$(MODES),$(VIEWS)/alic_$(mode).sdc)
-
-$(VIEWS)/alic.gds: $(FINAL).gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/alic.v: $(FINAL).odb
-	@mkdir -p $(VIEWS)
-	cp $(FINAL).v $@
-
-# view checks, against the layout, the port budgets and the last whole sign-off run
-SIGNOFF_RUN ?= $(BUILD)/signoff/alic
-MEMORIES := fakeregfile_64x64 fakeram7_64x256 fakeram_256x64
-CHECK_VIEWS = python3 scripts/check_views.py check --limits signoff/alic.limits.toml --signoff $(SIGNOFF_RUN) \
-  --signoff-report $(SIGNOFF_RUN)/report.json --def $(FINAL).def --lef $(VIEWS)/alic.lef --netlist $(VIEWS)/alic.v \
-  --spef $(VIEWS)/alic.spef --sdc-func $(VIEWS)/alic_func.sdc --macro-dir $(PLATFORM) --memories $(MEMORIES) \
-  --memory-count 12 --liberty $(foreach corner,$(CORNERS),$(corner)=$(VIEWS)/alic_$(corner).lib) \
-  --model $(foreach corner,$(CORNERS),$(corner)=$(VIEW_CHECKS)/model_$(corner).txt) \
-  --sdc $(foreach mode,$(MODES),$(mode)=$(VIEWS)/alic_$(mode).sdc) \
-  --flat $(foreach report,$(FLAT_REPORTS),$(patsubst flat_%.txt,%,$(notdir $(report)))=$(report))
-
-views-check: lef lib netlist spef sdc $(FLAT_REPORTS) $(MODEL_REPORTS)
-	$(CHECK_VIEWS)
-
-views-check-lef: lef
-	$(CHECK_VIEWS) --sections lef
+eco: $(RELEASED).odb $(RELEASED).gds
 
 # feed points of the SoC bump grid, committed for sign-off
 power-sources: $(FINAL).def
 	python3 scripts/power_sources.py $< signoff/alic.power.toml
 
+# Python packages that the checks import, with a plain message for each one that is missing
+PYTHON_PACKAGES := pytest numpy klayout
+
+.PHONY: python-packages
+python-packages:
+	@missing=""; \
+	for package in $(PYTHON_PACKAGES); do \
+	  python3 -c "import $$package" 2> /dev/null || missing="$$missing $$package"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  echo "missing Python packages:$$missing (install them with: python3 -m pip install$$missing)"; exit 1; \
+	fi
+
 # own checks
-test:
+test: python-packages
 	python3 -m pytest -q tests/model
 
 model:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-occ: occ-sim
+occ: $(RELEASE_SOURCES) occ-sim
 
-taps: taps-sim
+taps: $(RELEASE_SOURCES) taps-sim
 
-xstate: x-state-sim
+xstate: $(RELEASE_SOURCES) x-state-sim
 
 scan-sim: $(SCAN_NETLIST)
 scan: scan-sim
@@ -91,7 +76,7 @@ outline: $(SYNTH)/alic.v
 
 # critical paths of the last sign-off run, and layout pictures
 .PHONY: paths pictures
-SIGNOFF_RUN := $(BUILD)/signoff/alic
+SIGNOFF_RUN = $(BUILD)/signoff/$(SIGNOFF_NAME)
 PICTURES := $(BUILD)/pictures
 
 paths:
@@ -105,14 +90,22 @@ pictures: $(FINAL).def
 	  || { tail -20 $(PICTURES)/pictures.log; exit 1; }
 	@grep '^wrote ' $(PICTURES)/pictures.log
 
-floorplan-check: $(LAYOUT)/3_place.def
+floorplan-check: $(FINAL).def $(LAYOUT)/1_floorplan.def
+	python3 scripts/check_floorplan.py $(FINAL).def --floorplan $(LAYOUT)/1_floorplan.def
+
+floorplan-check-place: $(LAYOUT)/3_place.def
 	python3 scripts/check_floorplan.py $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/1_floorplan.def
 
 # Every check runs even after one has failed, and the target fails if any did. The whole sign-off run goes on
 # beside the own checks, and the view checks read it, so they come last.
 OWN_CHECKS := test model mutants floorplan-check occ taps xstate scan clocks vt
 
-signoff: eco
+# Everything that a planted fault needs is built before the whole run starts, since the run copies only the
+# built files that it reads or that a fault names, and only those that exist by then.
+FAULT_NEEDS = $(FINAL).odb $(FINAL).def $(FINAL).spef $(FINAL).v $(FINAL).gds $(SCAN_NETLIST) $(SYNTH)/alic.v \
+  $(LAYOUT)/1_floorplan.def $(LAYOUT)/3_place.def
+
+signoff: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEEDS)
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-full > $(BUILD)/signoff-full.out 2>&1 & full=$$!; \
 	for check in $(OWN_CHECKS); do \
@@ -124,4 +117,9 @@ signoff: eco
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
-ci: test signoff-bench place eqcheck-place signoff-early-place floorplan-check
+# the release 1.0 configuration on its own database
+.PHONY: signoff-1.0
+signoff-1.0:
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff
+
+ci: test signoff-bench place eqcheck-place signoff-early-place floorplan-check-place

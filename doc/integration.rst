@@ -46,10 +46,10 @@ Every view is built from the ECO stage's database (``build/layout/7_eco``), whic
      - ``make lef``
      - ``build/views/alic.lef``
      - release run
-   * - Liberty at SS, TT and FF
+   * - Liberty of ``func``, ``shift`` and ``capture`` at SS, TT and FF
      - ``make lib``
-     - ``build/views/alic_SS.lib``, ``alic_TT.lib``, ``alic_FF.lib``
-     - release run
+     - ``build/views/alic_MODE_CORNER.lib``, from ``alic_func_SS.lib`` to ``alic_capture_FF.lib``
+     - ``make views-check`` on the release database, after the release run
    * - gate-level netlist
      - ``make netlist``
      - ``build/views/alic.v``
@@ -63,9 +63,57 @@ Every view is built from the ECO stage's database (``build/layout/7_eco``), whic
      - ``build/views/alic_func.sdc``, ``alic_shift.sdc``, ``alic_capture.sdc``
      - release run
 
-The LEF abstract obstructs M1 to M9 over the whole die, keeps every signal pin on the layer and at the place that the DEF has, and gives ``VDD`` and ``VSS`` as the 20 M9 straps of each net. The SPEF is extracted from the ECO stage's DEF with the kit's rules and via resistances, as sign-off extracts it, and one file serves SS, TT and FF because the kit has one set of rules. The Liberty views model the ``func`` mode and are written one corner a session from a copy of the constraints without driving cells, so the SoC adds its own drivers. The ``shift`` and ``capture`` modes are delivered as their SDC files, to be timed with the netlist and SPEF. Each SDC is flat and sources nothing, and each port delay counts from the arrival at one named register clock pin, chosen to match the reference that sign-off takes at SS and at FF.
+The LEF abstract obstructs M1 to M9 over the whole die, keeps every signal pin on the layer and at the place that the DEF has, and gives ``VDD`` and ``VSS`` as the 20 M9 straps of each net. The SPEF is extracted from the ECO stage's DEF with the kit's rules and via resistances, as sign-off extracts it, and one file serves SS, TT and FF because the kit has one set of rules. Each SDC is flat and sources nothing, and each port delay counts from the arrival at one named register clock pin, chosen to match the reference that sign-off takes at SS and at FF.
 
-``make views-check`` holds the views to the layout and to the sign-off run: the LEF against the DEF, the Liberty ports and arcs against the port budgets, and each SDC read back by OpenSTA with the netlist and SPEF, whose worst setup and hold slack must lie within 1 ps of the sign-off run's at SS and FF. OpenSTA passes no rising clock edge through an ICG cell whose enable is held high, by the when condition of the cell's clock arc in the kit's sequential libraries, so the OCC's clock gates would stop ``clk_dp`` and ``clk_tx`` in ``func``. The view checks read copies of those libraries with that condition removed (``build/views/liberty/``), and the SoC's timer needs the same copies. The kit has no layout for the three memories, so their cells are empty in the GDS and the SoC must merge the memory layouts before its own DRC and LVS.
+There is one Liberty view for each mode and corner. The SoC times the block with the view of the mode that it analyses: ``alic_func_*`` in functional operation, ``alic_shift_*`` while the chains shift on ``scan_clk``, and ``alic_capture_*`` for the launch and capture pulses of each OCC. A view is written one mode and one corner a session, from a copy of that mode's constraints without driving cells, so the SoC adds its own drivers. Every view has all 186 ports of the netlist, a clock pin with the insertion delay of each clock that its mode creates, and the arcs below.
+
+.. list-table:: Liberty views by mode
+   :header-rows: 1
+
+   * - view
+     - clock pins
+     - arcs held to the port budgets
+   * - ``alic_func_*``
+     - ``clk_dp``, ``clk_tx``, ``clk_ring``
+     - setup and hold of ``rx_*``, ``tx_*`` and ``ring_in_*``, clock to output of ``out_*`` and ``ring_out_*``
+   * - ``alic_shift_*``
+     - ``scan_clk``, and ``clk_dp`` and ``clk_tx`` for the OCC control registers
+     - setup and hold of ``scan_in[7:0]`` and setup of ``scan_en`` against ``scan_clk``, clock to output of ``scan_out[7:0]`` from ``scan_clk``
+   * - ``alic_capture_*``
+     - ``clk_dp``, ``clk_tx``, ``scan_clk``
+     - setup and hold of ``rx_*`` and ``tx_*``, clock to output of ``out_*``
+
+``scan_en`` has a setup arc alone, because the tester moves it only while ``scan_clk`` is low and the constraints check no hold on it. A port that a mode only bounds by 1.0 ns, such as ``rx_*`` in ``shift``, still has a setup arc in that view but no hold arc, and needs no timing at the SoC in that mode (Port timing).
+
+``make views-check`` holds the views to the layout and to the sign-off run. The LEF is compared with the DEF, and the netlist and SPEF with each other and with sign-off's extraction. Each SDC is read back by OpenSTA with the netlist and SPEF at SS, TT and FF, and its worst setup and hold slack must lie within 1 ps of the sign-off run's at SS and FF. Each Liberty view is timed under a top that holds the block as one cell, with its mode's port budgets counted from the reference arrivals read back at the same corner. The slack of every budgeted port must then lie between 25 ps below and 5 ps above sign-off's at SS and FF, and the flat read-back's at TT. The view is more pessimistic at outputs because it has no clock path in common with the port's reference register. The read-back and sign-off time ``scan_en`` against its 1.0 ns bound, so its slack in the ``shift`` views is compared with nothing and must not be negative. ``make views-check-typical`` runs the Liberty items at TT alone, which need no sign-off run. The views of another database are made with ``VIEW_DB`` (the database without suffix) and checked against its own sign-off run with ``VIEW_SIGNOFF``.
+
+.. list-table:: Liberty items of ``make views-check`` on the release database
+   :header-rows: 1
+
+   * - views
+     - items passed
+     - model less sign-off at SS
+     - model less flat read-back at TT
+     - model less sign-off at FF
+   * - ``alic_func_*``
+     - 39 of 39
+     - -20.7 to 4.8 ps
+     - -14.8 to 3.5 ps
+     - -11.7 to 2.9 ps
+   * - ``alic_shift_*``
+     - 30 of 30
+     - -15.5 to 3.0 ps
+     - -11.5 to 1.8 ps
+     - -9.7 to 1.2 ps
+   * - ``alic_capture_*``
+     - 33 of 33
+     - -20.7 to 3.2 ps
+     - -14.8 to 1.5 ps
+     - -11.7 to 0.9 ps
+
+The sign-off figures in this table come from a run of the sign-off slack checks alone (``--only slack``) on the database of the views. With them all 129 items of ``make views-check`` passed.
+
+OpenSTA passes no rising clock edge through an ICG cell whose enable is held high, by the when condition of the cell's clock arc in the kit's sequential libraries, so the OCC's clock gates would stop ``clk_dp`` and ``clk_tx`` in ``func``. The view checks read copies of those libraries with that condition removed (``build/views/liberty/``), and the SoC's timer needs the same copies. The kit has no layout for the three memories, so their cells are empty in the GDS and the SoC must merge the memory layouts before its own DRC and LVS.
 
 Clocks
 ------
@@ -208,7 +256,7 @@ The block is brought up from the register ring as follows.
 1. Hold ``test_mode`` and ``scan_en`` low. With ``clk_dp``, ``clk_tx`` and ``clk_ring`` running, assert ``rst_dp_n``, ``rst_tx_n`` and ``rst_ring_n`` for at least 100 ns and release them in any order (Osimo-ALIC interface, After a reset).
 2. Read ``ID`` (0x00). Bits 7:0 give ``TAPS``, which sets how many ``WBUF`` registers a weight word takes (3 x ``TAPS``, so ``WBUF0`` to ``WBUF5`` at 0x08 to 0x0D for the delivered ``TAPS`` = 2). ``ID`` is answered even while a domain is in reset.
 3. Read ``PAIR_STATUS`` (0x20, ``clk_dp`` domain) and ``CNT_OVERFLOW`` (0x22, ``clk_tx`` domain) until both are answered with status 0. Status 1 means that the node has not yet seen that domain's reset end, and the access must be repeated (Osimo-ALIC interface, Requests that meet).
-4. Write the configuration: ``PAIR_DEPTH`` (0x02) and ``ENG_PARAM`` (0x03) if their reset values (32 words, ``LAMBDA`` 6 and ``MU`` 14) do not suit, and ``TX_CTRL`` (0x04) with ``enable`` set. Each write is stored in the node at once and reaches its domain some hundreds of nanoseconds later (Osimo-ALIC interface, Configuration and status). A read returns the node's copy.
+4. Write the configuration: ``PAIR_DEPTH`` (0x02) and ``ENG_PARAM`` (0x03) if their reset values (32 words, ``LAMBDA`` 6 and ``MU`` 14) do not suit, and ``TX_CTRL`` (0x04) with ``enable`` set. Each write is stored in the node at once and reaches its domain within 100 ns (Osimo-ALIC interface, Configuration and status). A read returns the node's copy.
 5. Load the weights. For each of the 32 words at address {channel, state}, write ``WBUF0`` to ``WBUF5`` with {wi, wr} of weight k = b x ``TAPS`` + t, then write ``WCMD`` (0x11) with bit 8 set and the address in bits 4:0. Wait until ``CMD_STATUS`` (0x12) reads busy low, and check that bit 1 is clear. While busy is high, writes to ``WBUF``, ``WCMD`` and ``ENG_CMD`` are answered busy (status 2) and must be repeated (Osimo-ALIC interface, Weight and capture access). ``WVALID`` (0x27) then has bit {channel, state} set for every word written. The engine updates only valid words, so every word that is to adapt must be written first, with zeros if no earlier solution is known.
 6. Start pairing by writing ``CTRL`` (0x01) with ``cancel_en`` (bit 0) set. Read ``PAIR_STATUS`` until bits 1:0 read 2 (locked) and bit 2 (offset valid) is set. From then on every paired sample whose weight word is valid is cancelled. Read ``WVALID`` again to confirm that no word lost its valid bit before the lock.
 7. Start adaptation by writing ``CTRL`` with ``cancel_en`` and ``adapt_en`` (bit 1) set, or run single blocks by writing ``ENG_CMD`` (0x05) with a channel and an occupancy state. ``ENG_STATUS`` (0x26) counts finished blocks and dropped write-backs, and ``CNT_UNDERFLOW``, ``CNT_OVERFLOW``, ``CNT_MISMATCH``, ``CNT_UNCANCELLED`` and ``CNT_RESTART`` (0x21 to 0x25) count the events of the pairing.

@@ -153,15 +153,31 @@ proc route_changes {} {
 route_changes
 
 # repair
-# Only a real miss on the routed wires is repaired, without the flow's margins, because every new cell
-# costs a reroute. The released cells are held, so repair can only size the new cells and buffer nets.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# The new cells are repaired on the routed and extracted wires, without the flow's margins, because every
+# new cell costs a reroute. The released cells are held, so repair can only size the new cells and buffer
+# nets. A round sees no wires on the nets that it buffers, so rounds repeat until nothing is left to repair.
+proc violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set electrical [violations]
+  puts [format "eco: repair round %d, setup %.1f ps, hold %.1f ps, %d slew and load violations" $round \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+    break
+  }
   global_route -start_incremental
   foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]]} {
       $inst setDoNotTouch 1
       $inst setPlacementStatus LOCKED
     }
+  }
+  if {$electrical > 0} {
+    repair_design
   }
   repair_timing -setup -hold
   detailed_placement

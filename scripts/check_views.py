@@ -15,8 +15,6 @@ from check_floorplan import expected_side  # noqa: E402
 CORNERS = ("SS", "TT", "FF")
 READ_BACK_CORNERS = ("SS", "FF")
 MODES = ("func", "shift", "capture")
-# the timing views are written from the functional constraints
-MODEL_MODE = "func"
 SLACK_TOLERANCE_NS = 0.001
 # The model shares no clock path with a port's reference register, so it lacks sign-off's common-path credit
 # and reads pessimistic at the outputs, by up to a tenth of the shared trunk's delay. It leaves out the
@@ -72,10 +70,13 @@ def read_limits(path):
     with open(path, "rb") as handle:
         limits = tomllib.load(handle)
     clocks = {entry["name"]: entry for entry in limits["timing"]["clock"]}
-    budgets = [entry for entry in limits["timing"]["port"]
-               if entry["name"] != "*" and MODEL_MODE in entry.get("modes", MODES)]
+    budgets = [entry for entry in limits["timing"]["port"] if entry["name"] != "*"]
     environment = next(entry for entry in limits["timing"]["port"] if entry["name"] == "*")
     return clocks, budgets, environment
+
+
+def in_mode(entries, mode):
+    return [entry for entry in entries if mode in entry.get("modes", MODES)]
 
 
 def port_clocks(sdc_path):
@@ -88,6 +89,26 @@ def port_clocks(sdc_path):
             if match:
                 clocks[match.group(3)] = match.group(2)
     return clocks
+
+
+def port_exceptions(sdc_path):
+    """Ports that a set_max_delay bounds, and ports without a hold check, from or to the port alone."""
+    with open(sdc_path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    bounded = set()
+    unheld = set()
+    for line in text.split("\n"):
+        if line.startswith("set_max_delay"):
+            found = bounded
+        elif line.startswith("set_false_path -hold"):
+            found = unheld
+        else:
+            continue
+        parts = re.split(r"\s(-from|-to|-through)\s", line)
+        options = dict(zip(parts[1::2], parts[2::2]))
+        if len(options) == 1 and "-through" not in options:
+            found.update(re.findall(r"get_ports \{([^}]+)\}", next(iter(options.values()))))
+    return bounded, unheld
 
 
 def budget_of(port, budgets):
@@ -403,83 +424,120 @@ def netlist_ports(path):
 def check_liberty(report, args, clocks, budgets):
     libraries = pairs(args.liberty)
     models = pairs(args.model)
-    if not need(report, "liberty/inputs", args.netlist, args.sdc_func, *(libraries.get(corner) for corner in CORNERS)):
+    views = pairs(args.sdc)
+    flats = pairs(args.flat)
+    corners = [corner for corner in CORNERS if corner in args.corners.split(",")]
+    if not need(report, "liberty/inputs", args.netlist, *(views.get(mode) for mode in MODES),
+                *(libraries.get(f"{mode}_{corner}") for mode in MODES for corner in corners)):
         return
     ports = netlist_ports(args.netlist)
-    owners = port_clocks(args.sdc_func)
-    model_clocks = sorted({owners[port] for port in owners if budget_of(port, budgets)})
     latencies = []
-    for corner in CORNERS:
-        pins = liberty_cell(libraries[corner], "alic")
-        if pins is None:
-            report.check(False, f"liberty/{corner}/cell", f"{libraries[corner]} has no cell alic")
-            continue
-        wrong = [name for name in ports if name not in pins or pins[name]["direction"] != ports[name]]
-        extra = [name for name in pins if name not in ports]
-        report.check(not wrong and not extra, f"liberty/{corner}/ports",
-                     f"{len(pins)} pins, {len(ports)} netlist ports; {len(wrong)} missing or of another direction"
-                     f"{' (' + ', '.join(wrong[:3]) + ')' if wrong else ''}, {len(extra)} extra")
-
-        for clock in model_clocks:
-            pin = pins.get(clock)
-            tree = {}
-            for timing in pin["timing"] if pin else []:
-                kind = timing["attributes"].get("timing_type")
-                if kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                    tree[kind] = table_first(timing, "cell_rise")
-            ok = pin is not None and pin["clock"] and len(tree) == 2 and None not in tree.values()
-            if ok:
-                latencies.append(f"{clock} {corner} {tree['min_clock_tree_path']:.1f} to {tree['max_clock_tree_path']:.1f} ps")
-            report.check(ok, f"liberty/{corner}/clock/{clock}",
-                         f"clock pin with insertion delay {tree.get('min_clock_tree_path')} to {tree.get('max_clock_tree_path')} ps"
-                         " (rising edge, ideal input transition)" if ok else "no clock pin with min and max clock tree paths")
-
-        missing = []
-        counted = defaultdict(int)
-        for port, clock in sorted(owners.items()):
-            entry = budget_of(port, budgets)
-            if entry is None or port not in pins:
+    for mode in MODES:
+        owners = port_clocks(views[mode])
+        bounded, unheld = port_exceptions(views[mode])
+        entries = in_mode(budgets, mode)
+        for corner in corners:
+            name = f"liberty/{mode}/{corner}"
+            pins = liberty_cell(libraries[f"{mode}_{corner}"], "alic")
+            if pins is None:
+                report.check(False, f"{name}/cell", f"{libraries[f'{mode}_{corner}']} has no cell alic")
                 continue
-            wanted = {"setup_rising", "hold_rising"} if ports.get(port) == "input" else {"rising_edge"}
-            found = {timing["attributes"].get("timing_type") for timing in pins[port]["timing"]
-                     if timing["attributes"].get("related_pin") == clock}
-            if wanted - found:
-                missing.append(f"{port} lacks {', '.join(sorted(wanted - found))} to {clock}")
-            else:
-                counted[entry["name"]] += 1
-        report.check(not missing, f"liberty/{corner}/arcs",
-                     f"{len(missing)} budgeted ports without their arcs; with arcs: "
-                     + ", ".join(f"{name} {count}" for name, count in sorted(counted.items()))
-                     + (f"; first: {missing[0]}" if missing else ""))
+            wrong = [port for port in ports if port not in pins or pins[port]["direction"] != ports[port]]
+            extra = [port for port in pins if port not in ports]
+            report.check(not wrong and not extra, f"{name}/ports",
+                         f"{len(pins)} pins, {len(ports)} netlist ports; {len(wrong)} missing or of another direction"
+                         f"{' (' + ', '.join(wrong[:3]) + ')' if wrong else ''}, {len(extra)} extra")
 
-        # budgets and sign-off port slacks
-        if corner not in models or not os.path.isfile(models[corner]):
-            report.missing(f"liberty/{corner}/budgets", models.get(corner, f"model timing at {corner}"))
-            continue
-        model = read_flat(models[corner])
-        signoff = signoff_port_slacks(os.path.join(args.signoff, "timing", MODEL_MODE, corner, "sta.tsv"))
-        if not model["complete"] or signoff is None:
-            report.check(False, f"liberty/{corner}/budgets",
-                         "the model timing report is incomplete" if not model["complete"]
-                         else f"no sign-off timing of {MODEL_MODE} at {corner}")
-            continue
-        for entry in budgets:
-            for check in ("setup", "hold"):
-                names = [port for port in model["port"] if fnmatch.fnmatchcase(port, entry["name"]) and check in model["port"][port]]
-                if not names:
-                    report.check(False, f"liberty/{corner}/budgets/{entry['name']}/{check}", "no timed path in the model")
+            for clock in sorted(entry["name"] for entry in in_mode(clocks.values(), mode)):
+                pin = pins.get(clock)
+                tree = {}
+                for timing in pin["timing"] if pin else []:
+                    kind = timing["attributes"].get("timing_type")
+                    if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                        tree[kind] = table_first(timing, "cell_rise")
+                ok = pin is not None and pin["clock"] and len(tree) == 2 and None not in tree.values()
+                if ok:
+                    latencies.append(f"{clock} {mode} {corner} {tree['min_clock_tree_path']:.1f} to "
+                                     f"{tree['max_clock_tree_path']:.1f} ps")
+                report.check(ok, f"{name}/clock/{clock}",
+                             f"clock pin with insertion delay {tree.get('min_clock_tree_path')} to "
+                             f"{tree.get('max_clock_tree_path')} ps (rising edge, ideal input transition)"
+                             if ok else "no clock pin with min and max clock tree paths")
+
+            # An input wants a setup and a hold arc to its clock, or a setup arc alone where the mode's
+            # constraints take the hold check off it, and an output a clock-to-output arc.
+            missing = []
+            counted = defaultdict(int)
+            for port, clock in sorted(owners.items()):
+                entry = budget_of(port, entries)
+                if entry is None or port not in pins:
                     continue
-                worst = min(names, key=lambda port: model["port"][port][check])
-                compared = [port for port in names if check in signoff.get(port, {})]
-                gaps = [model["port"][port][check] - signoff[port][check] for port in compared]
-                ok = (model["port"][worst][check] >= 0 and len(compared) == len(names)
-                      and -MODEL_PESSIMISM_NS <= min(gaps) and max(gaps) <= MODEL_OPTIMISM_NS)
-                theirs = min(signoff[port][check] for port in compared) if compared else float("nan")
-                report.check(ok, f"liberty/{corner}/budgets/{entry['name']}/{check}",
-                             f"worst {model['port'][worst][check]:.4f} ns at {worst}, sign-off {theirs:.4f} ns; "
-                             f"model less sign-off over {len(compared)} of {len(names)} ports "
-                             f"{min(gaps, default=float('nan')) * 1000:.1f} to {max(gaps, default=float('nan')) * 1000:.1f} ps "
-                             f"(from -{MODEL_PESSIMISM_NS * 1000:g} to +{MODEL_OPTIMISM_NS * 1000:g})")
+                if ports.get(port) == "input":
+                    wanted = {"setup_rising"} if port in unheld else {"setup_rising", "hold_rising"}
+                else:
+                    wanted = {"rising_edge"}
+                found = {timing["attributes"].get("timing_type") for timing in pins[port]["timing"]
+                         if timing["attributes"].get("related_pin") == clock}
+                if wanted - found:
+                    missing.append(f"{port} lacks {', '.join(sorted(wanted - found))} to {clock}")
+                else:
+                    counted[entry["name"]] += 1
+            report.check(not missing and counted, f"{name}/arcs",
+                         f"{len(missing)} budgeted ports without their arcs; with arcs: "
+                         + ", ".join(f"{entry} {count}" for entry, count in sorted(counted.items()))
+                         + (f"; first: {missing[0]}" if missing else ""))
+
+            # budgets against sign-off at SS and FF, and against the flat read-back at TT
+            model_path = models.get(f"{mode}_{corner}")
+            if not model_path or not os.path.isfile(model_path):
+                report.missing(f"{name}/budgets", model_path or f"model timing of {mode} at {corner}")
+                continue
+            model = read_flat(model_path)
+            if corner in READ_BACK_CORNERS:
+                source = "sign-off"
+                reference = signoff_port_slacks(os.path.join(args.signoff, "timing", mode, corner, "sta.tsv"))
+            else:
+                source = "flat"
+                flat_path = flats.get(f"{mode}_{corner}")
+                flat = read_flat(flat_path) if flat_path and os.path.isfile(flat_path) else None
+                reference = flat["port"] if flat and flat["complete"] else None
+            if not model["complete"] or reference is None:
+                report.check(False, f"{name}/budgets",
+                             "the model timing report is incomplete" if not model["complete"]
+                             else f"no {source} timing of {mode} at {corner}")
+                continue
+            for entry in entries:
+                for check in ("setup", "hold"):
+                    item = f"{name}/budgets/{entry['name']}/{check}"
+                    timed = [port for port in owners if fnmatch.fnmatchcase(port, entry["name"])]
+                    if check == "hold" and timed and all(port in unheld for port in timed):
+                        continue
+                    names = [port for port in model["port"]
+                             if fnmatch.fnmatchcase(port, entry["name"]) and check in model["port"][port]]
+                    if not names:
+                        report.check(False, item, "no timed path in the model")
+                        continue
+                    worst = min(names, key=lambda port: model["port"][port][check])
+                    ours = model["port"][worst][check]
+
+                    # A port that the mode bounds by set_max_delay is timed there against the bound, not
+                    # against its budget, so only the model's own slack is judged.
+                    if all(port in bounded for port in names):
+                        report.check(ours >= 0, item,
+                                     f"worst {ours:.4f} ns at {worst}; {source} times these ports against a "
+                                     f"set_max_delay bound, so no comparison")
+                        continue
+                    compared = [port for port in names if check in reference.get(port, {})]
+                    gaps = [model["port"][port][check] - reference[port][check] for port in compared]
+                    ok = (ours >= 0 and len(compared) == len(names)
+                          and -MODEL_PESSIMISM_NS <= min(gaps) and max(gaps) <= MODEL_OPTIMISM_NS)
+                    theirs = min(reference[port][check] for port in compared) if compared else float("nan")
+                    report.check(ok, item,
+                                 f"worst {ours:.4f} ns at {worst}, {source} {theirs:.4f} ns; "
+                                 f"model less {source} over {len(compared)} of {len(names)} ports "
+                                 f"{min(gaps, default=float('nan')) * 1000:.1f} to "
+                                 f"{max(gaps, default=float('nan')) * 1000:.1f} ps "
+                                 f"(from -{MODEL_PESSIMISM_NS * 1000:g} to +{MODEL_OPTIMISM_NS * 1000:g})")
     if latencies:
         print("note: Liberty insertion delay, " + "; ".join(latencies))
 
@@ -620,18 +678,15 @@ def check_sdc(report, args, clocks):
 # model timing set-up
 
 def write_wrapper(args):
-    """A top that holds the block as one cell, with the sign-off environment and the port budgets."""
-    clocks, budgets, environment = read_limits(args.limits)
+    """A top that holds the block as one cell."""
     ports = netlist_ports(args.netlist)
-    owners = port_clocks(args.sdc_func)
     buses = {}
     for port, direction in ports.items():
         base, _, bit = port.partition("[")
         bits = buses.setdefault(base, (direction, []))[1]
         if bit:
             bits.append(int(bit.rstrip("]")))
-    os.makedirs(args.out, exist_ok=True)
-    with open(os.path.join(args.out, "wrapper.v"), "w") as handle:
+    with open(args.out, "w") as handle:
         handle.write("// generated by scripts/check_views.py from the hand-off netlist\n")
         handle.write(f"module alic_wrapper ({', '.join(buses)});\n")
         for base, (direction, bits) in buses.items():
@@ -640,52 +695,59 @@ def write_wrapper(args):
         connections = ", ".join(f".{base}({base})" for base in buses)
         handle.write(f"  alic u_alic ({connections});\nendmodule\n")
 
-    for corner, path in pairs(args.flat).items():
-        flat = read_flat(path)
-        lines = ["# generated by scripts/check_views.py: the port budgets against the block's timing model"]
-        model_clocks = sorted(set(owners.values()))
-        for clock in model_clocks:
-            entry = clocks[clock]
-            hold, setup = entry["uncertainty_ns"]
-            lines += [f"create_clock -name {clock} -period {entry['period_ns'] * 1000:g} [get_ports {clock}]",
-                      f"set_clock_uncertainty -setup {setup * 1000:g} [get_clocks {clock}]",
-                      f"set_clock_uncertainty -hold {hold * 1000:g} [get_clocks {clock}]"]
-        lines += [f"set_propagated_clock [all_clocks]",
-                  f"set_driving_cell -lib_cell {environment['driver']} -pin Y [all_inputs]",
-                  f"set_load {environment['load_ff']:g} [all_inputs]",
-                  f"set_load {environment['load_ff']:g} [all_outputs]"]
-        # The budgets count from the mean clock arrival at the port registers, which the flat read-back gives
-        # as the early and late arrival at the reference pin of each clock.
-        for port, clock in sorted(owners.items()):
-            entry = budget_of(port, budgets)
-            if entry is None or clock not in flat["reference"]:
-                continue
-            _, early, late = flat["reference"][clock]
-            if ports.get(port) == "input":
-                low, high = entry["input_ns"]
-                lines += [f"set_input_delay -clock {clock} -max {(late + high) * 1000:.4f} [get_ports {{{port}}}]",
-                          f"set_input_delay -clock {clock} -min {(early + low) * 1000:.4f} [get_ports {{{port}}}]"]
-            else:
-                low, high = entry["output_ns"]
-                lines += [f"set_output_delay -clock {clock} -max {(high - early) * 1000:.4f} [get_ports {{{port}}}]",
-                          f"set_output_delay -clock {clock} -min {(low - late) * 1000:.4f} [get_ports {{{port}}}]"]
-        with open(os.path.join(args.out, f"wrapper_{corner}.sdc"), "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+
+def write_budgets(args):
+    """The sign-off environment and one mode's port budgets, for the wrapper at one corner."""
+    clocks, budgets, environment = read_limits(args.limits)
+    entries = in_mode(budgets, args.mode)
+    ports = netlist_ports(args.netlist)
+    owners = {port: clock for port, clock in port_clocks(args.sdc_view).items() if budget_of(port, entries)}
+    flat = read_flat(args.flat)
+    lines = [f"# generated by scripts/check_views.py: the {args.mode} port budgets against the block's timing model"]
+    for clock in sorted(set(owners.values())):
+        entry = clocks[clock]
+        hold, setup = entry["uncertainty_ns"]
+        lines += [f"create_clock -name {clock} -period {entry['period_ns'] * 1000:g} [get_ports {clock}]",
+                  f"set_clock_uncertainty -setup {setup * 1000:g} [get_clocks {clock}]",
+                  f"set_clock_uncertainty -hold {hold * 1000:g} [get_clocks {clock}]"]
+    lines += ["set_propagated_clock [all_clocks]",
+              f"set_driving_cell -lib_cell {environment['driver']} -pin Y [all_inputs]",
+              f"set_load {environment['load_ff']:g} [all_inputs]",
+              f"set_load {environment['load_ff']:g} [all_outputs]"]
+    # The budgets count from the mean clock arrival at the port registers, which the flat read-back gives
+    # as the early and late arrival at the reference pin of each clock.
+    for port, clock in sorted(owners.items()):
+        entry = budget_of(port, entries)
+        if clock not in flat["reference"]:
+            continue
+        _, early, late = flat["reference"][clock]
+        if ports.get(port) == "input":
+            low, high = entry["input_ns"]
+            lines += [f"set_input_delay -clock {clock} -max {(late + high) * 1000:.4f} [get_ports {{{port}}}]",
+                      f"set_input_delay -clock {clock} -min {(early + low) * 1000:.4f} [get_ports {{{port}}}]"]
+        else:
+            low, high = entry["output_ns"]
+            lines += [f"set_output_delay -clock {clock} -max {(high - early) * 1000:.4f} [get_ports {{{port}}}]",
+                      f"set_output_delay -clock {clock} -min {(low - late) * 1000:.4f} [get_ports {{{port}}}]"]
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=("wrapper", "check"))
+    parser.add_argument("action", choices=("wrapper", "budgets", "check"))
     parser.add_argument("--sections", default="lef,liberty,netlist,sdc")
+    parser.add_argument("--corners", default=",".join(CORNERS), help="corners of the Liberty items")
+    parser.add_argument("--mode", choices=MODES)
     parser.add_argument("--lef")
     parser.add_argument("--def", dest="def_file")
-    parser.add_argument("--liberty", nargs="*", metavar="CORNER=FILE")
-    parser.add_argument("--model", nargs="*", metavar="CORNER=FILE")
+    parser.add_argument("--liberty", nargs="*", metavar="MODE_CORNER=FILE")
+    parser.add_argument("--model", nargs="*", metavar="MODE_CORNER=FILE")
     parser.add_argument("--netlist")
     parser.add_argument("--spef")
     parser.add_argument("--sdc", nargs="*", metavar="MODE=FILE")
-    parser.add_argument("--sdc-func")
-    parser.add_argument("--flat", nargs="*", metavar="MODE_CORNER=FILE")
+    parser.add_argument("--sdc-view", help="the mode's SDC view, for budgets")
+    parser.add_argument("--flat", nargs="*", metavar="MODE_CORNER=FILE", help="one report alone for budgets")
     parser.add_argument("--limits", default="signoff/alic.limits.toml")
     parser.add_argument("--signoff", help="folder of the sign-off run")
     parser.add_argument("--signoff-report")
@@ -697,6 +759,10 @@ def main():
 
     if args.action == "wrapper":
         write_wrapper(args)
+        return 0
+    if args.action == "budgets":
+        args.flat = args.flat[0]
+        write_budgets(args)
         return 0
 
     report = Report()

@@ -71,6 +71,42 @@ set corner_area [lmap value [list [expr {$corner_x - 12}] [expr {$corner_y - 12}
 }]
 puts "corner crop at [$nearest getName]: $corner_area"
 
+# cells that an ECO added, against the components of the DEF that it started from
+set new_cells {}
+if {[info exists ::env(ALIC_START_DEF)]} {
+  set start [dict create]
+  set def [open $::env(ALIC_START_DEF)]
+  set in_components 0
+  while {[gets $def line] >= 0} {
+    if {[string match {COMPONENTS *} $line]} {
+      set in_components 1
+    } elseif {[string match {END COMPONENTS*} $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+      dict set start $name 1
+    }
+  }
+  close $def
+  set changed_box {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER* [[$inst getMaster] getName]] || [dict exists $start $name]} {
+      continue
+    }
+    lappend new_cells $name
+    set box [$inst getBBox]
+    set corners [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    if {$changed_box eq ""} {
+      set changed_box $corners
+    } else {
+      lassign $changed_box x0 y0 x1 y1
+      lassign $corners a0 b0 a1 b1
+      set changed_box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+    }
+  }
+  puts "new cells: [llength $new_cells] within $changed_box"
+}
+
 proc show {control visible} {
   gui::set_display_controls $control visible $visible
 }
@@ -122,6 +158,19 @@ proc draw {} {
       gui::highlight_inst $name $group
     }
     picture clocks
+    gui::clear_highlights -1
+  }
+
+  # the cells that the ECO added, in red over the bare layout, on the whole die and around them
+  if {"eco" in $::views} {
+    show {Nets/Signal} false
+    show {Nets/Clock} false
+    foreach name $::new_cells {
+      gui::highlight_inst $name 4
+    }
+    picture eco_cells
+    lassign $::changed_box x0 y0 x1 y1
+    picture eco_cells_zoom -area [list [expr {$x0 - 5}] [expr {$y0 - 5}] [expr {$x1 + 5}] [expr {$y1 + 5}]]
     gui::clear_highlights -1
   }
 }

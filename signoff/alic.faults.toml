@@ -19,18 +19,18 @@ needs = ["build/synth/alic.v", "build/layout/1_floorplan.def", "build/layout/3_p
 # one scan flop bypassed, so it is on no chain
 [[fault]]
 name = "scan_skipped_flop"
-build = "python3 tests/faults/break_scan_chain.py build/layout/3_place.v"
-command = "make -o build/layout/3_place.v scan"
+build = "python3 tests/faults/break_scan_chain.py $scan_netlist"
+command = "make -o $scan_netlist RELEASE=$release scan"
 says = "does not hold eight complete chains"
-needs = ["build/layout/3_place.v"]
+needs = ["$scan_netlist"]
 
 # one scan flop with its scan enable tied low, so it captures instead of shifting
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/break_scan_chain.py build/layout/3_place.v --tie-enable"
-command = "make -o build/layout/3_place.v scan"
+build = "python3 tests/faults/break_scan_chain.py $scan_netlist --tie-enable"
+command = "make -o $scan_netlist RELEASE=$release scan"
 says = "FAIL scan chain"
-needs = ["build/layout/3_place.v"]
+needs = ["$scan_netlist"]
 
 # a third pulse in a two-pulse capture
 [[fault]]
@@ -77,37 +77,37 @@ says = "FAIL TAPS=3"
 # eight hold buffers ahead of one clk_dp register
 [[fault]]
 name = "clock_leaf_delay"
-build = "make fault-clock-leaf"
-command = "make -k -o build/layout/7_eco.odb clock-func-ss clock-func-ff clock-capture-ss clock-capture-ff"
+build = "make RELEASE=$release fault-clock-leaf"
+command = "make -k -o $final.odb RELEASE=$release clock-func-ss clock-func-ff clock-capture-ss clock-capture-ff"
 says = "MISSED"
-needs = ["build/layout/7_eco.odb", "build/layout/7_eco.spef"]
+needs = ["$final.odb", "$final.spef"]
 release = true
 
 # 30% of the standard cells of the final layout moved to SLVT
 [[fault]]
 name = "vt_slvt_share"
-build = "python3 tests/faults/move_to_slvt.py build/layout/7_eco.def"
-command = "make -o build/layout/7_eco.def vt"
+build = "python3 tests/faults/move_to_slvt.py $final.def"
+command = "make -o $final.def RELEASE=$release vt"
 says = "MISSED"
-needs = ["build/layout/7_eco.def"]
+needs = ["$final.def"]
 release = true
 
 # a buffer of the SRAM-row flavor, which the GDS merge has no layout for
 [[fault]]
 name = "merge_missing_layout"
-build = "python3 tests/faults/sram_flavor_cell.py build/layout/7_eco.def"
-command = "python3 scripts/merge_gds.py build/layout/7_eco.def build/merge_check.gds"
+build = "python3 tests/faults/sram_flavor_cell.py $final.def"
+command = "python3 scripts/merge_gds.py $final.def build/merge_check.gds"
 says = "error: BUFx2_ASAP7_75t_SRAM has no layout"
-needs = ["build/layout/7_eco.def"]
+needs = ["$final.def"]
 release = true
 
 # the VSS straps of M9 taken off the west half of the final grid, under a row of bumps
 [[fault]]
 name = "power_sources_strap"
-build = "python3 tests/faults/drop_power_straps.py build/layout/7_eco.def"
-command = "make -o build/layout/7_eco.def power-sources"
+build = "python3 tests/faults/drop_power_straps.py $final.def"
+command = "make -o $final.def RELEASE=$release power-sources"
 says = "lies over no strap of its rail"
-needs = ["build/layout/7_eco.def"]
+needs = ["$final.def"]
 release = true
 
 # the model saturates one code below the positive limit
