@@ -9,10 +9,30 @@ BUILD := build
 SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
 VIEWS ?= $(BUILD)/views
-# the ECO stage's database is the one that is signed off and handed over
-FINAL = $(LAYOUT)/7_eco
+# Release 1.0 is the database of the ECO stage, and release 1.1 is ECO 1 laid into it. RELEASE chooses the
+# database that is signed off and handed over, with its sign-off configuration and its sources.
+RELEASE ?= 1.1
+ifeq ($(filter 1.0 1.1,$(RELEASE)),)
+$(error RELEASE is 1.0 or 1.1)
+endif
+RELEASED := $(LAYOUT)/7_eco
+FINAL_1.0 := $(RELEASED)
+FINAL_1.1 := $(BUILD)/eco1/layout/8_eco1
+FINAL = $(FINAL_$(RELEASE))
+SOURCES_1.0 := design.json
+SOURCES_1.1 := $(BUILD)/eco1/src/design.json
+RELEASE_SOURCES = $(SOURCES_$(RELEASE))
+RTL_DIR_1.0 := rtl
+RTL_DIR_1.1 := $(BUILD)/eco1/src/rtl
+RTL_DIR = $(RTL_DIR_$(RELEASE))
+NETLIST_1.0 := $(SYNTH)/alic.v
+NETLIST_1.1 := $(BUILD)/eco1/synth/alic.v
+RELEASE_NETLIST = $(NETLIST_$(RELEASE))
 STAMPS := $(BUILD)/stamps
-SIGNOFF_CONFIG := signoff/alic.toml
+SIGNOFF_CONFIG_1.0 := signoff/alic.toml
+SIGNOFF_CONFIG_1.1 := signoff/alic_eco1.toml
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 GATESYN := gatesyn
 LAYPNR := laypnr -exit -no_splash -threads $(THREADS)
@@ -113,114 +133,23 @@ $(eval $(call equivalence,synth,$(SYNTH)/alic.v))
 $(eval $(call equivalence,place,$(LAYOUT)/3_place.v))
 
 # sign-off runs
-SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# the stages up to placement are release 1.0's flow, so their early runs take its configuration
+EARLY := signoff run $(SIGNOFF_CONFIG_1.0) -j $(THREADS) --early
 # --release and --record for a release run
 SIGNOFF_FLAGS ?=
 
 signoff-early-synth: $(SYNTH)/alic.v
-	$(SIGNOFF) --early $< --out $(BUILD)/signoff/alic.early-synth
+	$(EARLY) $< --out $(BUILD)/signoff/alic.early-synth
 
 signoff-early-place: $(LAYOUT)/3_place.def
-	$(SIGNOFF) --early $< --out $(BUILD)/signoff/alic.early
+	$(EARLY) $< --out $(BUILD)/signoff/alic.early
 
-signoff-bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/alic.bench
+signoff-bench: $(RELEASE_SOURCES)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(SIGNOFF_NAME).bench
 
-signoff-full: $(FINAL).gds $(FINAL).def $(SYNTH)/alic.v
+signoff-full: $(FINAL).gds $(FINAL).def $(SYNTH)/alic.v $(RELEASE_SOURCES) $(RELEASE_NETLIST)
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
-
-# hand-off views
-MODES := func shift capture
-CORNERS := SS TT FF
-# sign-off judges setup and hold at the slow and the fast corner
-READ_BACK_CORNERS := SS FF
-VIEW_ENV = ALIC_IN=$(FINAL).odb ALIC_SPEF=$(VIEWS)/alic.spef ALIC_THREADS=$(THREADS)
-OPENROAD := openroad -exit -no_splash -threads $(THREADS)
-TIMER := sta -no_splash -exit
-
-# laypnr's own extraction gives a tenth more wire capacitance than sign-off's and no via resistance, so the
-# SPEF comes from OpenROAD's extraction of the DEF, which sign-off runs. The kit has one set of rules, so
-# one file serves every corner.
-$(VIEWS)/alic.spef: $(FINAL).def scripts/extract_parasitics.tcl
-	@mkdir -p $(VIEWS)
-	ALIC_DEF=$(FINAL).def ALIC_SPEF=$@ ALIC_THREADS=$(THREADS) \
-	  $(OPENROAD) -log $(VIEWS)/alic.spef.log scripts/extract_parasitics.tcl > /dev/null \
-	  || { tail -20 $(VIEWS)/alic.spef.log; exit 1; }
-
-# The timing models are written one corner a session, from a copy of the constraints without driving cells,
-# because the model would count the driver into every arc.
-UNDRIVEN := $(VIEWS)/undriven
-
-$(UNDRIVEN)/constraints/alic_func.sdc: $(CONSTRAINTS)
-	@mkdir -p $(UNDRIVEN)/constraints
-	for file in $(CONSTRAINTS); do \
-	  sed -e '/^[[:space:]]*set_driving_cell/d' -e 's#constraints/#$(UNDRIVEN)/constraints/#g' $$file > $(UNDRIVEN)/$$file; \
-	done
-
-$(VIEWS)/alic_%.lib: $(FINAL).odb $(VIEWS)/alic.spef tools/views.tcl $(UNDRIVEN)/constraints/alic_func.sdc
-	$(VIEW_ENV) ALIC_CORNER=$* ALIC_SDC=$(UNDRIVEN)/constraints/alic_func.sdc ALIC_OUT=$@ \
-	  $(LAYPNR) -log $(VIEWS)/alic_$*.lib.log tools/views.tcl > /dev/null || { tail -20 $(VIEWS)/alic_$*.lib.log; exit 1; }
-
-$(VIEWS)/alic.lef: $(FINAL).odb tools/abstract.tcl
-	@mkdir -p $(VIEWS)
-	ALIC_IN=$(FINAL).odb ALIC_OUT=$@ $(LAYPNR) -log $(VIEWS)/alic.lef.log tools/abstract.tcl > /dev/null \
-	  || { tail -20 $(VIEWS)/alic.lef.log; exit 1; }
-
-# OpenSTA passes no rising clock edge through an ICG cell whose enable is held high, by the when condition
-# of its clock arc, so its sessions read copies of the sequential libraries without that condition.
-LIBRARY_COPIES := $(VIEWS)/liberty
-SEQUENTIAL_COPIES := $(foreach vt,R L SL,$(foreach corner,$(CORNERS),$(LIBRARY_COPIES)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
-VIEW_TIMER_ENV = ALIC_LIBRARY_COPIES=$(LIBRARY_COPIES) ALIC_NETLIST=$(VIEWS)/alic.v ALIC_SPEF=$(VIEWS)/alic.spef
-
-$(LIBRARY_COPIES)/%.lib: $(LIB_DIR)/%.lib
-	@mkdir -p $(LIBRARY_COPIES)
-	awk '{ if (previous ~ /timing_type : combinational/ && $$0 ~ /when : "\(ENA\) \+ \(!ENA \* SE\)";/) sub(/when : .*/, ""); \
-	  print; previous = $$0 }' $< > $@
-
-# The constraints are written flat at SS. Each clock's port delays then count from the one register whose
-# early and late arrival at SS and at FF lie closest to those of the register that sign-off takes at each
-# corner, nearest the mean arrival.
-$(VIEWS)/work/alic_%.sdc: $(FINAL).odb $(VIEWS)/alic.spef tools/constraints.tcl $(CONSTRAINTS)
-	@mkdir -p $(VIEWS)/work
-	$(VIEW_ENV) ALIC_MODE=$* ALIC_OUT=$@ $(LAYPNR) -log $@.log tools/constraints.tcl > /dev/null \
-	  || { tail -20 $@.log; exit 1; }
-
-define arrivals
-$(VIEWS)/work/arrivals_$(1)_$(2).tsv: $(VIEWS)/work/alic_$(1).sdc $(VIEWS)/alic.v $(VIEWS)/alic.spef scripts/time_views.tcl $(SEQUENTIAL_COPIES)
-	$(VIEW_TIMER_ENV) ALIC_CORNER=$(2) ALIC_SDC=$$< ALIC_ARRIVALS=$$@ $(TIMER) scripts/time_views.tcl > $$@.log 2>&1 \
-	  || { tail -20 $$@.log; exit 1; }
-endef
-$(foreach mode,$(MODES),$(foreach corner,$(READ_BACK_CORNERS),$(eval $(call arrivals,$(mode),$(corner)))))
-
-$(VIEWS)/alic_%.sdc: $(VIEWS)/work/alic_%.sdc $(VIEWS)/work/arrivals_%_SS.tsv $(VIEWS)/work/arrivals_%_FF.tsv scripts/reference_pins.py
-	python3 scripts/reference_pins.py $< $@ --arrivals SS=$(word 2,$^) FF=$(word 3,$^)
-
-# view checks
-# Each mode's constraints are read back with the netlist and SPEF, and the timing model is timed under a top
-# that holds the block as one cell, with the port budgets counted from the reference arrivals read back.
-VIEW_CHECKS := $(VIEWS)/check
-BUDGETED_PORTS := rx_* tx_* out_* ring_*
-FLAT_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(READ_BACK_CORNERS),$(VIEW_CHECKS)/flat_$(mode)_$(corner).txt)) \
-  $(VIEW_CHECKS)/flat_func_TT.txt
-MODEL_REPORTS := $(foreach corner,$(CORNERS),$(VIEW_CHECKS)/model_$(corner).txt)
-
-define flat_report
-$(VIEW_CHECKS)/flat_$(1)_$(2).txt: $(VIEWS)/alic_$(1).sdc $(VIEWS)/alic.v $(VIEWS)/alic.spef scripts/time_views.tcl $(SEQUENTIAL_COPIES)
-	@mkdir -p $(VIEW_CHECKS)
-	$(VIEW_TIMER_ENV) ALIC_CORNER=$(2) ALIC_SDC=$$< ALIC_REPORT=$$@ ALIC_PORTS='$(if $(filter func,$(1)),$(BUDGETED_PORTS))' \
-	  $(TIMER) scripts/time_views.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
-endef
-$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call flat_report,$(mode),$(corner)))))
-
-$(VIEW_CHECKS)/wrapper.v: $(VIEWS)/alic.v $(VIEWS)/alic_func.sdc $(foreach corner,$(CORNERS),$(VIEW_CHECKS)/flat_func_$(corner).txt) \
-    scripts/check_views.py
-	python3 scripts/check_views.py wrapper --netlist $(VIEWS)/alic.v --sdc-func $(VIEWS)/alic_func.sdc --out $(VIEW_CHECKS) \
-	  --flat $(foreach corner,$(CORNERS),$(corner)=$(VIEW_CHECKS)/flat_func_$(corner).txt)
-
-$(VIEW_CHECKS)/model_%.txt: $(VIEWS)/alic_%.lib $(VIEW_CHECKS)/wrapper.v scripts/time_views.tcl $(SEQUENTIAL_COPIES)
-	ALIC_LIBRARY_COPIES=$(LIBRARY_COPIES) ALIC_CORNER=$* ALIC_MODEL=$< ALIC_TOP=alic_wrapper ALIC_NETLIST=$(VIEW_CHECKS)/wrapper.v \
-	  ALIC_SDC=$(VIEW_CHECKS)/wrapper_$*.sdc ALIC_REPORT=$@ ALIC_PORTS='$(BUDGETED_PORTS)' \
-	  $(TIMER) scripts/time_views.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # clock insertion and skew behind each OCC, on the routed design
 CLOCK_CHECKS := $(foreach mode,func capture,$(foreach corner,ss ff,clock-$(mode)-$(corner)))

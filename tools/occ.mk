@@ -1,6 +1,7 @@
 OCC_SEED ?= 1
 OCC_FLAGS ?=
-OCC_SOURCES = tests/occ/tb_occ.sv $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv) $(wildcard tb/cells/*.sv)
+RTL_DIR ?= rtl
+OCC_SOURCES = tests/occ/tb_occ.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
 
 .PHONY: occ-sim
 occ-sim:

@@ -1,6 +1,7 @@
 TAPS_SEED ?= 1
 TAPS_FLAGS ?=
-TAPS_SOURCES = tests/taps/tb_taps.sv tests/taps/taps_bench.sv $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv) $(wildcard tb/cells/*.sv)
+RTL_DIR ?= rtl
+TAPS_SOURCES = tests/taps/tb_taps.sv tests/taps/taps_bench.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
 
 .PHONY: taps-sim
 taps-sim:

@@ -14,4 +14,4 @@ set ::clock_tree_built 1
 read_sdc $::env(ALIC_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name alic_$corner $::env(ALIC_OUT)
+write_timing_model -library_name alic_$::env(ALIC_MODE)_$corner $::env(ALIC_OUT)

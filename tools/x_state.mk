@@ -1,6 +1,7 @@
 X_STATE_SEED ?= 1
 X_STATE_FLAGS ?=
-X_STATE_SOURCES = tests/x_state/tb_x_state.sv $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv) $(wildcard tb/cells/*.sv)
+RTL_DIR ?= rtl
+X_STATE_SOURCES = tests/x_state/tb_x_state.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
 
 .PHONY: x-state-sim
 x-state-sim:
