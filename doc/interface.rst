@@ -353,6 +353,8 @@ Requests that meet
      - A write, a command or a status read for a domain whose reset is asserted, or not yet seen released by the ring node, is answered with status 1 and not accepted. Reads of ``ID``, ``WBUF``, ``CMD_STATUS`` and the configuration copies are answered normally.
    * - reset during a command
      - The command is abandoned, ``CMD_STATUS`` bit 1 is set and busy falls. The weight word may or may not have been written.
+   * - ``CTRL`` writes that set and then clear a mute bit in consecutive packets with no transfer of the configuration bundle in flight (from release 1.1)
+     - Both are answered OK. The first write starts a transfer at once and the second waits for the next one, so the channel is muted from the landing of the first, within 25 ns of its data word, to the landing of the second, within 100 ns of its data word.
    * - ``CTRL`` writes that set and then clear a mute bit in consecutive packets while a transfer of the configuration bundle is in flight (from release 1.1)
      - Both are answered OK and the channel is never muted, because both writes are merged into the next transfer. A mute is certain to act only if its bit stays set in the ring node for at least 200 ns, the time of two whole transfers (the one that may be in flight at the write and the one that carries it).
 
