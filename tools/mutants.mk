@@ -1,9 +1,9 @@
 # answers to the mutants that the sign-off draw leaves alive: a unit test that kills each of UNIT_MUTANTS, an
 # equivalence proof of the RTL against each of PROVED_MUTANTS, and a model-checking proof for each of
 # MODEL_MUTANTS, all made from tests/mutants/mutant_N.patch. The patch of a mutant that stays open is kept, so
-# that build/mutants/N/proof.done tries it again.
-MUTANT_DIR := $(BUILD)/mutants
-MUTANT_ROOT := $(shell realpath -m $(BUILD))/mutants
+# that build/mutants/RELEASE/N/proof.done tries it again. Each release's answers are made on its own RTL.
+MUTANT_DIR := $(BUILD)/mutants/$(RELEASE)
+MUTANT_ROOT := $(shell realpath -m $(BUILD))/mutants/$(RELEASE)
 UNIT_MUTANTS := 13 91
 PROVED_MUTANTS := 14
 MODEL_MUTANTS := 94 97 101
@@ -13,12 +13,12 @@ SOLVE_TEST := tests/mutants/tb_engine_solve.sv
 mutants: mutant-units mutant-proofs
 
 # mutated copy of the RTL
-$(MUTANT_DIR)/%/rtl.done: tests/mutants/mutant_%.patch $(RTL_LIST) $(RTL_FILES)
+$(MUTANT_DIR)/%/rtl.done: tests/mutants/mutant_%.patch $(RELEASE_SOURCES) $(RTL_LIST) $(RTL_FILES)
 	rm -rf $(MUTANT_DIR)/$*
 	mkdir -p $(MUTANT_DIR)/$*
-	cp -r rtl $(MUTANT_DIR)/$*/
+	cp -r $(RTL_DIR) $(MUTANT_DIR)/$*/rtl
 	patch -s -d $(MUTANT_DIR)/$* -p1 < $<
-	sed -e 's@^\([[:space:]]*\)rtl/@\1$(MUTANT_DIR)/$*/rtl/@' $(RTL_LIST) > $(MUTANT_DIR)/$*/alic.f
+	sed -e 's@^\([[:space:]]*\)rtl/@\1$(MUTANT_DIR)/$*/rtl/@' $(RTL_DIR)/alic.f > $(MUTANT_DIR)/$*/alic.f
 	@touch $@
 
 # The unit test must pass on the RTL and fail with its own error message on each mutant.
@@ -43,7 +43,7 @@ $(MUTANT_DIR)/%/proof.done: $(MUTANT_DIR)/%/rtl.done tools/synth.tcl tools/eqche
 	ALIC_FILELIST=$(MUTANT_DIR)/$*/alic.f ALIC_SYNTH_DIR=$(MUTANT_DIR)/$*/synth ALIC_THREADS=$(THREADS) \
 	  $(GATESYN) tools/synth.tcl > $(MUTANT_DIR)/$*/synth/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$*/synth/synth.log; exit 1; }
 	$(GATESYN) ref --top alic $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(MUTANT_ROOT)/$*/job/in/findings.txt -o $(MUTANT_ROOT)/$*/job/in/alic_ref.v -f $(RTL_LIST) \
+	  --findings $(MUTANT_ROOT)/$*/job/in/findings.txt -o $(MUTANT_ROOT)/$*/job/in/alic_ref.v -f $(RELEASE_LIST) \
 	  > $(MUTANT_ROOT)/$*/job/ref.log 2>&1
 	python3 tools/eqcheck/drop_ports.py $(MUTANT_DIR)/$*/synth/alic.v $(MUTANT_ROOT)/$*/job/in/alic_net.v alic scan_out
 	cp -r $(MUTANT_DIR)/$*/synth/stages $(MUTANT_ROOT)/$*/job/in/stages
