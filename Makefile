@@ -97,7 +97,7 @@ floorplan-check-place: $(LAYOUT)/3_place.def
 	python3 scripts/check_floorplan.py $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/1_floorplan.def
 
 # Every check runs even after one has failed, and the target fails if any did. The whole sign-off run goes on
-# beside the own checks, and the view checks read it, so they come last.
+# beside the own checks, and the view checks read it, so they come last, as four timer sessions side by side.
 OWN_CHECKS := test model mutants floorplan-check occ taps xstate scan clocks vt
 
 # Everything that a planted fault needs is built before the whole run starts, since the run copies only the
@@ -113,7 +113,7 @@ signoff: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEEDS)
 	done; \
 	wait $$full || failed="$$failed signoff-full"; \
 	cat $(BUILD)/signoff-full.out; \
-	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
+	$(MAKE) --no-print-directory -j 4 THREADS=2 views-check || failed="$$failed views-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
