@@ -83,9 +83,12 @@ paths:
 	python3 scripts/path_record.py $(SIGNOFF_RUN) --def $(FINAL).def --out $(BUILD)/records/paths.rst \
 	  --threads $(THREADS)
 
+# release 1.1 also shows the cells that ECO 1 added to the release 1.0 layout
+PICTURE_START_1.1 := ALIC_START_DEF=$(RELEASED).def
+
 pictures: $(FINAL).def
 	@mkdir -p $(PICTURES)
-	ALIC_DEF=$(FINAL).def ALIC_PICTURES=$(PICTURES) ALIC_THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_START_$(RELEASE)) ALIC_DEF=$(FINAL).def ALIC_PICTURES=$(PICTURES) ALIC_THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -no_init -exit scripts/layout_picture.tcl > $(PICTURES)/pictures.log 2>&1 \
 	  || { tail -20 $(PICTURES)/pictures.log; exit 1; }
 	@grep '^wrote ' $(PICTURES)/pictures.log

@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 set folder [file normalize $::env(ALIC_PICTURES)]
 file mkdir $folder
 set views [expr {[info exists ::env(ALIC_VIEWS)] ? $::env(ALIC_VIEWS) : {placed routed routed_corner clocks}}]
+if {[info exists ::env(ALIC_START_DEF)] && ![info exists ::env(ALIC_VIEWS)]} {
+  lappend views eco
+}
 set width [expr {[info exists ::env(ALIC_PICTURE_WIDTH)] ? $::env(ALIC_PICTURE_WIDTH) : 1200}]
 
 proc microns {value} {
