@@ -1,7 +1,7 @@
 Osimo-ALIC integration notes
 ============================
 
-``alic`` is the adjacent leakage interference canceller of the modem SoC, placed between the receive channelizer and the OFDM demodulators. It is delivered as one flat hard block in ASAP7. The layout of release 1.0 (commit b6f3c50, SIGNOFF PASS in the release run) has a die of 219.780 x 147.960 um with a core of 215.460 x 143.640 um, 45,806 placed cells and 12 SRAM macros. Its function, clocking and resets are specified in the Osimo-ALIC specification, and what is seen at its ports and registers in the Osimo-ALIC interface.
+``alic`` is the adjacent leakage interference canceller of the modem SoC, placed between the receive channelizer and the OFDM demodulators. It is delivered as one flat hard block in ASAP7. Release 1.1 is the layout of release 1.0 (commit b6f3c50) with ECO 1, the per-channel mute, laid into it without moving a cell. Its die is 219.780 x 147.960 um with a core of 215.460 x 143.640 um, and it has 46,093 placed cells and 12 SRAM macros. "The release run" below is that of release 1.1 (README, Release 1.1), and every figure comes from its build. Its function, clocking and resets are specified in the Osimo-ALIC specification, and what is seen at its ports and registers in the Osimo-ALIC interface.
 
 Placement in the SoC
 --------------------
@@ -29,7 +29,7 @@ Signals inside the block route on M1 to M7, and M8 and M9 carry the block's powe
 Hand-off views
 --------------
 
-Every view is built from the ECO stage's database (``build/layout/7_eco``), which is the database that sign-off judged. The make targets write into ``build/views/``.
+Every view is built from the database of the release, which is the database that sign-off judged: ECO 1's (``build/eco1/layout/8_eco1``) for release 1.1, and the ECO stage's (``build/layout/7_eco``) for release 1.0 with ``RELEASE=1.0``. The make targets write into ``build/views/``.
 
 .. list-table:: hand-off views
    :header-rows: 1
@@ -63,7 +63,7 @@ Every view is built from the ECO stage's database (``build/layout/7_eco``), whic
      - ``build/views/alic_func.sdc``, ``alic_shift.sdc``, ``alic_capture.sdc``
      - release run
 
-The LEF abstract obstructs M1 to M9 over the whole die, keeps every signal pin on the layer and at the place that the DEF has, and gives ``VDD`` and ``VSS`` as the 20 M9 straps of each net. The SPEF is extracted from the ECO stage's DEF with the kit's rules and via resistances, as sign-off extracts it, and one file serves SS, TT and FF because the kit has one set of rules. Each SDC is flat and sources nothing, and each port delay counts from the arrival at one named register clock pin, chosen to match the reference that sign-off takes at SS and at FF.
+The LEF abstract obstructs M1 to M9 over the whole die, keeps every signal pin on the layer and at the place that the DEF has, and gives ``VDD`` and ``VSS`` as the 20 M9 straps of each net. The SPEF is extracted from the release database's DEF with the kit's rules and via resistances, as sign-off extracts it, and one file serves SS, TT and FF because the kit has one set of rules. Each SDC is flat and sources nothing, and each port delay counts from the arrival at one named register clock pin, chosen to match the reference that sign-off takes at SS and at FF.
 
 There is one Liberty view for each mode and corner. The SoC times the block with the view of the mode that it analyses: ``alic_func_*`` in functional operation, ``alic_shift_*`` while the chains shift on ``scan_clk``, and ``alic_capture_*`` for the launch and capture pulses of each OCC. A view is written one mode and one corner a session, from a copy of that mode's constraints without driving cells, so the SoC adds its own drivers. Every view has all 186 ports of the netlist, a clock pin with the insertion delay of each clock that its mode creates, and the arcs below.
 
@@ -97,21 +97,21 @@ There is one Liberty view for each mode and corner. The SoC times the block with
      - model less sign-off at FF
    * - ``alic_func_*``
      - 39 of 39
-     - -20.7 to 4.8 ps
-     - -14.8 to 3.5 ps
-     - -11.7 to 2.9 ps
+     - -19.4 to 4.8 ps
+     - -14.7 to 3.5 ps
+     - -11.8 to 3.1 ps
    * - ``alic_shift_*``
      - 30 of 30
-     - -15.5 to 3.0 ps
-     - -11.5 to 1.8 ps
-     - -9.7 to 1.2 ps
+     - -16.3 to 3.6 ps
+     - -11.9 to 1.8 ps
+     - -10.4 to 1.9 ps
    * - ``alic_capture_*``
      - 33 of 33
-     - -20.7 to 3.2 ps
-     - -14.8 to 1.5 ps
-     - -11.7 to 0.9 ps
+     - -19.4 to 2.5 ps
+     - -14.7 to 1.5 ps
+     - -11.8 to 0.9 ps
 
-The sign-off figures in this table come from a run of the sign-off slack checks alone (``--only slack``) on the database of the views. With them all 129 items of ``make views-check`` passed.
+The figures in this table come from the view checks of the record run of release 1.1, against its whole sign-off run, in which all 129 items of ``make views-check`` passed.
 
 OpenSTA passes no rising clock edge through an ICG cell whose enable is held high, by the when condition of the cell's clock arc in the kit's sequential libraries, so the OCC's clock gates would stop ``clk_dp`` and ``clk_tx`` in ``func``. The view checks read copies of those libraries with that condition removed (``build/views/liberty/``), and the SoC's timer needs the same copies. The kit has no layout for the three memories, so their cells are empty in the GDS and the SoC must merge the memory layouts before its own DRC and LVS.
 
@@ -137,9 +137,9 @@ Clocks
      - 10 ns
      - tester, used in test mode only
 
-Every register of the block captures on the rising edge. Each fast clock passes the block's own OCC (a clock gate and an AND-OR multiplexer) before its tree. The insertion delay from each fast clock port to the registers and macro clock pins behind the OCC output, the OCC included, is at most 350 ps and the skew at most 80 ps in ``func`` and ``capture`` (Osimo-ALIC specification, Insertion delay and skew). The SoC tree balances ``clk_dp`` against the channelizer and the demodulators, and ``clk_tx`` against the logic that drives ``tx_*``, with the figures below. They come from the project's insertion and skew script on the layout of the release run, and are identical in ``func`` and ``capture``. The Liberty views carry the same trees as clock-pin latency, from the clock port to the registers at zero input transition and without the port driver: ``clk_dp`` 207.1 to 240.4 ps at SS and 135.5 to 158.3 ps at FF, ``clk_tx`` 128.9 to 145.9 ps at SS and 85.2 to 96.7 ps at FF, and ``clk_ring`` 107.0 to 117.8 ps at SS and 69.9 to 77.8 ps at FF. The SoC balances its tree to the Liberty figures when it times the block through its views.
+Every register of the block captures on the rising edge. Each fast clock passes the block's own OCC (a clock gate and an AND-OR multiplexer) before its tree. The insertion delay from each fast clock port to the registers and macro clock pins behind the OCC output, the OCC included, is at most 350 ps and the skew at most 80 ps in ``func`` and ``capture`` (Osimo-ALIC specification, Insertion delay and skew). The SoC tree balances ``clk_dp`` against the channelizer and the demodulators, and ``clk_tx`` against the logic that drives ``tx_*``, with the figures below. They come from the project's insertion and skew script on the layout of the release run, and are identical in ``func`` and ``capture``. The Liberty views carry the same trees as clock-pin latency, from the clock port to the registers at zero input transition and without the port driver: ``clk_dp`` 207.1 to 240.3 ps at SS and 135.5 to 158.2 ps at FF, ``clk_tx`` 129.0 to 145.9 ps at SS and 85.1 to 96.7 ps at FF, and ``clk_ring`` 107.3 to 119.7 ps at SS and 70.1 to 78.8 ps at FF. The SoC balances its tree to the Liberty figures when it times the block through its views.
 
-.. list-table:: clock arrival behind each OCC, release run
+.. list-table:: clock arrival behind each OCC, release 1.1
    :header-rows: 1
 
    * - clock
@@ -155,13 +155,13 @@ Every register of the block captures on the rising edge. Each fast clock passes 
    * - ``clk_dp``
      - FF
      - 174.4 ps
-     - 157.8 ps
+     - 157.7 ps
      - 16.7 ps
    * - ``clk_tx``
      - SS
      - 184.4 ps
-     - 176.1 ps
-     - 8.3 ps
+     - 176.2 ps
+     - 8.2 ps
    * - ``clk_tx``
      - FF
      - 115.0 ps
@@ -263,6 +263,8 @@ The block is brought up from the register ring as follows.
 
 A ring write of a weight word while the filter and the engine are running is ordered as the table of the Requests that meet section of the Osimo-ALIC interface states. A sample sees the old or the new word, and every later sample sees the new one.
 
+From release 1.1 one channel can be passed uncancelled for a while without losing its lock or its weights, by setting its bit of ``CTRL.mute`` (bits 5:2) and clearing it again, with ``cancel_en`` and ``adapt_en`` written unchanged in the same word (Osimo-ALIC interface, Per-channel mute). The channel's samples then leave as received, while its weights go on adapting from the cancelled residual. A mute bit must stay set for at least 200 ns to be certain to act. ``CNT_UNCANCELLED`` does not count muted samples. A block of release 1.0 reads the mute bits back as zero.
+
 Every weight valid bit is cleared when the pairing offset is dropped, which happens on a channel mismatch, on a transmit reset and when ``CTRL.cancel_en`` is cleared (Osimo-ALIC specification, Pairing). ``WVALID`` then reads zero and samples pass uncancelled. The weight memory keeps its contents, so the ring master can read each word back (``WCMD`` with bit 8 clear) and commit it again, or load new words as in step 5.
 
 Resets
@@ -315,7 +317,7 @@ The pitch is four times the M9 strap pitch of each rail, so every VDD bump lies 
 
 Each pad joins every strap of its rail that runs under it. The sign-off configuration feeds the mesh at points 2 um apart along those straps over the length of the pad, 180 points on VDD and 270 on VSS in the release run. The points are generated from the routed layout by ``make power-sources``, which must be run again when the outline or the mesh changes.
 
-The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The release run took the power of the workload run at SS, 82.5 mW, of which 63.6 mW is in the memories by their Liberty views.
+The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The release run took the power of the workload run at SS, 82.6 mW, of which 63.6 mW is in the memories by their Liberty views.
 
 .. list-table:: static drop at SS, release run
    :header-rows: 1
@@ -333,7 +335,7 @@ The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The releas
      - ``u_fifo.u_ram_lo.u_macro``
      - 7.8 mV
 
-The standard-cell column is read from the voltage maps of the same analysis. The FIFO macros draw the most current for their area, and their supply pins see the worst drop. The analysis holds the bumps at the ideal supply, so the drop of the SoC grid, the bumps and the package adds to these figures. The SoC's own budget must leave this share to the block.
+The standard-cell column is read from the voltage maps of the same analysis on the release 1.0 layout, which ECO 1 changed by 293 cells. The FIFO macros draw the most current for their area, and their supply pins see the worst drop. The analysis holds the bumps at the ideal supply, so the drop of the SoC grid, the bumps and the package adds to these figures. The SoC's own budget must leave this share to the block.
 
 Test
 ----
@@ -370,9 +372,9 @@ In shift every scan register runs on ``scan_clk`` through eight chains from ``sc
 
 The 40 ns covers the whole OCC sequence, which takes at most 17 PLL cycles (20.8 ns on ``clk_tx``). The shift data ports are timed at 2.0 ns against ``scan_clk``, as in the port budgets table.
 
-The chain lengths and domains below are the "scan chain" lines of the placement stage's log (``build/layout/3_place.log``) for the layout of the release run. The longest chain takes 1,245 ``scan_clk`` cycles to load, 12.45 us at 100 MHz.
+The chain lengths and domains below are those of release 1.1: the "scan chain" lines of the placement stage's log (``build/layout/3_place.log``) with the 47 flops that ECO 1 stitched into chains 2 to 5, as the scan shift simulation of the ECO netlist counted them. The longest chain takes 1,266 ``scan_clk`` cycles to load, 12.66 us at 100 MHz. Release 1.0 had 1,245, 512, 1,245 and 1,245 flops on chains 2 to 5.
 
-.. list-table:: scan chains, release run
+.. list-table:: scan chains, release 1.1
    :header-rows: 1
 
    * - chain
@@ -390,19 +392,19 @@ The chain lengths and domains below are the "scan chain" lines of the placement 
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk_dp``
-     - 1,245
+     - 1,248
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk_ring``
-     - 512
+     - 520
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk_dp``
-     - 1,245
+     - 1,260
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk_dp``
-     - 1,245
+     - 1,266
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_dp``
@@ -421,5 +423,5 @@ The three memories have abstract, typical-only views, which serve at every corne
 
 - Timing of every path that starts or ends at a memory. The constraints derate the memories' cell delays by 10% early and late, against 5% for the standard cells. The weight read takes 218 ps in the abstract view (Osimo-ALIC specification, Latency).
 - The clock arrival at the memory clock pins, whose load comes from the same views. The latest ``clk_dp`` sink and the earliest ``clk_tx`` sink are memory pins, so the insertion and skew figures of ``clk_dp`` and the skew of ``clk_tx`` depend on them.
-- The memory power, 63.6 mW of the 82.5 mW of the workload at SS in the release run.
+- The memory power, 63.6 mW of the 82.6 mW of the workload at SS in the release run.
 - The static drop, and most of all the drop at the FIFO macros, which is the worst on both rails. The analysis takes each memory's workload power from its Liberty view and adds 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64`` (Osimo-ALIC specification, Power).

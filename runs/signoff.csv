@@ -14,3 +14,18 @@ alic,setup_slack_ns,0.029037
 alic,synth_cells,42688
 alic,timed_endpoints,65012
 alic,wire_length_um,307015
+alic_eco1,bench_latency_cycles,8
+alic_eco1,bench_throughput_msps,819.2
+alic_eco1,cell_area_um2,7200.03
+alic_eco1,core_area_um2,30948.7
+alic_eco1,die_area_um2,32518.6
+alic_eco1,excepted_endpoints,27068
+alic_eco1,exceptions,43
+alic_eco1,hold_slack_ns,0.007645
+alic_eco1,max_delays_ns,1
+alic_eco1,period_ns,1
+alic_eco1,power_mw,82.6187
+alic_eco1,setup_slack_ns,0.02868
+alic_eco1,synth_cells,43228
+alic_eco1,timed_endpoints,65341
+alic_eco1,wire_length_um,309763
