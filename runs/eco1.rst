@@ -148,3 +148,21 @@ The record run's whole sign-off of ``signoff/alic_eco1.toml`` printed, among its
    SIGNOFF PASS alic_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 The drop is 1.821% on VDD and 1.669% on VSS, both at ``u_fifo.u_ram_lo.u_macro``, against 1.82% and 1.67% in release 1.0, and the mutant draw on the patched RTL caught 28 of 30 over all modules and 16 of 20 in control logic, with the same six survivors as release 1.0, which ``make mutants`` answers on the patched RTL.
+
+Release run
+-----------
+
+``signoff run signoff/alic_eco1.toml --release -j 8`` then judged commit d265095 (the record commit, which adds the recorded figures, the pictures and the documents to 9cfd048) on the record run's build, in 20 minutes:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 169 s
+   PASS  slack        63 of 63 items passed, 277 s
+   PASS  bench        18 of 18 items passed, 288 s
+   PASS  gatesim      24 of 24 items passed, 881 s
+   PASS  mutants      2 of 2 items passed, 1087 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 123 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS alic_eco1: 31 passed; not applicable: antenna, rebuilt, levels

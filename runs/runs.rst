@@ -106,3 +106,13 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,162
      - release
+   * - ECO 1, record and release 1.1
+     - 9cfd048, d265095
+     - sign-off, PASS
+     - +28.7
+     - 0
+     - +7.6
+     - not reported by the incremental route
+     - 0 (0)
+     - 7,200
+     - eco1
