@@ -54,7 +54,7 @@ Open points, none of them a failing check:
 - The adaptation run holds only the first branch's weights to the true leakage, because the third- and fifth-order terms are nearly collinear with the first.
 - The bench's `mute` run adapts only channel 0 while it is muted (the other channels are muted in turn without an engine block), and no test exercises the rule that `cancel_en` = 0 overrides the mute bits. The bench runs take about 48 s together, over the 40 s that the sign-off command asks for, which makes its mutant check take 18 to 23 minutes.
 - The proof of mutant 94 follows the mutant through two flags in place of a second copy of the engine, and its make rule checks that the patch writes the line that the flags follow.
-- `duplicates` lists repetition between the test benches' drivers, within the frozen RTL's port lists and register fields, between the mutant proofs and the modules whose ports they repeat, and between the ECO scripts and the frozen scan and finish scripts, which stay as they are.
+- `duplicates` lists repetition between the test benches' drivers, within the frozen RTL's port lists and register fields, between the mutant proofs and the modules whose ports they repeat, between the mute model test and the cases test, and between the ECO scripts and the frozen scan and finish scripts, which stay as they are.
 
 ## Release 1.1
 
