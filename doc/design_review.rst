@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1 was reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1 and the memory clock gates of release 1.2 were reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -146,3 +146,26 @@ Per-channel mute (release 1.1)
      - minor
      - Writes made during a transfer merge into the next one. The interface states this outcome among the requests that meet, with the least time (200 ns) that a mute bit must stay set to be certain to act.
      - bench ``mute``
+
+Memory clock gates (release 1.2)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - A gate only repeats its macro's enable, so a gate held open (its enable tied high, or its test enable inverted in ``func``) changes no port and no register. No run of the testbench kills such a mutant, and the saving is lost without any test failing.
+     - serious
+     - An own simulation of workload traffic and engine blocks counts, at each of the 14 memory clock pins in ``func``, every rising edge with the macro's enable low and fails on any, and checks that every edge with the enable high still arrives. It is seen to fail on a gate with its enable tied high. The gates stay in the mutant draw.
+     - gate simulation (``make gate-sim``), planted fault ``gate_enable_high``
+   * - L-2
+     - The saving rests on the power report of release 1.1, whose breakdown is only in the analysis's own files, so a reader cannot tell what the gates can remove and what no gate removes.
+     - minor
+     - The release record restates the breakdown from the sign-off power report before and after the change: each memory kind, the flops, the tree and the leakage, with the 1.9 mW of memory leakage and non-clock pin switching that no gate removes.
+     - release 1.2 record (power before and after)

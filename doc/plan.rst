@@ -267,6 +267,37 @@ The three functional clocks are asynchronous to each other. Every crossing uses 
 
 Each OCC is built from a two-flop synchronizer of ``scan_en``, a small state machine and counter on the ungated PLL clock, an integrated clock gate (``ICGx2_ASAP7_75t_SL``) and a glitch-free AND-OR multiplexer (``AO22x2_ASAP7_75t_SL``) between the gated PLL clock and ``scan_clk``. The functional path passes the same two cells, with the gate held open and the multiplexer on the PLL clock while ``test_mode`` is low. The gate's own test enable is tied low. The ``clk_ring`` domain takes ``clk_ring`` or ``scan_clk`` through one more AND-OR cell selected by ``test_mode``.
 
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each of the 14 memory clock pins is driven by a clock gate of its own inside the memory's wrapper, through the same clock-gate wrapper as the OCC and the engine (``ICGx2_ASAP7_75t_SL``). The gate's enable is the macro's own enable, so the macro sees exactly the rising edges at which it acts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - memories
+     - clock pin
+     - gate enable
+   * - ``alic_ram_capture``
+     - ``u_cap.u_ram_a0`` to ``u_ram_b3`` (8)
+     - ``clk`` on ``clk_dp``
+     - ``ce_in``
+   * - ``alic_ram_weight``
+     - ``u_wmem.u_ram_re``, ``u_ram_im``
+     - ``clk`` on ``clk_dp``
+     - ``ce_in``
+   * - ``alic_ram_fifo``
+     - ``u_fifo.u_ram_lo``, ``u_ram_hi``
+     - ``rclk`` on ``clk_dp``
+     - ``ren_in``
+   * - ``alic_ram_fifo``
+     - ``u_fifo.u_ram_lo``, ``u_ram_hi``
+     - ``wclk`` on ``clk_tx``
+     - ``wen_in``
+
+The gate's latch takes the enable while the clock is low, and a macro with its enable low does nothing at an edge, so the function is that of release 1.1 and no timing exception is added. The enable path into each gate is timed by the gate's own setup and hold arcs. The test enable is ``scan_en``, as for every clock gate other than the OCC's, so every memory is clocked on each shift cycle as before. The datapath flops are not gated. The filter and the basis generators hold their value only on the 18% of cycles without a sample, which is worth less than 1 mW.
+
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -289,6 +320,8 @@ The specification allows at most 350 ps of insertion delay and 80 ps of skew in 
      - 350
 
 Each clock port lies on the edge nearest its domain and each OCC is placed at the centre of its domain's sinks. The tree uses SLVT buffers routed on M5 to M7, and the macro clock pins hang on the register tree, not on a tree of their own.
+
+From release 1.2 each memory clock gate is placed beside its memory's clock pin and is a node of the register tree. A gate is about 40 ps slower at SS than the leaf buffer whose place it would take, so it is hung one or two buffer levels higher, on the net that brings its memory pin nearest the output of that leaf buffer. The insertion and skew figures are measured through every gate to its memory pin.
 
 Modes
 -----
@@ -458,10 +491,30 @@ The FIFO register files draw the most current for their area, about four times t
 
 The drop analysis takes each macro's power from its typical-only Liberty view on the workload and adds 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64``. These figures, and every timing figure through the abstract SRAM views, are estimates.
 
+Release 1.1 draws 82.6 mW at SS on the workload run. The per-macro figures above add 25.0 mW, and the memories' own Liberty power is 38.6 mW. Each memory view charges 1.345 pJ on each edge of each clock pin whatever its enable, so 36.7 mW of that is the 14 memory clock pins, 2.69 mW a pin on ``clk_dp`` and 2.20 mW on ``clk_tx``.
+
+.. list-table:: memory clock pins of release 1.1, workload run at SS
+   :header-rows: 1
+
+   * - memories
+     - clock pin power (mW)
+     - enable high
+   * - 8 capture
+     - 21.5
+     - never
+   * - 2 weight
+     - 5.4
+     - 74% of cycles
+   * - 2 FIFO
+     - 9.8
+     - ``ren_in`` 74%, ``wen_in`` 91%
+
+The flops take 8.2 mW, the tree 2.7 mW and the leakage 1.9 mW. The engine's 2,095 flops take almost nothing, because their clock is already gated. The memory clock gates of release 1.2 remove the edges at which a memory's enable is low, which is expected to bring the block to about 58 mW, against a goal of at most 60 mW. That saving is an estimate, because the abstract views charge a disabled edge like an enabled one and a real memory spends less on a disabled edge than on an enabled one, so it saves less.
+
 Test
 ----
 
-Every flop except the reset synchronizers and the OCC control registers is replaced by a scan flop after the floorplan. Eight chains are stitched by location after a first global placement, each inside one clock domain, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Clock gates other than the OCC gates take ``scan_en`` on their test enable. ``scan_en`` is distributed by a buffer tree.
+Every flop except the reset synchronizers and the OCC control registers is replaced by a scan flop after the floorplan. Eight chains are stitched by location after a first global placement, each inside one clock domain, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Clock gates other than the OCC gates take ``scan_en`` on their test enable, the memory clock gates of release 1.2 included. ``scan_en`` is distributed by a buffer tree.
 
 Threshold voltages
 ------------------
