@@ -11,27 +11,23 @@ eco1: $(ECO1_FINAL).odb $(ECO1_FINAL).gds
 eco1-src: $(ECO1_SRC)/design.json
 eco1-synth: $(ECO1)/synth/alic.v
 
-# patched copy, with the design description pointing into it
-$(eval $(call content,eco1_src,$(ECO1_PATCHES) $(ECO1_SOURCES)))
+# $(call patched_sources,FOLDER,PATCHES,STAMP): a patched copy, with the design description pointing into it
+define patched_sources
+$(1)/design.json: $(STAMPS)/$(3).sum
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb design.json $(1)/
+	for patch in $(2); do patch -s -d $(1) -p1 < $$$$patch || exit 1; done
+	sed -i -e 's@"rtl/@"$(1)/rtl/@' -e 's@"tb/@"$(1)/tb/@' $$@
+	sed -e 's@^\([[:space:]]*\)rtl/@\1$(1)/rtl/@' $(1)/rtl/alic.f > $(1)/alic.f
+endef
 
-$(ECO1_SRC)/design.json: $(STAMPS)/eco1_src.sum
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb design.json $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
-	sed -i -e 's@"rtl/@"$(ECO1_SRC)/rtl/@' -e 's@"tb/@"$(ECO1_SRC)/tb/@' $@
-	sed -e 's@^\([[:space:]]*\)rtl/@\1$(ECO1_SRC)/rtl/@' $(ECO1_SRC)/rtl/alic.f > $(ECO1_SRC)/alic.f
+$(eval $(call content,eco1_src,$(ECO1_PATCHES) $(ECO1_SOURCES)))
+$(eval $(call patched_sources,$(ECO1_SRC),$(ECO1_PATCHES),eco1_src))
 
 # synthesis of the patched RTL, with the settings of the released netlist
 $(eval $(call content,eco1_synth,$(STAMPS)/eco1_src.sum tools/synth.tcl $(CONSTRAINTS)))
-
-$(ECO1)/synth/alic.v: $(STAMPS)/eco1_synth.sum $(ECO1_SRC)/design.json
-	@mkdir -p $(ECO1)/synth
-	rm -rf $(ECO1)/synth/stages
-	ALIC_FILELIST=$(ECO1_SRC)/alic.f ALIC_SYNTH_DIR=$(ECO1)/synth ALIC_THREADS=$(THREADS) \
-	  $(GATESYN) --run-record $(ECO1)/synth/record.json tools/synth.tcl > $(ECO1)/synth/synth.log 2>&1 \
-	  || { tail -20 $(ECO1)/synth/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(ECO1)/synth/synth.log
+$(eval $(call synthesis,$(ECO1)/synth,$(ECO1_SRC)/alic.f,eco1_synth,$(ECO1_SRC)/design.json))
 
 # scan chains of the released database, and the patched netlist with the same chains
 $(eval $(call content,eco1_chains,$(RELEASED).odb flow/eco1_chains.tcl $(FLOW_SETTINGS)))

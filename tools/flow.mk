@@ -9,31 +9,53 @@ BUILD := build
 SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
 VIEWS ?= $(BUILD)/views
-# Release 1.0 is the database of the ECO stage, and release 1.1 is ECO 1 laid into it. RELEASE chooses the
-# database that is signed off and handed over, with its sign-off configuration and its sources.
-RELEASE ?= 1.1
-ifeq ($(filter 1.0 1.1,$(RELEASE)),)
-$(error RELEASE is 1.0 or 1.1)
+# Release 1.0 is the database of the ECO stage, and release 1.1 is ECO 1 laid into it. Release 1.2 is a new
+# layout of release 1.1's RTL with the memory clock gates, by the same flow in a folder of its own. RELEASE
+# chooses the database that is signed off and handed over, with its sign-off configuration and its sources.
+RELEASE ?= 1.2
+ifeq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
+LP := $(BUILD)/lp
+LP_LAYOUT := $(LP)/layout
 RELEASED := $(LAYOUT)/7_eco
 FINAL_1.0 := $(RELEASED)
 FINAL_1.1 := $(BUILD)/eco1/layout/8_eco1
+FINAL_1.2 := $(LP_LAYOUT)/7_eco
 FINAL = $(FINAL_$(RELEASE))
 SOURCES_1.0 := design.json
 SOURCES_1.1 := $(BUILD)/eco1/src/design.json
+SOURCES_1.2 := $(LP)/src/design.json
 RELEASE_SOURCES = $(SOURCES_$(RELEASE))
 RTL_DIR_1.0 := rtl
 RTL_DIR_1.1 := $(BUILD)/eco1/src/rtl
+RTL_DIR_1.2 := $(LP)/src/rtl
 RTL_DIR = $(RTL_DIR_$(RELEASE))
 RELEASE_LIST_1.0 := rtl/alic.f
 RELEASE_LIST_1.1 := $(BUILD)/eco1/src/alic.f
+RELEASE_LIST_1.2 := $(LP)/src/alic.f
 RELEASE_LIST = $(RELEASE_LIST_$(RELEASE))
 NETLIST_1.0 := $(SYNTH)/alic.v
 NETLIST_1.1 := $(BUILD)/eco1/synth/alic.v
+NETLIST_1.2 := $(LP)/synth/alic.v
 RELEASE_NETLIST = $(NETLIST_$(RELEASE))
+# the layout flow that made each release's database, with the netlist and file list it started from
+FLOW_LAYOUT_1.0 := $(LAYOUT)
+FLOW_LAYOUT_1.1 := $(LAYOUT)
+FLOW_LAYOUT_1.2 := $(LP_LAYOUT)
+FLOW_LAYOUT = $(FLOW_LAYOUT_$(RELEASE))
+FLOW_SYNTH_1.0 := $(SYNTH)
+FLOW_SYNTH_1.1 := $(SYNTH)
+FLOW_SYNTH_1.2 := $(LP)/synth
+FLOW_SYNTH = $(FLOW_SYNTH_$(RELEASE))
+FLOW_LIST_1.0 := rtl/alic.f
+FLOW_LIST_1.1 := rtl/alic.f
+FLOW_LIST_1.2 := $(RELEASE_LIST_1.2)
+FLOW_LIST = $(FLOW_LIST_$(RELEASE))
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG_1.0 := signoff/alic.toml
 SIGNOFF_CONFIG_1.1 := signoff/alic_eco1.toml
+SIGNOFF_CONFIG_1.2 := signoff/alic_lp.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -63,50 +85,59 @@ endef
 FORCE:
 
 # synthesis
-$(eval $(call content,synth,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)))
+# $(call synthesis,FOLDER,FILE_LIST,STAMP,MORE_PREREQUISITES)
+define synthesis
+$(1)/alic.v: $(STAMPS)/$(3).sum $(4)
+	@mkdir -p $(1)
+	rm -rf $(1)/stages
+	ALIC_FILELIST=$(2) ALIC_SYNTH_DIR=$(1) ALIC_THREADS=$$(THREADS) \
+	  $$(GATESYN) --run-record $(1)/record.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+endef
 
-$(SYNTH)/alic.v: $(STAMPS)/synth.sum
-	@mkdir -p $(SYNTH)
-	rm -rf $(SYNTH)/stages
-	ALIC_FILELIST=$(RTL_LIST) ALIC_SYNTH_DIR=$(SYNTH) ALIC_THREADS=$(THREADS) \
-	  $(GATESYN) --run-record $(SYNTH)/record.json tools/synth.tcl > $(SYNTH)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH)/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(SYNTH)/synth.log
+$(eval $(call content,synth,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)))
+$(eval $(call synthesis,$(SYNTH),$(RTL_LIST),synth))
 
 # layout stages
 # $(call stage,NUMBER_NAME,SCRIPT,INPUT,MORE_FILES)
 # checks through placement, with laypnr's own warnings for constraints that match nothing
 CHECK_HOOK := tools/layout_checks.tcl
 STAGE_CHECKS := flow/check_place.tcl $(CHECK_HOOK)
-LAYOUT_ENV = ALIC_SDC=constraints/alic_flow.sdc ALIC_THREADS=$(THREADS) ALIC_REPORTS=$(LAYOUT)/reports \
-  ALIC_CHECK_HOOK=$(CHECK_HOOK)
+LAYOUT_ENV = ALIC_SDC=constraints/alic_flow.sdc ALIC_THREADS=$(THREADS) ALIC_CHECK_HOOK=$(CHECK_HOOK)
 
+# $(call stage,FOLDER,NETLIST,STAMP_PREFIX,NUMBER_NAME,SCRIPT,INPUT,MORE_FILES)
 define stage
-$(eval $(call content,$(1),$(3) $(2) $(FLOW_SETTINGS) $(CONSTRAINTS) $(4)))
-$(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sum
-	@mkdir -p $(LAYOUT)/reports
-	$(LAYOUT_ENV) ALIC_NETLIST=$(SYNTH)/alic.v ALIC_IN=$(3) ALIC_OUT=$(LAYOUT)/$(1) \
-	  $(LAYPNR) -log $(LAYOUT)/$(1).log $(2) > /dev/null || { tail -20 $(LAYOUT)/$(1).log; exit 1; }
+$(eval $(call content,$(3)$(4),$(6) $(5) $(FLOW_SETTINGS) $(CONSTRAINTS) $(7)))
+$(1)/$(4).odb: $(STAMPS)/$(3)$(4).sum
+	@mkdir -p $(1)/reports
+	$(LAYOUT_ENV) ALIC_REPORTS=$(1)/reports ALIC_NETLIST=$(2) ALIC_IN=$(6) ALIC_OUT=$(1)/$(4) \
+	  $(LAYPNR) -log $(1)/$(4).log $(5) > /dev/null || { tail -20 $(1)/$(4).log; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(SYNTH)/alic.v,flow/scan_swap.tcl scripts/outline.py $(STAGE_CHECKS)))
-$(eval $(call stage,2_pdn,flow/pdn.tcl,$(LAYOUT)/1_floorplan.odb,$(STAGE_CHECKS)))
-$(eval $(call stage,3_place,flow/place.tcl,$(LAYOUT)/2_pdn.odb,flow/scan_stitch.tcl $(STAGE_CHECKS)))
-$(eval $(call stage,4_cts,flow/cts.tcl,$(LAYOUT)/3_place.odb))
-$(eval $(call stage,5_route,flow/route.tcl,$(LAYOUT)/4_cts.odb))
-$(eval $(call stage,6_final,flow/finish.tcl,$(LAYOUT)/5_route.odb))
-$(eval $(call stage,7_eco,flow/eco.tcl,$(LAYOUT)/6_final.odb))
+# $(call flow,FOLDER,NETLIST,STAMP_PREFIX): every stage of the release flow, from a netlist to the ECO stage
+define flow
+$(call stage,$(1),$(2),$(3),1_floorplan,flow/floorplan.tcl,$(2),flow/scan_swap.tcl scripts/outline.py $(STAGE_CHECKS))
+$(call stage,$(1),$(2),$(3),2_pdn,flow/pdn.tcl,$(1)/1_floorplan.odb,$(STAGE_CHECKS))
+$(call stage,$(1),$(2),$(3),3_place,flow/place.tcl,$(1)/2_pdn.odb,flow/scan_stitch.tcl $(STAGE_CHECKS))
+$(call stage,$(1),$(2),$(3),4_cts,flow/cts.tcl,$(1)/3_place.odb)
+$(call stage,$(1),$(2),$(3),5_route,flow/route.tcl,$(1)/4_cts.odb)
+$(call stage,$(1),$(2),$(3),6_final,flow/finish.tcl,$(1)/5_route.odb)
+$(call stage,$(1),$(2),$(3),7_eco,flow/eco.tcl,$(1)/6_final.odb)
 
-$(LAYOUT)/%.def: $(LAYOUT)/%.odb
-	@test -f $@
+$(1)/%.def: $(1)/%.odb
+	@test -f $$@
 
-$(LAYOUT)/%.gds: $(LAYOUT)/%.odb scripts/merge_gds.py
-	python3 scripts/merge_gds.py $(LAYOUT)/$*.def $@
+$(1)/%.gds: $(1)/%.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(1)/$$*.def $$@
 
 # stitched netlist of the placed design, for the scan shift simulation
-$(LAYOUT)/3_place.v: $(LAYOUT)/3_place.odb tools/netlist.tcl
-	ALIC_IN=$< ALIC_OUT=$@ $(LAYPNR) -log $(LAYOUT)/3_place.netlist.log tools/netlist.tcl > /dev/null \
-	  || { tail -20 $(LAYOUT)/3_place.netlist.log; exit 1; }
+$(1)/3_place.v: $(1)/3_place.odb tools/netlist.tcl
+	ALIC_IN=$$< ALIC_OUT=$$@ $$(LAYPNR) -log $(1)/3_place.netlist.log tools/netlist.tcl > /dev/null \
+	  || { tail -20 $(1)/3_place.netlist.log; exit 1; }
+endef
+
+$(eval $(call flow,$(LAYOUT),$(SYNTH)/alic.v,))
 
 # equivalence
 # The checker refuses paths through links and inputs in its own folder, so each job runs in the real build
@@ -117,41 +148,52 @@ space := $(subst ,, )
 EQ_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))
 EQ_IGNORED = 'TAPCELL*', 'FILLER*', 'DECAP*'
 
+# $(call equivalence,JOB,NETLIST,SYNTHESIS_FOLDER,RTL_FILE_LIST)
 define equivalence
-$(BUILD)/eqcheck/$(1)/report.json: $(2) $(SYNTH)/alic.v tools/eqcheck/alic.yaml.in tools/eqcheck/drop_ports.py
+$(BUILD)/eqcheck/$(1)/report.json: $(2) $(3)/alic.v $(4) tools/eqcheck/alic.yaml.in tools/eqcheck/drop_ports.py
 	rm -rf $(EQ_ROOT)/$(1)
 	mkdir -p $(EQ_ROOT)/$(1)/in
 	$(GATESYN) ref --top alic $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQ_ROOT)/$(1)/in/findings.txt -o $(EQ_ROOT)/$(1)/in/alic_ref.v -f $(RTL_LIST) \
+	  --findings $(EQ_ROOT)/$(1)/in/findings.txt -o $(EQ_ROOT)/$(1)/in/alic_ref.v -f $(4) \
 	  > $(EQ_ROOT)/$(1)/ref.log 2>&1
 	python3 tools/eqcheck/drop_ports.py $(2) $(EQ_ROOT)/$(1)/in/alic_net.v alic scan_out
-	cp -r $(SYNTH)/stages $(EQ_ROOT)/$(1)/in/stages
+	cp -r $(3)/stages $(EQ_ROOT)/$(1)/in/stages
 	sed -e "s#@LIBERTY@#$(EQ_LIBS)#" -e "s/@IGNORED@/$(EQ_IGNORED)/" \
 	  -e "s/@THREADS@/$(THREADS)/" tools/eqcheck/alic.yaml.in > $(EQ_ROOT)/$(1)/job.yaml
 	cd $(EQ_ROOT)/$(1) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@grep Verdict $(EQ_ROOT)/$(1)/run.log
 endef
 
-$(eval $(call equivalence,synth,$(SYNTH)/alic.v))
-$(eval $(call equivalence,place,$(LAYOUT)/3_place.v))
+$(eval $(call equivalence,synth,$(SYNTH)/alic.v,$(SYNTH),$(RTL_LIST)))
+$(eval $(call equivalence,place,$(LAYOUT)/3_place.v,$(SYNTH),$(RTL_LIST)))
+$(eval $(call equivalence,lp-synth,$(NETLIST_1.2),$(LP)/synth,$(RELEASE_LIST_1.2)))
+$(eval $(call equivalence,lp-place,$(LP_LAYOUT)/3_place.v,$(LP)/synth,$(RELEASE_LIST_1.2)))
+EQ_JOB_1.0 :=
+EQ_JOB_1.1 :=
+EQ_JOB_1.2 := lp-
+EQ_JOB = $(EQ_JOB_$(RELEASE))
 
 # sign-off runs
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-# the stages up to placement are release 1.0's flow, so their early runs take its configuration
-EARLY := signoff run $(SIGNOFF_CONFIG_1.0) -j $(THREADS) --early
+# the stages up to placement of release 1.1 are release 1.0's flow, so their early runs take its configuration
+EARLY_CONFIG_1.0 := $(SIGNOFF_CONFIG_1.0)
+EARLY_CONFIG_1.1 := $(SIGNOFF_CONFIG_1.0)
+EARLY_CONFIG_1.2 := $(SIGNOFF_CONFIG_1.2)
+EARLY = signoff run $(EARLY_CONFIG_$(RELEASE)) -j $(THREADS) --early
+EARLY_NAME = $(basename $(notdir $(EARLY_CONFIG_$(RELEASE))))
 # --release and --record for a release run
 SIGNOFF_FLAGS ?=
 
-signoff-early-synth: $(SYNTH)/alic.v
-	$(EARLY) $< --out $(BUILD)/signoff/alic.early-synth
+signoff-early-synth: $(FLOW_SYNTH)/alic.v
+	$(EARLY) $< --out $(BUILD)/signoff/$(EARLY_NAME).early-synth
 
-signoff-early-place: $(LAYOUT)/3_place.def
-	$(EARLY) $< --out $(BUILD)/signoff/alic.early
+signoff-early-place: $(FLOW_LAYOUT)/3_place.def
+	$(EARLY) $< --out $(BUILD)/signoff/$(EARLY_NAME).early
 
 signoff-bench: $(RELEASE_SOURCES)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(SIGNOFF_NAME).bench
 
-signoff-full: $(FINAL).gds $(FINAL).def $(SYNTH)/alic.v $(RELEASE_SOURCES) $(RELEASE_NETLIST)
+signoff-full: $(FINAL).gds $(FINAL).def $(FLOW_SYNTH)/alic.v $(RELEASE_SOURCES) $(RELEASE_NETLIST)
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # clock insertion and skew behind each OCC, on the routed design
@@ -159,12 +201,12 @@ CLOCK_CHECKS := $(foreach mode,func capture,$(foreach corner,ss ff,clock-$(mode)
 
 .PHONY: $(CLOCK_CHECKS)
 $(CLOCK_CHECKS): clock-%: $(FINAL).odb
-	@mkdir -p $(LAYOUT)/reports
+	@mkdir -p $(FLOW_LAYOUT)/reports
 	ALIC_MODE=$(word 1,$(subst -, ,$*)) ALIC_CORNER=$(word 2,$(subst -, ,$*)) ALIC_SDC=constraints/alic_$(word 1,$(subst -, ,$*)).sdc \
-	  ALIC_IN=$(FINAL).odb ALIC_SPEF=$(FINAL).spef ALIC_REPORTS=$(LAYOUT)/reports \
-	  $(LAYPNR) -log $(LAYOUT)/reports/clock_tree_$*.log scripts/clock_tree_report.tcl > /dev/null; \
-	status=$$?; sed -n '/^clk_[a-z]* /,/left out/p' $(LAYOUT)/reports/clock_tree_$*.log; exit $$status
+	  ALIC_IN=$(FINAL).odb ALIC_SPEF=$(FINAL).spef ALIC_REPORTS=$(FLOW_LAYOUT)/reports \
+	  $(LAYPNR) -log $(FLOW_LAYOUT)/reports/clock_tree_$*.log scripts/clock_tree_report.tcl > /dev/null; \
+	status=$$?; sed -n '/^clk_[a-z]* /,/left out/p' $(FLOW_LAYOUT)/reports/clock_tree_$*.log; exit $$status
 
 .PHONY: eqcheck-synth eqcheck-place signoff-early-synth signoff-early-place signoff-bench signoff-full
-eqcheck-synth: $(BUILD)/eqcheck/synth/report.json
-eqcheck-place: $(BUILD)/eqcheck/place/report.json
+eqcheck-synth: $(BUILD)/eqcheck/$(EQ_JOB)synth/report.json
+eqcheck-place: $(BUILD)/eqcheck/$(EQ_JOB)place/report.json
