@@ -59,19 +59,16 @@ foreach {controller output} {u_occ_dp u_occ_dp/u_mux/u_cell u_occ_tx u_occ_tx/u_
 detailed_placement
 
 # the tree builder would give the memories a tree of their own, clocked apart from their registers,
-# so their clock pins are taken off now and hung on the register tree afterwards
+# so their clock pins are taken off now and hung on the register tree afterwards. A memory behind its own
+# clock gate is hung by the gate's clock pin.
 set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+foreach iterm [memory_clock_pins] {
+  set driver [driver_of [$iterm getNet]]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set iterm [[$driver getInst] findITerm CLK]
   }
-  foreach pin {clk rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-      $iterm disconnect
-    }
-  }
+  lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
 }
 
 set cts_options [expr {[info exists ::env(ALIC_CTS_OPTIONS)] ? $::env(ALIC_CTS_OPTIONS) : {}}]
@@ -80,7 +77,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 
 # Each memory clock pin gets a buffer of its own beside the pin, a twin of the nearest register leaf buffer of
 # its clock and driven from the same net, so that the memory is clocked with the registers of that leaf. Hung on
-# the leaf itself, a far memory put up to 70 um of wire on a small leaf buffer, over the clock slew limit.
+# the leaf itself, a far memory put up to 70 um of wire on a small leaf buffer, over the clock slew limit. A
+# memory clock gate, which stands beside its pin, takes the twin's place on that net.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -98,6 +96,7 @@ foreach inst [$block getInsts] {
   }
 }
 set count 0
+set gates {}
 foreach macro_clock $macro_clocks {
   lassign $macro_clock iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -118,6 +117,12 @@ foreach macro_clock $macro_clocks {
     error "no register leaf of clock $root for [plain_name [[$iterm getInst] getName]]"
   }
   $iterm connect [[$best findITerm A] getNet]
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    lappend gates [list $iterm $best]
+    puts [format "%s hung beside %s, which stands %.1f um away" [plain_name [[$iterm getInst] getName]] \
+      [$best getName] [expr {$best_distance / double($dbu)}]]
+    continue
+  }
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $pin \
     -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
@@ -132,6 +137,53 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+
+# A gate is slower than the leaf buffer whose place it takes, so its memory pin would be clocked late. Each
+# gate is tried on the input net of its leaf buffer and on the nets up to two buffer levels above, and is kept
+# on the one that brings its memory pin nearest the output of that leaf buffer.
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+foreach gate $gates {
+  lassign $gate iterm leaf
+  set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+  foreach sink [$gated_net getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set memory_pin $sink
+    }
+  }
+  set candidates {}
+  set net [[$leaf findITerm A] getNet]
+  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    lappend candidates $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set best_net ""
+  set best_offset inf
+  foreach net $candidates {
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set offset [expr {[pin_arrival $memory_pin] - [pin_arrival [$leaf findITerm Y]]}]
+    if {abs($offset) < abs($best_offset)} {
+      set best_net $net
+      set best_offset $offset
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best_net
+  puts [format "%s on %s, %d levels above its leaf: memory pin %+.1f ps from the leaf output" \
+    [plain_name [[$iterm getInst] getName]] [$best_net getName] [lsearch $candidates $best_net] $best_offset]
+}
+if {[llength $gates] > 0} {
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 report_clock_latency
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin

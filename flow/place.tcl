@@ -69,6 +69,23 @@ if {[llength $members] > 0} {
 }
 
 global_placement -timing_driven -routability_driven -density $place_density -incremental
+
+# each memory clock gate at its memory's clock pin, so that the gated net stays a short stub
+foreach iterm [memory_clock_pins] {
+  foreach driver [[$iterm getNet] getITerms] {
+    set gate [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [[$iterm getInst] getBBox]
+    set gate_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [[$gate getMaster] getWidth] : [$box xMax]}]
+    $gate setLocation $gate_x $pin_y
+    puts [format "%s placed at %s/%s, %.1f %.1f um" [plain_name [$gate getName]] [plain_name [[$iterm getInst] getName]] \
+      [[$iterm getMTerm] getName] [expr {$gate_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

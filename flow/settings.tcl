@@ -126,6 +126,23 @@ proc plain_name {name} {
   return [string map {\\ "" . /} $name]
 }
 
+# the clock pins of the memories that are connected
+proc memory_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin {clk rclk wclk} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
 proc find_instance {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern [plain_name [$inst getName]]]} {

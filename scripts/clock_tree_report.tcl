@@ -24,13 +24,14 @@ if {[info exists ::env(ALIC_SPEF)]} {
 
 set block [ord::get_db_block]
 
-# every register and memory clock pin reached from the controller's output through the tree
+# every register and memory clock pin reached from the controller's output through the tree and its clock
+# gates, each with the gate that it is behind, if any
 proc clock_sinks {output} {
   set sinks {}
-  set frontier [list [[[find_instance $output] findITerm Y] getNet]]
+  set frontier [list [list [[[find_instance $output] findITerm Y] getNet] ""]]
   set seen {}
   while {[llength $frontier] > 0} {
-    set net [lindex $frontier 0]
+    lassign [lindex $frontier 0] net gate
     set frontier [lrange $frontier 1 end]
     if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
       continue
@@ -45,15 +46,15 @@ proc clock_sinks {output} {
       set pin [[$iterm getMTerm] getName]
       set pin_name [string map {\\ ""} [$inst getName]]/$pin
       if {[regexp {^(BUF|INV|HB)} $master]} {
-        lappend frontier [[$inst findITerm Y] getNet]
+        lappend frontier [list [[$inst findITerm Y] getNet] $gate]
       } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-        lappend frontier [[$inst findITerm GCLK] getNet]
+        lappend frontier [list [[$inst findITerm GCLK] getNet] [string map {\\ ""} [$inst getName]]]
       } elseif {[regexp {^(DFF|SDF)} $master] && $pin eq "CLK"} {
-        lappend sinks [list register $pin_name]
+        lappend sinks [list register $pin_name $gate]
       } elseif {[[$inst getMaster] isBlock]} {
-        lappend sinks [list memory $pin_name]
+        lappend sinks [list memory $pin_name $gate]
       } else {
-        lappend sinks [list other $pin_name]
+        lappend sinks [list other $pin_name $gate]
       }
     }
   }
@@ -67,9 +68,13 @@ foreach {domain controller} {clk_dp u_occ_dp clk_tx u_occ_tx} {
   set counts [dict create register 0 memory 0 other 0]
   set latest -inf
   set earliest inf
+  set gated {}
   foreach sink $sinks {
-    lassign $sink kind name
+    lassign $sink kind name gate
     dict incr counts $kind
+    if {$kind eq "memory" && $gate ne ""} {
+      lappend gated [format "%s %.1f ps behind %s" $name [get_property [get_pins $name] arrival_max_rise] $gate]
+    }
     set arrival [get_property [get_pins $name] arrival_max_rise]
     puts $listing [format "%s %-8s %8.1f %s" $domain $kind $arrival $name]
     if {$arrival > $latest} {
@@ -100,6 +105,10 @@ foreach {domain controller} {clk_dp u_occ_dp clk_tx u_occ_tx} {
   puts [format "  insertion %.1f ps (at most %.0f) at %s" $latest $insertion_limit $latest_pin]
   puts [format "  earliest  %.1f ps at %s" $earliest $earliest_pin]
   puts [format "  skew      %.1f ps (at most %.0f): %s" $skew $skew_limit $verdict]
+  puts "  memory pins behind a clock gate, counted above: [llength $gated]"
+  foreach line $gated {
+    puts "    $line"
+  }
   puts "  left out, ahead of the gate: [join $own {, }]"
 }
 close $listing
