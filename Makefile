@@ -2,16 +2,20 @@
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/lp.mk
 include tools/views.mk
 
-# release 1.0 shifts its placed netlist, release 1.1 its ECO netlist, which holds the new scan flops
+# releases 1.0 and 1.2 shift their placed netlist, release 1.1 its ECO netlist, which holds the new scan flops
 SCAN_NETLIST_1.0 := $(LAYOUT)/3_place.v
 SCAN_NETLIST_1.1 := $(FINAL_1.1).v
+SCAN_NETLIST_1.2 := $(LP_LAYOUT)/3_place.v
 SCAN_NETLIST := $(SCAN_NETLIST_$(RELEASE))
 SCAN_DIR := $(BUILD)/scan
 include tools/occ.mk
 include tools/taps.mk
 include tools/x_state.mk
+include tools/gates.mk
+include tools/mute.mk
 include tools/scan.mk
 include tools/faults.mk
 include tools/size.mk
@@ -19,16 +23,17 @@ include tools/mutants.mk
 
 .PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
 .PHONY: power-sources
-.PHONY: occ taps xstate scan clocks vt outline floorplan-check floorplan-check-place
+.PHONY: occ taps xstate gates mute scan clocks vt outline floorplan-check floorplan-check-place
 
-# flow stages
-synth: $(SYNTH)/alic.v
-floorplan: $(LAYOUT)/1_floorplan.odb
-pdn: $(LAYOUT)/2_pdn.odb
-place: $(LAYOUT)/3_place.odb
-cts: $(LAYOUT)/4_cts.odb
-route: $(LAYOUT)/5_route.odb
-finish: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.gds
+# flow stages of the release's own flow
+synth: $(FLOW_SYNTH)/alic.v
+floorplan: $(FLOW_LAYOUT)/1_floorplan.odb
+pdn: $(FLOW_LAYOUT)/2_pdn.odb
+place: $(FLOW_LAYOUT)/3_place.odb
+cts: $(FLOW_LAYOUT)/4_cts.odb
+route: $(FLOW_LAYOUT)/5_route.odb
+finish: $(FLOW_LAYOUT)/6_final.odb $(FLOW_LAYOUT)/6_final.gds
+# the ECO stage of release 1.0
 eco: $(RELEASED).odb $(RELEASED).gds
 
 # feed points of the SoC bump grid, committed for sign-off
@@ -62,6 +67,11 @@ taps: $(RELEASE_SOURCES) taps-sim
 
 xstate: $(RELEASE_SOURCES) x-state-sim
 
+# the memory clock gates of release 1.2, and the mute of releases 1.1 and 1.2
+gates: $(RELEASE_SOURCES) gate-sim
+
+mute: $(RELEASE_SOURCES) mute-sim
+
 scan-sim: $(SCAN_NETLIST)
 scan: scan-sim
 
@@ -71,7 +81,7 @@ clocks:
 vt: $(FINAL).def
 	python3 scripts/vt_share.py $< --limit 25
 
-outline: $(SYNTH)/alic.v
+outline: $(FLOW_SYNTH)/alic.v
 	python3 scripts/outline.py $<
 
 # critical paths of the last sign-off run, and layout pictures
@@ -93,20 +103,23 @@ pictures: $(FINAL).def
 	  || { tail -20 $(PICTURES)/pictures.log; exit 1; }
 	@grep '^wrote ' $(PICTURES)/pictures.log
 
-floorplan-check: $(FINAL).def $(LAYOUT)/1_floorplan.def
-	python3 scripts/check_floorplan.py $(FINAL).def --floorplan $(LAYOUT)/1_floorplan.def
+floorplan-check: $(FINAL).def $(FLOW_LAYOUT)/1_floorplan.def
+	python3 scripts/check_floorplan.py $(FINAL).def --floorplan $(FLOW_LAYOUT)/1_floorplan.def
 
-floorplan-check-place: $(LAYOUT)/3_place.def
-	python3 scripts/check_floorplan.py $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/1_floorplan.def
+floorplan-check-place: $(FLOW_LAYOUT)/3_place.def
+	python3 scripts/check_floorplan.py $(FLOW_LAYOUT)/3_place.def --floorplan $(FLOW_LAYOUT)/1_floorplan.def
 
 # Every check runs even after one has failed, and the target fails if any did. The whole sign-off run goes on
 # beside the own checks, and the view checks read it, so they come last, as four timer sessions side by side.
-OWN_CHECKS := test model mutants floorplan-check occ taps xstate scan clocks vt
+OWN_CHECKS_1.0 := test model mutants floorplan-check occ taps xstate scan clocks vt
+OWN_CHECKS_1.1 := $(OWN_CHECKS_1.0) mute
+OWN_CHECKS_1.2 := $(OWN_CHECKS_1.1) gates
+OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
 
 # Everything that a planted fault needs is built before the whole run starts, since the run copies only the
 # built files that it reads or that a fault names, and only those that exist by then.
-FAULT_NEEDS = $(FINAL).odb $(FINAL).def $(FINAL).spef $(FINAL).v $(FINAL).gds $(SCAN_NETLIST) $(SYNTH)/alic.v \
-  $(LAYOUT)/1_floorplan.def $(LAYOUT)/3_place.def
+FAULT_NEEDS = $(FINAL).odb $(FINAL).def $(FINAL).spef $(FINAL).v $(FINAL).gds $(SCAN_NETLIST) $(FLOW_SYNTH)/alic.v \
+  $(FLOW_LAYOUT)/1_floorplan.def $(FLOW_LAYOUT)/3_place.def
 
 signoff: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEEDS)
 	@failed=""; \
@@ -120,9 +133,12 @@ signoff: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEEDS)
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
-# the release 1.0 configuration on its own database
-.PHONY: signoff-1.0
+# the configurations of the earlier releases on their own databases
+.PHONY: signoff-1.0 signoff-1.1
 signoff-1.0:
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff
+
+signoff-1.1:
+	$(MAKE) --no-print-directory RELEASE=1.1 signoff
 
 ci: test signoff-bench place eqcheck-place signoff-early-place floorplan-check-place

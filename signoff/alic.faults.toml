@@ -2,19 +2,19 @@
 [[fault]]
 name = "floorplan_weight_orientation"
 patch = "tests/faults/floorplan_weight_orientation.patch"
-build = "make -o build/synth/alic.v place"
-command = "python3 scripts/check_floorplan.py build/layout/3_place.def --floorplan build/layout/1_floorplan.def"
+build = "make -o $flow_netlist RELEASE=$release place"
+command = "python3 scripts/check_floorplan.py $flow_layout/3_place.def --floorplan $flow_layout/1_floorplan.def"
 says = "pin edge east, wanted west"
-needs = ["build/synth/alic.v", "build/layout/1_floorplan.def", "build/layout/3_place.def"]
+needs = ["$flow_netlist", "$flow_layout/1_floorplan.def", "$flow_layout/3_place.def"]
 
 # scan chains stitched across clock domains
 [[fault]]
 name = "floorplan_scan_domains"
 patch = "tests/faults/floorplan_scan_domains.patch"
-build = "make -o build/synth/alic.v place"
-command = "python3 scripts/check_floorplan.py build/layout/3_place.def --floorplan build/layout/1_floorplan.def"
+build = "make -o $flow_netlist RELEASE=$release place"
+command = "python3 scripts/check_floorplan.py $flow_layout/3_place.def --floorplan $flow_layout/1_floorplan.def"
 says = "clock domains dp, tx"
-needs = ["build/synth/alic.v", "build/layout/1_floorplan.def", "build/layout/3_place.def"]
+needs = ["$flow_netlist", "$flow_layout/1_floorplan.def", "$flow_layout/3_place.def"]
 
 # one scan flop bypassed, so it is on no chain
 [[fault]]

@@ -7,6 +7,8 @@ build = "build"
 release = "1.0"
 final = "$build/layout/7_eco"
 scan_netlist = "$build/layout/3_place.v"
+flow_layout = "$build/layout"
+flow_netlist = "$build/synth/alic.v"
 
 [files]
 synth = "$build/synth/alic.v"

@@ -7,6 +7,8 @@ build = "build"
 release = "1.1"
 final = "$build/eco1/layout/8_eco1"
 scan_netlist = "$final.v"
+flow_layout = "$build/layout"
+flow_netlist = "$build/synth/alic.v"
 
 [files]
 synth = "$build/eco1/synth/alic.v"
