@@ -1,25 +1,45 @@
-# answers to the mutants that the sign-off draw leaves alive: a unit test that kills each of UNIT_MUTANTS, an
-# equivalence proof of the RTL against each of PROVED_MUTANTS, and a model-checking proof for each of
-# MODEL_MUTANTS, all made from tests/mutants/mutant_N.patch. The patch of a mutant that stays open is kept, so
-# that build/mutants/RELEASE/N/proof.done tries it again. Each release's answers are made on its own RTL.
+# answers to the mutants that the sign-off draw leaves alive: a unit test that kills each of UNIT_MUTANTS, the
+# memory clock gate simulation that kills each of GATE_MUTANTS, an equivalence proof of the RTL against each of
+# PROVED_MUTANTS, and a model-checking proof for each of MODEL_MUTANTS, all made from the mutant's patch in
+# tests/mutants/. The patch of a mutant that stays open is kept, so that build/mutants/RELEASE/N/proof.done
+# tries it again. Each release's answers are made on its own RTL.
 MUTANT_DIR := $(BUILD)/mutants/$(RELEASE)
 MUTANT_ROOT := $(shell realpath -m $(BUILD))/mutants/$(RELEASE)
-UNIT_MUTANTS := 13 91
-PROVED_MUTANTS := 14
 MODEL_MUTANTS := 94 97 101
 SOLVE_TEST := tests/mutants/tb_engine_solve.sv
 
-.PHONY: mutants mutant-units mutant-proofs
-mutants: mutant-units mutant-proofs
+# The draw numbers the mutants of each RTL anew. The memory clock gates of release 1.2 bring in mutant 9, and
+# the survivors 13 and 14 of the earlier draws come as 14 and 15, so those two take the earlier patches.
+UNIT_MUTANTS_1.0 := 13 91
+UNIT_MUTANTS_1.1 := 13 91
+UNIT_MUTANTS_1.2 := 14 91
+UNIT_MUTANTS = $(UNIT_MUTANTS_$(RELEASE))
+PROVED_MUTANTS_1.0 := 14
+PROVED_MUTANTS_1.1 := 14
+PROVED_MUTANTS_1.2 := 15
+PROVED_MUTANTS = $(PROVED_MUTANTS_$(RELEASE))
+GATE_MUTANTS_1.2 := 9
+GATE_MUTANTS = $(GATE_MUTANTS_$(RELEASE))
+MUTANT_PATCH_1.2_14 := tests/mutants/mutant_13.patch
+MUTANT_PATCH_1.2_15 := tests/mutants/mutant_14.patch
+mutant_patch = $(or $(MUTANT_PATCH_$(RELEASE)_$(1)),tests/mutants/mutant_$(1).patch)
+
+.PHONY: mutants mutant-units mutant-gates mutant-proofs
+mutants: mutant-units mutant-gates mutant-proofs
 
 # mutated copy of the RTL
-$(MUTANT_DIR)/%/rtl.done: tests/mutants/mutant_%.patch $(RELEASE_SOURCES) $(RTL_LIST) $(RTL_FILES)
-	rm -rf $(MUTANT_DIR)/$*
-	mkdir -p $(MUTANT_DIR)/$*
-	cp -r $(RTL_DIR) $(MUTANT_DIR)/$*/rtl
-	patch -s -d $(MUTANT_DIR)/$* -p1 < $<
-	sed -e 's@^\([[:space:]]*\)rtl/@\1$(MUTANT_DIR)/$*/rtl/@' $(RTL_DIR)/alic.f > $(MUTANT_DIR)/$*/alic.f
-	@touch $@
+define mutant_copy
+$(MUTANT_DIR)/$(1)/rtl.done: $(call mutant_patch,$(1)) $(RELEASE_SOURCES) $(RTL_LIST) $(RTL_FILES)
+	rm -rf $(MUTANT_DIR)/$(1)
+	mkdir -p $(MUTANT_DIR)/$(1)
+	cp -r $(RTL_DIR) $(MUTANT_DIR)/$(1)/rtl
+	patch -s -d $(MUTANT_DIR)/$(1) -p1 < $(call mutant_patch,$(1))
+	sed -e 's@^\([[:space:]]*\)rtl/@\1$(MUTANT_DIR)/$(1)/rtl/@' $(RTL_DIR)/alic.f > $(MUTANT_DIR)/$(1)/alic.f
+	@touch $$@
+endef
+
+$(foreach number,$(sort $(UNIT_MUTANTS) $(GATE_MUTANTS) $(PROVED_MUTANTS) $(MODEL_MUTANTS)),\
+  $(eval $(call mutant_copy,$(number))))
 
 # The unit test must pass on the RTL and fail with its own error message on each mutant.
 mutant-units: $(foreach number,$(UNIT_MUTANTS),$(MUTANT_DIR)/$(number)/rtl.done)
@@ -30,6 +50,16 @@ mutant-units: $(foreach number,$(UNIT_MUTANTS),$(MUTANT_DIR)/$(number)/rtl.done)
 	  grep -q '^ERROR ' $(MUTANT_DIR)/$$number/unit.log \
 	    || { tail -5 $(MUTANT_DIR)/$$number/unit.log; echo "FAIL mutant $$number: the unit test did not run"; exit 1; }; \
 	  echo "mutant $$number: killed, $$(grep -m1 '^ERROR ' $(MUTANT_DIR)/$$number/unit.log)"; \
+	done
+
+# The gate simulation must pass on the RTL, which the own checks run, and fail on each mutant.
+mutant-gates: $(foreach number,$(GATE_MUTANTS),$(MUTANT_DIR)/$(number)/rtl.done)
+	@for number in $(GATE_MUTANTS); do \
+	  $(MAKE) --no-print-directory gate-sim RTL_DIR=$(MUTANT_DIR)/$$number/rtl GATE_TB_DIR=$(RTL_DIR)/../tb \
+	    > $(MUTANT_DIR)/$$number/gates.log 2>&1 && { echo "FAIL mutant $$number: the gate simulation passes on it"; exit 1; }; \
+	  grep -q 'GATE SIM FAIL' $(MUTANT_DIR)/$$number/gates.log \
+	    || { tail -5 $(MUTANT_DIR)/$$number/gates.log; echo "FAIL mutant $$number: the gate simulation did not run"; exit 1; }; \
+	  echo "mutant $$number: killed, $$(grep -m1 'ERROR' $(MUTANT_DIR)/$$number/gates.log)"; \
 	done
 
 # Each mutated RTL is synthesized and proved against a reference of the RTL as it stands, in the same job as
@@ -69,8 +99,12 @@ MODEL_97_FILES := rtl/alic_sync.sv rtl/alic_clock_gate.sv rtl/alic_clock_mux.sv 
 # each macro is cut down to bit 0 of its words
 MODEL_101_MODULE := alic_fifo
 MODEL_101_MITER := fifo_miter
-MODEL_101_FILES := rtl/alic_sync.sv rtl/alic_reset_sync.sv rtl/alic_ram_fifo.sv rtl/alic_fifo.sv \
-  tests/mutants/regfile_lane.sv tb/cells/AO22x1_ASAP7_75t_R.sv
+# The release's own FIFO and wrapper are read, and from release 1.2 the miter passes scan_en to both copies.
+MODEL_101_FILES = $(RTL_DIR)/alic_sync.sv $(RTL_DIR)/alic_reset_sync.sv $(RTL_DIR)/alic_clock_gate.sv \
+  $(RTL_DIR)/alic_ram_fifo.sv $(RTL_DIR)/alic_fifo.sv tests/mutants/regfile_lane.sv tb/cells/AO22x1_ASAP7_75t_R.sv \
+  tb/cells/ICGx2_ASAP7_75t_SL.sv
+MODEL_101_DEFINES_1.2 := -DMEMORY_CLOCK_GATES
+MODEL_101_DEFINES = $(MODEL_101_DEFINES_$(RELEASE))
 
 # abc pdr proves 94 in under a minute. On a failure the witness converter stops with an error, so the run
 # ends in ERROR (rc 16) after the line "returned FAIL" and leaves no trace.
@@ -90,6 +124,7 @@ $(MUTANT_DIR)/$(1)/model.done: $(MUTANT_DIR)/$(1)/rtl.done $(MODEL_$(1)_FILES) t
 	  || { echo "FAIL mutant $(1): the patch does not make the change that the proof follows"; exit 1; })
 	cp $(MODEL_$(1)_FILES) tests/mutants/$(MODEL_$(1)_MITER).sv tests/mutants/$(MODEL_$(1)_MITER).sby \
 	  $(MUTANT_DIR)/$(1)/model/files/
+	sed -i -e 's/@DEFINES@/$(MODEL_$(1)_DEFINES)/' $(MUTANT_DIR)/$(1)/model/files/$(MODEL_$(1)_MITER).sby
 	sed -e 's/^module $(MODEL_$(1)_MODULE)\b/module $(MODEL_$(1)_MODULE)_mutant/' $(MUTANT_DIR)/$(1)/rtl/$(MODEL_$(1)_MODULE).sv \
 	  > $(MUTANT_DIR)/$(1)/model/files/$(MODEL_$(1)_MODULE)_mutant.sv
 	cd $(MUTANT_DIR)/$(1)/model/files && timeout $(MODEL_SECONDS) sby -f -d ../proof $(MODEL_$(1)_MITER).sby \
