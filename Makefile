@@ -93,6 +93,11 @@ paths:
 	python3 scripts/path_record.py $(SIGNOFF_RUN) --def $(FINAL).def --out $(BUILD)/records/paths.rst \
 	  --threads $(THREADS)
 
+# power of the last sign-off run by part
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv
+
 # release 1.1 also shows the cells that ECO 1 added to the release 1.0 layout
 PICTURE_START_1.1 := ALIC_START_DEF=$(RELEASED).def
 
@@ -141,4 +146,4 @@ signoff-1.0:
 signoff-1.1:
 	$(MAKE) --no-print-directory RELEASE=1.1 signoff
 
-ci: test signoff-bench place eqcheck-place signoff-early-place floorplan-check-place
+ci: test signoff-bench gates mute place eqcheck-place signoff-early-place floorplan-check-place

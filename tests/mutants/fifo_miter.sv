@@ -6,6 +6,9 @@ module fifo_miter (
   input logic         rst_tx_n,
   input logic         rst_dp_n,
   input logic         test_mode,
+`ifdef MEMORY_CLOCK_GATES
+  input logic         scan_en,
+`endif
   input logic         push,
   input logic [127:0] push_word,
   input logic         pop
@@ -32,6 +35,9 @@ module fifo_miter (
     .rst_tx_n     (rst_tx_n),
     .rst_dp_n     (rst_dp_n),
     .test_mode    (test_mode),
+`ifdef MEMORY_CLOCK_GATES
+    .scan_en      (scan_en),
+`endif
     .push         (push),
     .push_word    (push_word),
     .push_ready   (push_ready_original),
@@ -51,6 +57,9 @@ module fifo_miter (
     .rst_tx_n     (rst_tx_n),
     .rst_dp_n     (rst_dp_n),
     .test_mode    (test_mode),
+`ifdef MEMORY_CLOCK_GATES
+    .scan_en      (scan_en),
+`endif
     .push         (push),
     .push_word    (push_word),
     .push_ready   (push_ready_mutant),
