@@ -321,7 +321,7 @@ The specification allows at most 350 ps of insertion delay and 80 ps of skew in 
 
 Each clock port lies on the edge nearest its domain and each OCC is placed at the centre of its domain's sinks. The tree uses SLVT buffers routed on M5 to M7, and the macro clock pins hang on the register tree, not on a tree of their own.
 
-From release 1.2 each memory clock gate is placed beside its memory's clock pin and is a node of the register tree. A gate is about 40 ps slower at SS than the leaf buffer whose place it would take, so it is hung one or two buffer levels higher, on the net that brings its memory pin nearest the output of that leaf buffer. The insertion and skew figures are measured through every gate to its memory pin.
+From release 1.2 each memory clock gate is placed beside its memory's clock pin and is a node of the register tree. It takes the place of the memory's own buffer, on the input net of the nearest register leaf buffer of its clock. The ``ICGx2`` of the RTL is about 45 ps slower at SS than that leaf buffer, so the layout sizes the 14 memory gates up to ``ICGx5``, which brings each memory pin to within 10 to 21 ps after the output of its leaf buffer. Hanging an ``ICGx2`` one buffer level higher instead balanced the memory pins as well, but the long wires to the gates slowed the leaves below that net by up to 20 ps. The layout script tries the leaf's input net and the two nets above it and keeps the one that brings the memory pin nearest the leaf output. The insertion and skew figures are measured through every gate to its memory pin.
 
 Modes
 -----

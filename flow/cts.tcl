@@ -118,6 +118,7 @@ foreach macro_clock $macro_clocks {
   }
   $iterm connect [[$best findITerm A] getNet]
   if {[[$iterm getMTerm] getName] eq "CLK"} {
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster $memory_gate_cell]
     lappend gates [list $iterm $best]
     puts [format "%s hung beside %s, which stands %.1f um away" [plain_name [[$iterm getInst] getName]] \
       [$best getName] [expr {$best_distance / double($dbu)}]]
@@ -138,9 +139,9 @@ estimate_parasitics -placement
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
-# A gate is slower than the leaf buffer whose place it takes, so its memory pin would be clocked late. Each
-# gate is tried on the input net of its leaf buffer and on the nets up to two buffer levels above, and is kept
-# on the one that brings its memory pin nearest the output of that leaf buffer.
+# A gate can be slower than the leaf buffer whose place it takes, which clocks its memory pin late. Each gate
+# is tried on the input net of its leaf buffer and on the nets up to two buffer levels above, and is kept on
+# the one that brings its memory pin nearest the output of that leaf buffer.
 proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }

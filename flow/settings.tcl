@@ -49,6 +49,9 @@ proc read_libraries {} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# A memory clock gate takes the place of a leaf buffer. The ICGx2 of the RTL was 45 ps slower than that buffer
+# at SS, and an ICGx5 is within about 20 ps.
+set memory_gate_cell ICGx5_ASAP7_75t_SL
 
 # floorplan
 set site asap7sc7p5t
