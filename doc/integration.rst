@@ -58,12 +58,12 @@ Every view is built from the database of the release, which is the database that
      - ``make spef``
      - ``build/views/alic.spef``
      - release run
-   * - SDC of ``func``, ``shift`` and ``capture``
+   * - SDC of ``func``, ``shift`` and ``capture`` at SS, TT and FF
      - ``make sdc``
-     - ``build/views/alic_func.sdc``, ``alic_shift.sdc``, ``alic_capture.sdc``
+     - ``build/views/alic_MODE_CORNER.sdc``, from ``alic_func_SS.sdc`` to ``alic_capture_FF.sdc``
      - release run
 
-The LEF abstract obstructs M1 to M9 over the whole die, keeps every signal pin on the layer and at the place that the DEF has, and gives ``VDD`` and ``VSS`` as the 20 M9 straps of each net. The SPEF is extracted from the release database's DEF with the kit's rules and via resistances, as sign-off extracts it, and one file serves SS, TT and FF because the kit has one set of rules. Each SDC is flat and sources nothing, and each port delay counts from the arrival at one named register clock pin, chosen to match the reference that sign-off takes at SS and at FF.
+The LEF abstract obstructs M1 to M9 over the whole die, keeps every signal pin on the layer and at the place that the DEF has, and gives ``VDD`` and ``VSS`` as the 20 M9 straps of each net. The SPEF is extracted from the release database's DEF with the kit's rules and via resistances, as sign-off extracts it, and one file serves SS, TT and FF because the kit has one set of rules. Each SDC is flat and sources nothing. There is one for each mode and corner, and the three files of a mode differ only in the register clock pins from which the port delays count: at each corner, the register that sign-off takes as its reference there, the one whose arrival lies nearest the mean arrival of its clock. One register for all corners does not serve, because no register's arrival follows that of another from corner to corner: on the release 1.2 layout the best single ``clk_dp`` register lay 1.08 ps from sign-off's reference at FF. The SoC reads the file of the mode and corner that it analyses.
 
 There is one Liberty view for each mode and corner. The SoC times the block with the view of the mode that it analyses: ``alic_func_*`` in functional operation, ``alic_shift_*`` while the chains shift on ``scan_clk``, and ``alic_capture_*`` for the launch and capture pulses of each OCC. A view is written one mode and one corner a session, from a copy of that mode's constraints without driving cells, so the SoC adds its own drivers. Every view has all 186 ports of the netlist, a clock pin with the insertion delay of each clock that its mode creates, and the arcs below.
 
@@ -85,7 +85,7 @@ There is one Liberty view for each mode and corner. The SoC times the block with
 
 ``scan_en`` has a setup arc alone, because the tester moves it only while ``scan_clk`` is low and the constraints check no hold on it. A port that a mode only bounds by 1.0 ns, such as ``rx_*`` in ``shift``, still has a setup arc in that view but no hold arc, and needs no timing at the SoC in that mode (Port timing).
 
-``make views-check`` holds the views to the layout and to the sign-off run. The LEF is compared with the DEF, and the netlist and SPEF with each other and with sign-off's extraction. Each SDC is read back by OpenSTA with the netlist and SPEF at SS, TT and FF, and its worst setup and hold slack must lie within 1 ps of the sign-off run's at SS and FF. Each Liberty view is timed under a top that holds the block as one cell, with its mode's port budgets counted from the reference arrivals read back at the same corner. The slack of every budgeted port must then lie between 25 ps below and 5 ps above sign-off's at SS and FF, and the flat read-back's at TT. The view is more pessimistic at outputs because it has no clock path in common with the port's reference register. The read-back and sign-off time ``scan_en`` against its 1.0 ns bound, so its slack in the ``shift`` views is compared with nothing and must not be negative. ``make views-check-typical`` runs the Liberty items at TT alone, which need no sign-off run. The views of another database are made with ``VIEW_DB`` (the database without suffix) and checked against its own sign-off run with ``VIEW_SIGNOFF``.
+``make views-check`` holds the views to the layout and to the sign-off run. The LEF is compared with the DEF, and the netlist and SPEF with each other and with sign-off's extraction. Each SDC is read back by OpenSTA with the netlist and SPEF at its own corner, and its worst setup and hold slack must lie within 1 ps of the sign-off run's at SS and FF. The three files of a mode must differ only in their reference pins. Each Liberty view is timed under a top that holds the block as one cell, with its mode's port budgets counted from the reference arrivals read back at the same corner. The slack of every budgeted port must then lie between 25 ps below and 5 ps above sign-off's at SS and FF, and the flat read-back's at TT. The view is more pessimistic at outputs because it has no clock path in common with the port's reference register. The read-back and sign-off time ``scan_en`` against its 1.0 ns bound, so its slack in the ``shift`` views is compared with nothing and must not be negative. ``make views-check-typical`` runs the Liberty items at TT alone, which need no sign-off run. The views of another database are made with ``VIEW_DB`` (the database without suffix) and checked against its own sign-off run with ``VIEW_SIGNOFF``.
 
 .. list-table:: Liberty items of ``make views-check`` on the release database
    :header-rows: 1

@@ -16,6 +16,7 @@ CORNERS = ("SS", "TT", "FF")
 READ_BACK_CORNERS = ("SS", "FF")
 MODES = ("func", "shift", "capture")
 SLACK_TOLERANCE_NS = 0.001
+REFERENCE_LINE = re.compile(r"-reference_pin \[get_pins \{[^}]+\}\]")
 # The model shares no clock path with a port's reference register, so it lacks sign-off's common-path credit
 # and reads pessimistic at the outputs, by up to a tenth of the shared trunk's delay. It leaves out the
 # derates of the port drivers, which reads a few picoseconds optimistic.
@@ -427,16 +428,17 @@ def check_liberty(report, args, clocks, budgets):
     views = pairs(args.sdc)
     flats = pairs(args.flat)
     corners = [corner for corner in CORNERS if corner in args.corners.split(",")]
-    if not need(report, "liberty/inputs", args.netlist, *(views.get(mode) for mode in MODES),
+    if not need(report, "liberty/inputs", args.netlist,
+                *(views.get(f"{mode}_{corner}") for mode in MODES for corner in corners),
                 *(libraries.get(f"{mode}_{corner}") for mode in MODES for corner in corners)):
         return
     ports = netlist_ports(args.netlist)
     latencies = []
     for mode in MODES:
-        owners = port_clocks(views[mode])
-        bounded, unheld = port_exceptions(views[mode])
         entries = in_mode(budgets, mode)
         for corner in corners:
+            owners = port_clocks(views[f"{mode}_{corner}"])
+            bounded, unheld = port_exceptions(views[f"{mode}_{corner}"])
             name = f"liberty/{mode}/{corner}"
             pins = liberty_cell(libraries[f"{mode}_{corner}"], "alic")
             if pins is None:
@@ -644,18 +646,29 @@ def check_sdc(report, args, clocks):
         with open(args.signoff_report) as handle:
             figures = json.load(handle).get("figures", {})
     for mode in MODES:
-        path = sdcs.get(mode)
-        if not need(report, f"sdc/{mode}/file", path):
+        paths = {corner: sdcs.get(f"{mode}_{corner}") for corner in CORNERS}
+        if not need(report, f"sdc/{mode}/file", *paths.values()):
             continue
-        with open(path) as handle:
-            text = handle.read()
-        outside = re.findall(r"^\s*(source|read_sdc|include)\b.*$|/opt/signoff|at_mean_arrival|mean_clock_arrival",
-                             text, re.M)
-        created = set(re.findall(r"^create_clock -name (\S+)", text, re.M))
+        texts = {}
+        for corner, path in paths.items():
+            with open(path) as handle:
+                texts[corner] = handle.read()
+        # Each file must stand alone and set up the mode's clocks, and the files of one mode may differ only in
+        # the reference pins of their port delays and the comments that name them.
+        outside = [line for text in texts.values() for line in re.findall(
+            r"^\s*(source|read_sdc|include)\b.*$|/opt/signoff|at_mean_arrival|mean_clock_arrival", text, re.M)]
+        created = {corner: set(re.findall(r"^create_clock -name (\S+)", text, re.M)) for corner, text in texts.items()}
         wanted = {name for name, entry in clocks.items() if mode in entry.get("modes", MODES)}
-        report.check(not outside and created == wanted, f"sdc/{mode}/contained",
-                     f"{len(outside)} lines that read or call anything outside the file; clocks {', '.join(sorted(created))}"
-                     + ("" if created == wanted else f", wanted {', '.join(sorted(wanted))}"))
+        bodies = {corner: REFERENCE_LINE.sub("-reference_pin REF", re.sub(r"(?m)^#.*\n", "", text))
+                  for corner, text in texts.items()}
+        differ = [corner for corner in CORNERS if bodies[corner] != bodies[CORNERS[0]]]
+        wrong = [corner for corner in CORNERS if created[corner] != wanted]
+        report.check(not outside and not wrong and not differ, f"sdc/{mode}/contained",
+                     f"{len(outside)} lines that read or call anything outside the files; clocks "
+                     f"{', '.join(sorted(created[CORNERS[0]]))}"
+                     + (f", wanted {', '.join(sorted(wanted))} at {', '.join(wrong)}" if wrong else "")
+                     + (f"; {', '.join(differ)} differ from {CORNERS[0]} beyond the reference pins" if differ
+                        else f"; the {len(CORNERS)} corners differ only in their reference pins"))
         for corner in READ_BACK_CORNERS:
             flat_path = flats.get(f"{mode}_{corner}")
             if not need(report, f"sdc/{mode}/{corner}", flat_path):
@@ -745,8 +758,8 @@ def main():
     parser.add_argument("--model", nargs="*", metavar="MODE_CORNER=FILE")
     parser.add_argument("--netlist")
     parser.add_argument("--spef")
-    parser.add_argument("--sdc", nargs="*", metavar="MODE=FILE")
-    parser.add_argument("--sdc-view", help="the mode's SDC view, for budgets")
+    parser.add_argument("--sdc", nargs="*", metavar="MODE_CORNER=FILE")
+    parser.add_argument("--sdc-view", help="the SDC view of the mode at the corner, for budgets")
     parser.add_argument("--flat", nargs="*", metavar="MODE_CORNER=FILE", help="one report alone for budgets")
     parser.add_argument("--limits", default="signoff/alic.limits.toml")
     parser.add_argument("--signoff", help="folder of the sign-off run")

@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+"""Write the SDC view of one mode at one corner: each clock's port delays count from the register that sign-off
+takes as its reference at that corner, the one whose mean of early and late arrival lies nearest the mean over
+the clock's registers."""
 import argparse
 import re
 import sys
@@ -11,8 +14,11 @@ CLOCK = re.compile(r"get_clocks \{([^}]+)\}")
 def read_arrivals(path):
     arrivals = defaultdict(dict)
     with open(path) as handle:
-        for line in handle:
-            clock, pin, early, late = line.rstrip("\n").split("\t")
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                sys.exit(f"reference_pins: {path} line {number}: want clock, pin, early and late arrival")
+            clock, pin, early, late = fields
             arrivals[clock][pin] = (float(early), float(late))
     return arrivals
 
@@ -23,42 +29,30 @@ def nearest_mean(arrivals):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("sdc")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("sdc", help="the mode's constraints written flat, with the flow's reference pins")
     parser.add_argument("output")
-    parser.add_argument("--arrivals", nargs="+", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--arrivals", required=True, help="early and late arrival at each register at the corner")
     args = parser.parse_args()
 
-    corners = {}
-    for item in args.arrivals:
-        corner, path = item.split("=", 1)
-        corners[corner] = read_arrivals(path)
+    arrivals = read_arrivals(args.arrivals)
     with open(args.sdc) as handle:
         lines = handle.read().split("\n")
     clocks = sorted({CLOCK.search(line).group(1) for line in lines if REFERENCE.search(line) and CLOCK.search(line)})
 
-    # A port delay counts from the early arrival at its reference pin in a hold check and from the late one
-    # in a setup check. Sign-off takes the register nearest the mean arrival at each corner, so the pin
-    # chosen here is the one whose early and late arrivals lie closest to that register's at every corner.
+    # Sign-off takes the reference register at each corner on its own, and one register's arrivals do not
+    # follow those of another from corner to corner, so each corner has a file of its own.
     chosen = {}
     notes = []
     for clock in clocks:
-        if any(clock not in arrivals or not arrivals[clock] for arrivals in corners.values()):
-            sys.exit(f"reference_pins: no register arrivals of {clock} at every corner")
-        nearest = {corner: nearest_mean(arrivals[clock]) for corner, arrivals in corners.items()}
-        targets = {corner: corners[corner][clock][pin] for corner, pin in nearest.items()}
-        pins = sorted(set.intersection(*(set(arrivals[clock]) for arrivals in corners.values())))
-
-        def gap(pin):
-            return max(abs(time - target)
-                       for corner, arrivals in corners.items()
-                       for time, target in zip(arrivals[clock][pin], targets[corner]))
-
-        chosen[clock] = min(pins, key=gap)
-        notes.append(f"# {clock}: {chosen[clock]}, within {gap(chosen[clock]) * 1000:.3f} ps of the register "
-                     f"nearest the mean at {' and '.join(corners)}")
-        print(f"reference_pins: {notes[-1][2:]}; nearest the mean: "
-              + ", ".join(f"{pin} at {corner}" for corner, pin in nearest.items()))
+        if not arrivals.get(clock):
+            sys.exit(f"reference_pins: no register arrivals of {clock} at {args.corner}")
+        chosen[clock] = nearest_mean(arrivals[clock])
+        early, late = arrivals[clock][chosen[clock]]
+        notes.append(f"# {clock}: {chosen[clock]}, the register nearest the mean arrival at {args.corner} "
+                     f"({early * 1000:.1f} ps early, {late * 1000:.1f} ps late)")
+        print(f"reference_pins: {notes[-1][2:]}")
 
     written = []
     for line in lines:
@@ -66,8 +60,8 @@ def main():
         if match and REFERENCE.search(line):
             line = REFERENCE.sub(lambda _: "-reference_pin [get_pins {%s}]" % chosen[match.group(1)], line)
         written.append(line)
-    header = ["# port delays count from these reference pins, chosen by scripts/reference_pins.py from OpenSTA "
-              "arrivals"] + notes
+    header = [f"# constraints of the {args.corner} corner: port delays count from these reference pins, chosen by "
+              "scripts/reference_pins.py from OpenSTA arrivals"] + notes
     with open(args.output, "w") as handle:
         handle.write("\n".join(written[:1] + header + written[1:]))
 
