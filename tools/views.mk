@@ -6,8 +6,6 @@ VIEW_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 VIEWS ?= $(BUILD)/views
 MODES := func shift capture
 CORNERS := SS TT FF
-# sign-off judges setup and hold at the slow and the fast corner
-READ_BACK_CORNERS := SS FF
 MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 VIEW_ENV = ALIC_IN=$(VIEW_DB).odb ALIC_SPEF=$(VIEWS)/alic.spef ALIC_THREADS=$(THREADS)
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
@@ -20,7 +18,7 @@ lef: $(VIEWS)/alic.lef
 lib: $(foreach model,$(MODELS),$(VIEWS)/alic_$(model).lib)
 netlist: $(VIEWS)/alic.v
 spef: $(VIEWS)/alic.spef
-sdc: $(foreach mode,$(MODES),$(VIEWS)/alic_$(mode).sdc)
+sdc: $(foreach model,$(MODELS),$(VIEWS)/alic_$(model).sdc)
 
 $(VIEWS)/alic.gds: $(VIEW_DB).gds
 	@mkdir -p $(VIEWS)
@@ -72,9 +70,10 @@ $(LIBRARY_COPIES)/%.lib: $(LIB_DIR)/%.lib
 	awk '{ if (previous ~ /timing_type : combinational/ && $$0 ~ /when : "\(ENA\) \+ \(!ENA \* SE\)";/) sub(/when : .*/, ""); \
 	  print; previous = $$0 }' $< > $@
 
-# The constraints are written flat at SS. Each clock's port delays then count from the one register whose
-# early and late arrival at SS and at FF lie closest to those of the register that sign-off takes at each
-# corner, nearest the mean arrival.
+# The constraints are written flat at SS, then once for each corner, in which each clock's port delays count
+# from the register that sign-off takes at that corner, nearest the mean arrival. One register for every
+# corner came up to 1.1 ps off sign-off's at FF, since no register follows another's arrival from corner to
+# corner, so each corner has a file of its own.
 $(VIEWS)/work/alic_%.sdc: $(VIEW_DB).odb $(VIEWS)/alic.spef tools/constraints.tcl $(CONSTRAINTS)
 	@mkdir -p $(VIEWS)/work
 	$(VIEW_ENV) ALIC_MODE=$* ALIC_OUT=$@ $(LAYPNR) -log $@.log tools/constraints.tcl > /dev/null \
@@ -85,10 +84,13 @@ $(VIEWS)/work/arrivals_$(1)_$(2).tsv: $(VIEWS)/work/alic_$(1).sdc $(VIEWS)/alic.
 	$(VIEW_TIMER_ENV) ALIC_CORNER=$(2) ALIC_SDC=$$< ALIC_ARRIVALS=$$@ $(TIMER) scripts/time_views.tcl > $$@.log 2>&1 \
 	  || { tail -20 $$@.log; exit 1; }
 endef
-$(foreach mode,$(MODES),$(foreach corner,$(READ_BACK_CORNERS),$(eval $(call arrivals,$(mode),$(corner)))))
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call arrivals,$(mode),$(corner)))))
 
-$(VIEWS)/alic_%.sdc: $(VIEWS)/work/alic_%.sdc $(VIEWS)/work/arrivals_%_SS.tsv $(VIEWS)/work/arrivals_%_FF.tsv scripts/reference_pins.py
-	python3 scripts/reference_pins.py $< $@ --arrivals SS=$(word 2,$^) FF=$(word 3,$^)
+define corner_constraints
+$(VIEWS)/alic_$(1)_$(2).sdc: $(VIEWS)/work/alic_$(1).sdc $(VIEWS)/work/arrivals_$(1)_$(2).tsv scripts/reference_pins.py
+	python3 scripts/reference_pins.py $$< $$@ --corner $(2) --arrivals $(VIEWS)/work/arrivals_$(1)_$(2).tsv
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call corner_constraints,$(mode),$(corner)))))
 
 # view checks
 # Each mode's constraints are read back with the netlist and SPEF at every corner. Each timing model is timed
@@ -104,7 +106,7 @@ FLAT_REPORTS := $(foreach model,$(MODELS),$(VIEW_CHECKS)/flat_$(model).txt)
 MODEL_REPORTS := $(foreach model,$(MODELS),$(VIEW_CHECKS)/model_$(model).txt)
 
 define flat_report
-$(VIEW_CHECKS)/flat_$(1)_$(2).txt: $(VIEWS)/alic_$(1).sdc $(VIEWS)/alic.v $(VIEWS)/alic.spef scripts/time_views.tcl $(SEQUENTIAL_COPIES)
+$(VIEW_CHECKS)/flat_$(1)_$(2).txt: $(VIEWS)/alic_$(1)_$(2).sdc $(VIEWS)/alic.v $(VIEWS)/alic.spef scripts/time_views.tcl $(SEQUENTIAL_COPIES)
 	@mkdir -p $(VIEW_CHECKS)
 	$(VIEW_TIMER_ENV) ALIC_CORNER=$(2) ALIC_SDC=$$< ALIC_REPORT=$$@ ALIC_PORTS='$(BUDGETED_PORTS_$(1))' \
 	  $(TIMER) scripts/time_views.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
@@ -116,9 +118,9 @@ $(VIEW_CHECKS)/wrapper.v: $(VIEWS)/alic.v scripts/check_views.py
 	python3 scripts/check_views.py wrapper --netlist $(VIEWS)/alic.v --out $@
 
 define model_report
-$(VIEW_CHECKS)/budgets_$(1)_$(2).sdc: $(VIEWS)/alic.v $(VIEWS)/alic_$(1).sdc $(VIEW_CHECKS)/flat_$(1)_$(2).txt \
+$(VIEW_CHECKS)/budgets_$(1)_$(2).sdc: $(VIEWS)/alic.v $(VIEWS)/alic_$(1)_$(2).sdc $(VIEW_CHECKS)/flat_$(1)_$(2).txt \
     scripts/check_views.py signoff/alic.limits.toml
-	python3 scripts/check_views.py budgets --mode $(1) --netlist $(VIEWS)/alic.v --sdc-view $(VIEWS)/alic_$(1).sdc \
+	python3 scripts/check_views.py budgets --mode $(1) --netlist $(VIEWS)/alic.v --sdc-view $(VIEWS)/alic_$(1)_$(2).sdc \
 	  --flat $(VIEW_CHECKS)/flat_$(1)_$(2).txt --out $$@
 
 $(VIEW_CHECKS)/model_$(1)_$(2).txt: $(VIEWS)/alic_$(1)_$(2).lib $(VIEW_CHECKS)/wrapper.v $(VIEW_CHECKS)/budgets_$(1)_$(2).sdc \
@@ -134,7 +136,7 @@ CHECK_VIEWS = python3 scripts/check_views.py check --limits signoff/alic.limits.
   --spef $(VIEWS)/alic.spef --macro-dir $(PLATFORM) --memories $(MEMORIES) --memory-count 12 \
   --liberty $(foreach model,$(MODELS),$(model)=$(VIEWS)/alic_$(model).lib) \
   --model $(foreach model,$(MODELS),$(model)=$(VIEW_CHECKS)/model_$(model).txt) \
-  --sdc $(foreach mode,$(MODES),$(mode)=$(VIEWS)/alic_$(mode).sdc) \
+  --sdc $(foreach model,$(MODELS),$(model)=$(VIEWS)/alic_$(model).sdc) \
   --flat $(foreach model,$(MODELS),$(model)=$(VIEW_CHECKS)/flat_$(model).txt)
 
 views-check: lef lib netlist spef sdc $(FLAT_REPORTS) $(MODEL_REPORTS)
