@@ -1,12 +1,12 @@
 Osimo-ALIC integration notes
 ============================
 
-``alic`` is the adjacent leakage interference canceller of the modem SoC, placed between the receive channelizer and the OFDM demodulators. It is delivered as one flat hard block in ASAP7. Release 1.1 is the layout of release 1.0 (commit b6f3c50) with ECO 1, the per-channel mute, laid into it without moving a cell. Its die is 219.780 x 147.960 um with a core of 215.460 x 143.640 um, and it has 46,093 placed cells and 12 SRAM macros. "The release run" below is that of release 1.1 (README, Release 1.1), and every figure comes from its build. Its function, clocking and resets are specified in the Osimo-ALIC specification, and what is seen at its ports and registers in the Osimo-ALIC interface.
+``alic`` is the adjacent leakage interference canceller of the modem SoC, placed between the receive channelizer and the OFDM demodulators. It is delivered as one flat hard block in ASAP7. Release 1.2 is a new layout of the RTL of release 1.1 (with the per-channel mute), to which a clock gate was added at each of the 14 memory clock pins (Osimo-ALIC specification, Memory clock gates). The release flow laid it out with the frozen outline, pins, macro places and power grid, and its function and ports are those of release 1.1. Its die is 219.780 x 147.960 um with a core of 215.460 x 143.640 um, and it has 46,547 placed cells and 12 SRAM macros. "The record run" below is the record run of release 1.2 (README, Targets and results), and every figure comes from its build. Its function, clocking and resets are specified in the Osimo-ALIC specification, and what is seen at its ports and registers in the Osimo-ALIC interface.
 
 Placement in the SoC
 --------------------
 
-Each interface sits on the edge that faces the logic it serves. The pin sides and layers below are those of the release run's layout.
+Each interface sits on the edge that faces the logic it serves. The pin sides and layers below are those of the record run's layout.
 
 .. list-table:: pins
    :header-rows: 1
@@ -29,7 +29,7 @@ Signals inside the block route on M1 to M7, and M8 and M9 carry the block's powe
 Hand-off views
 --------------
 
-Every view is built from the database of the release, which is the database that sign-off judged: ECO 1's (``build/eco1/layout/8_eco1``) for release 1.1, and the ECO stage's (``build/layout/7_eco``) for release 1.0 with ``RELEASE=1.0``. The make targets write into ``build/views/``.
+Every view is built from the database of the release, which is the database that sign-off judged. For release 1.2 that is ``build/lp/layout/7_eco``. ``RELEASE=1.1`` makes the views of release 1.1 from ECO 1's database (``build/eco1/layout/8_eco1``), and ``RELEASE=1.0`` those of release 1.0 from ``build/layout/7_eco``. The make targets write into ``build/views/``.
 
 .. list-table:: hand-off views
    :header-rows: 1
@@ -41,27 +41,27 @@ Every view is built from the database of the release, which is the database that
    * - GDS
      - ``make gds``
      - ``build/views/alic.gds``
-     - release run
+     - record run
    * - LEF abstract
      - ``make lef``
      - ``build/views/alic.lef``
-     - release run
+     - record run
    * - Liberty of ``func``, ``shift`` and ``capture`` at SS, TT and FF
      - ``make lib``
      - ``build/views/alic_MODE_CORNER.lib``, from ``alic_func_SS.lib`` to ``alic_capture_FF.lib``
-     - ``make views-check`` on the release database, after the release run
+     - ``make views-check`` on the release database, after the record run
    * - gate-level netlist
      - ``make netlist``
      - ``build/views/alic.v``
-     - release run
+     - record run
    * - SPEF
      - ``make spef``
      - ``build/views/alic.spef``
-     - release run
+     - record run
    * - SDC of ``func``, ``shift`` and ``capture`` at SS, TT and FF
      - ``make sdc``
      - ``build/views/alic_MODE_CORNER.sdc``, from ``alic_func_SS.sdc`` to ``alic_capture_FF.sdc``
-     - release run
+     - record run
 
 The LEF abstract obstructs M1 to M9 over the whole die, keeps every signal pin on the layer and at the place that the DEF has, and gives ``VDD`` and ``VSS`` as the 20 M9 straps of each net. The SPEF is extracted from the release database's DEF with the kit's rules and via resistances, as sign-off extracts it, and one file serves SS, TT and FF because the kit has one set of rules. Each SDC is flat and sources nothing. There is one for each mode and corner, and the three files of a mode differ only in the register clock pins from which the port delays count: at each corner, the register that sign-off takes as its reference there, the one whose arrival lies nearest the mean arrival of its clock. One register for all corners does not serve, because no register's arrival follows that of another from corner to corner: on the release 1.2 layout the best single ``clk_dp`` register lay 1.08 ps from sign-off's reference at FF. The SoC reads the file of the mode and corner that it analyses.
 
@@ -97,21 +97,21 @@ There is one Liberty view for each mode and corner. The SoC times the block with
      - model less sign-off at FF
    * - ``alic_func_*``
      - 39 of 39
-     - -19.4 to 4.8 ps
-     - -14.7 to 3.5 ps
-     - -11.8 to 3.1 ps
+     - -20.6 to 4.4 ps
+     - -16.5 to 3.2 ps
+     - -12.3 to 2.7 ps
    * - ``alic_shift_*``
      - 30 of 30
-     - -16.3 to 3.6 ps
-     - -11.9 to 1.8 ps
-     - -10.4 to 1.9 ps
+     - -18.4 to 2.9 ps
+     - -13.8 to 1.7 ps
+     - -10.6 to 1.1 ps
    * - ``alic_capture_*``
      - 33 of 33
-     - -19.4 to 2.5 ps
-     - -14.7 to 1.5 ps
-     - -11.8 to 0.9 ps
+     - -20.6 to 4.2 ps
+     - -16.5 to 1.9 ps
+     - -12.3 to 1.3 ps
 
-The figures in this table come from the view checks of the record run of release 1.1, against its whole sign-off run, in which all 129 items of ``make views-check`` passed.
+The figures in this table come from the view checks of the record run of release 1.2, against its whole sign-off run, in which all 129 items of ``make views-check`` passed.
 
 OpenSTA passes no rising clock edge through an ICG cell whose enable is held high, by the when condition of the cell's clock arc in the kit's sequential libraries, so the OCC's clock gates would stop ``clk_dp`` and ``clk_tx`` in ``func``. The view checks read copies of those libraries with that condition removed (``build/views/liberty/``), and the SoC's timer needs the same copies. The kit has no layout for the three memories, so their cells are empty in the GDS and the SoC must merge the memory layouts before its own DRC and LVS.
 
@@ -137,9 +137,9 @@ Clocks
      - 10 ns
      - tester, used in test mode only
 
-Every register of the block captures on the rising edge. Each fast clock passes the block's own OCC (a clock gate and an AND-OR multiplexer) before its tree. The insertion delay from each fast clock port to the registers and macro clock pins behind the OCC output, the OCC included, is at most 350 ps and the skew at most 80 ps in ``func`` and ``capture`` (Osimo-ALIC specification, Insertion delay and skew). The SoC tree balances ``clk_dp`` against the channelizer and the demodulators, and ``clk_tx`` against the logic that drives ``tx_*``, with the figures below. They come from the project's insertion and skew script on the layout of the release run, and are identical in ``func`` and ``capture``. The Liberty views carry the same trees as clock-pin latency, from the clock port to the registers at zero input transition and without the port driver: ``clk_dp`` 207.1 to 240.3 ps at SS and 135.5 to 158.2 ps at FF, ``clk_tx`` 129.0 to 145.9 ps at SS and 85.1 to 96.7 ps at FF, and ``clk_ring`` 107.3 to 119.7 ps at SS and 70.1 to 78.8 ps at FF. The SoC balances its tree to the Liberty figures when it times the block through its views.
+Every register of the block captures on the rising edge. Each fast clock passes the block's own OCC (a clock gate and an AND-OR multiplexer) before its tree. From release 1.2 each memory clock pin sits behind a clock gate of its own, an ``ICGx5`` placed at the macro's clock pin in the layout, enabled by the macro's own enable and with ``scan_en`` as test enable. The insertion delay from each fast clock port to the registers and macro clock pins behind the OCC output, the OCC included, is at most 350 ps and the skew at most 80 ps in ``func`` and ``capture`` (Osimo-ALIC specification, Insertion delay and skew). The SoC tree balances ``clk_dp`` against the channelizer and the demodulators, and ``clk_tx`` against the logic that drives ``tx_*``, with the figures below. They come from the project's insertion and skew script on the layout of the record run, and are identical in ``func`` and ``capture``. The script counts the memory pins through their gates. The skew of ``clk_dp`` at SS rose from 19.6 ps in release 1.1 to 35.9 ps, because the memory pins now arrive 10 to 21 ps after the outputs of their leaf buffers. The Liberty views carry the same trees as clock-pin latency, from the clock port to the registers at zero input transition and without the port driver: ``clk_dp`` 203.8 to 250.8 ps at SS and 133.7 to 161.4 ps at FF, ``clk_tx`` 125.6 to 143.6 ps at SS and 82.8 to 94.5 ps at FF, and ``clk_ring`` 114.5 to 124.4 ps at SS and 75.8 to 82.6 ps at FF. The SoC balances its tree to the Liberty figures when it times the block through its views.
 
-.. list-table:: clock arrival behind each OCC, release 1.1
+.. list-table:: clock arrival behind each OCC, release 1.2
    :header-rows: 1
 
    * - clock
@@ -149,26 +149,26 @@ Every register of the block captures on the rising edge. Each fast clock passes 
      - skew
    * - ``clk_dp``
      - SS
-     - 274.0 ps
-     - 254.4 ps
-     - 19.6 ps
+     - 287.5 ps
+     - 251.5 ps
+     - 35.9 ps
    * - ``clk_dp``
      - FF
-     - 174.4 ps
-     - 157.7 ps
-     - 16.7 ps
+     - 179.5 ps
+     - 156.5 ps
+     - 23.0 ps
    * - ``clk_tx``
      - SS
-     - 184.4 ps
-     - 176.2 ps
-     - 8.2 ps
+     - 190.8 ps
+     - 172.2 ps
+     - 18.6 ps
    * - ``clk_tx``
      - FF
-     - 115.0 ps
-     - 107.8 ps
-     - 7.2 ps
+     - 115.8 ps
+     - 105.4 ps
+     - 10.5 ps
 
-The latest ``clk_dp`` sink is the clock pin of a capture macro and the earliest ``clk_tx`` sink is the write clock pin of a FIFO macro. The OCC control registers sit ahead of the gate and are not counted.
+The latest sink is a memory pin on both clocks, the clock pin of the capture macro ``u_cap.u_ram_b3.u_macro`` on ``clk_dp`` and the write clock pin of a FIFO macro on ``clk_tx``. The earliest sink of each clock is a register. The OCC control registers sit ahead of the gate and are not counted.
 
 Port timing
 -----------
@@ -244,7 +244,7 @@ In the modes that a row does not list, its ports capture nothing or are not read
 Sample streams
 --------------
 
-Both sample streams carry the channels in the order 0, 1, 2, 3. The channelizer must send at most one receive sample a cycle, and the running count of valid receive samples from any cycle to any later cycle must stay within 20 samples of 0.8192 per ``clk_dp`` cycle (Osimo-ALIC interface, Sample streams). Every valid receive sample leaves on ``out_*`` exactly 8 ``clk_dp`` cycles later with its channel tag, as the bench of the release run measured. No sample is dropped, reordered or delayed further, and a sample that cannot be cancelled leaves unchanged.
+Both sample streams carry the channels in the order 0, 1, 2, 3. The channelizer must send at most one receive sample a cycle, and the running count of valid receive samples from any cycle to any later cycle must stay within 20 samples of 0.8192 per ``clk_dp`` cycle (Osimo-ALIC interface, Sample streams). Every valid receive sample leaves on ``out_*`` exactly 8 ``clk_dp`` cycles later with its channel tag, as the bench of the record run measured. No sample is dropped, reordered or delayed further, and a sample that cannot be cancelled leaves unchanged.
 
 Register ring and bring-up
 --------------------------
@@ -315,11 +315,11 @@ The drop analysis feeds the mesh at the SoC's bumps and nowhere else. The bump a
 
 The pitch is four times the M9 strap pitch of each rail, so every VDD bump lies over a VDD strap and a VSS strap runs 3.2 um from the centre of every VSS bump, inside its pad. It is also the coarsest such multiple that puts at least three rows of each rail over the block's height, because at 54 um the VSS rail would get only two rows. A VDD pad and its nearest VSS pads are 21.6 um apart in each direction, which leaves 5.6 um between their edges. The SoC must place the block so that its bumps fall as in the table.
 
-Each pad joins every strap of its rail that runs under it. The sign-off configuration feeds the mesh at points 2 um apart along those straps over the length of the pad, 180 points on VDD and 270 on VSS in the release run. The points are generated from the routed layout by ``make power-sources``, which must be run again when the outline or the mesh changes.
+Each pad joins every strap of its rail that runs under it. The sign-off configuration feeds the mesh at points 2 um apart along those straps over the length of the pad, 180 points on VDD and 270 on VSS in the record run. The points are generated from the routed layout by ``make power-sources``, which must be run again when the outline or the mesh changes.
 
-The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The release run took the power of the workload run at SS, 82.6 mW, of which 63.6 mW is in the memories by their Liberty views.
+The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The record run took the power of the workload run at SS, 57.9 mW, of which 39.0 mW is in the memories (14.0 mW by their Liberty views and 25.0 mW by the per-macro estimates). Release 1.1 drew 82.6 mW on the same workload, and the memory clock gates account for nearly all of the difference. These figures are estimates, and the saving most of all, because the memories' abstract views charge a disabled clock edge like an enabled one. A real memory saves less.
 
-.. list-table:: static drop at SS, release run
+.. list-table:: static drop at SS, record run
    :header-rows: 1
 
    * - rail
@@ -327,15 +327,15 @@ The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The releas
      - at
      - worst drop at a standard cell
    * - VDD
-     - 11.5 mV (1.82%)
+     - 9.7 mV (1.54%)
      - ``u_fifo.u_ram_lo.u_macro``
-     - 9.5 mV
+     - 7.4 mV
    * - VSS
-     - 10.5 mV (1.67%)
-     - ``u_fifo.u_ram_lo.u_macro``
-     - 7.8 mV
+     - 9.1 mV (1.44%)
+     - ``u_fifo.u_ram_hi.u_macro``
+     - 6.8 mV
 
-The standard-cell column is read from the voltage maps of the same analysis on the release 1.0 layout, which ECO 1 changed by 293 cells. The FIFO macros draw the most current for their area, and their supply pins see the worst drop. The analysis holds the bumps at the ideal supply, so the drop of the SoC grid, the bumps and the package adds to these figures. The SoC's own budget must leave this share to the block.
+The standard-cell column is read from the voltage maps of the same analysis, as the worst drop at any instance other than the 12 memories. The FIFO macros draw the most current for their area, and their supply pins see the worst drop. The analysis holds the bumps at the ideal supply, so the drop of the SoC grid, the bumps and the package adds to these figures. The SoC's own budget must leave this share to the block.
 
 Test
 ----
@@ -372,9 +372,9 @@ In shift every scan register runs on ``scan_clk`` through eight chains from ``sc
 
 The 40 ns covers the whole OCC sequence, which takes at most 17 PLL cycles (20.8 ns on ``clk_tx``). The shift data ports are timed at 2.0 ns against ``scan_clk``, as in the port budgets table.
 
-The chain lengths and domains below are those of release 1.1: the "scan chain" lines of the placement stage's log (``build/layout/3_place.log``) with the 47 flops that ECO 1 stitched into chains 2 to 5, as the scan shift simulation of the ECO netlist counted them. The longest chain takes 1,266 ``scan_clk`` cycles to load, 12.66 us at 100 MHz. Release 1.0 had 1,245, 512, 1,245 and 1,245 flops on chains 2 to 5.
+The chain lengths and domains below are those of release 1.2, as the scan shift simulation of its placed netlist (``build/lp/layout/3_place.v``) counted them in the record run. The longest chain takes 1,252 ``scan_clk`` cycles to load, 12.52 us at 100 MHz. The chains were stitched anew in the layout of release 1.2, so they differ from those of release 1.1, whose longest chain had 1,266 flops.
 
-.. list-table:: scan chains, release 1.1
+.. list-table:: scan chains, release 1.2
    :header-rows: 1
 
    * - chain
@@ -388,11 +388,11 @@ The chain lengths and domains below are those of release 1.1: the "scan chain" l
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk_dp``
-     - 1,245
+     - 1,252
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk_dp``
-     - 1,248
+     - 1,252
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk_ring``
@@ -400,19 +400,19 @@ The chain lengths and domains below are those of release 1.1: the "scan chain" l
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk_dp``
-     - 1,260
+     - 1,252
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk_dp``
-     - 1,266
+     - 1,252
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_dp``
-     - 1,245
+     - 1,252
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_dp``
-     - 1,243
+     - 1,247
 
 The ring chain captures nothing in ``capture``, because its domain stays on ``scan_clk``, which the tester holds low.
 
@@ -422,6 +422,6 @@ Estimates
 The three memories have abstract, typical-only views, which serve at every corner. The following figures rest on them and are estimates:
 
 - Timing of every path that starts or ends at a memory. The constraints derate the memories' cell delays by 10% early and late, against 5% for the standard cells. The weight read takes 218 ps in the abstract view (Osimo-ALIC specification, Latency).
-- The clock arrival at the memory clock pins, whose load comes from the same views. The latest ``clk_dp`` sink and the earliest ``clk_tx`` sink are memory pins, so the insertion and skew figures of ``clk_dp`` and the skew of ``clk_tx`` depend on them.
-- The memory power, 63.6 mW of the 82.6 mW of the workload at SS in the release run.
+- The clock arrival at the memory clock pins, whose load comes from the same views. The latest sink of each fast clock is a memory pin, so the insertion and skew figures of both depend on them.
+- The memory power, 39.0 mW of the 57.9 mW of the workload at SS in the record run, and the saving of the memory clock gates against the 82.6 mW of release 1.1. A real memory saves less from its gate than its abstract view shows (Power).
 - The static drop, and most of all the drop at the FIFO macros, which is the worst on both rails. The analysis takes each memory's workload power from its Liberty view and adds 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64`` (Osimo-ALIC specification, Power).

@@ -116,3 +116,33 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,200
      - eco1
+   * - release 1.2, ``ICGx2`` memory gates on the leaf buffers' input nets
+     - working tree ahead of 54233d1
+     - sign-off
+     - +28.3
+     - 0
+     - +7.5
+     - not recorded
+     - 0 (0)
+     - not recorded
+     - lp
+   * - release 1.2, ``ICGx2`` memory gates one level higher
+     - 54233d1
+     - sign-off and view checks
+     - +27.3
+     - 0
+     - +7.1
+     - not recorded
+     - 0 (0)
+     - not recorded
+     - lp
+   * - release 1.2, ``ICGx5`` memory gates, record and release
+     - 559cf76
+     - sign-off, PASS
+     - +26.4
+     - 0
+     - +7.2
+     - 2
+     - 0 (0)
+     - 7,240
+     - lp

@@ -29,3 +29,18 @@ alic_eco1,setup_slack_ns,0.02868
 alic_eco1,synth_cells,43228
 alic_eco1,timed_endpoints,65341
 alic_eco1,wire_length_um,309763
+alic_lp,bench_latency_cycles,8
+alic_lp,bench_throughput_msps,819.2
+alic_lp,cell_area_um2,7239.55
+alic_lp,core_area_um2,30948.7
+alic_lp,die_area_um2,32518.6
+alic_lp,excepted_endpoints,27116
+alic_lp,exceptions,43
+alic_lp,hold_slack_ns,0.007211
+alic_lp,max_delays_ns,1
+alic_lp,period_ns,1
+alic_lp,power_mw,57.8625
+alic_lp,setup_slack_ns,0.026371
+alic_lp,synth_cells,43224
+alic_lp,timed_endpoints,65397
+alic_lp,wire_length_um,312521
