@@ -213,6 +213,23 @@ The record run took 27 minutes on 15 cores. Its whole sign-off of ``signoff/alic
 
 Every own check of ``make signoff`` passed in the same run: the model tests (431), the generated cases, the mutant answers on the release's RTL, the floorplan and scan check, the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift through all eight chains (875, 1,252, 1,252, 520, 1,252, 1,252, 1,252 and 1,247 flops), the insertion and skew script, the SLVT count, the gate simulation, the two mute simulations, and the view checks (129 of 129).
 
+Release run
+-----------
+
+``signoff run signoff/alic_lp.toml --release -j 8`` then judged commit 21feaca (the record commit, which adds the recorded figures, the pictures and the documents to 559cf76) on the record run's build, in 21 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        63 of 63 items passed, 370 s
+   PASS  power        6 of 6 items passed, 706 s
+   PASS  gatesim      24 of 24 items passed, 967 s
+   PASS  mutants      2 of 2 items passed, 1173 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       25 of 25 items passed, 102 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS alic_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Gate simulation and mutants
 ---------------------------
 

@@ -137,7 +137,7 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - not recorded
      - lp
    * - release 1.2, ``ICGx5`` memory gates, record and release
-     - 559cf76
+     - 559cf76, 21feaca
      - sign-off, PASS
      - +26.4
      - 0

@@ -55,7 +55,7 @@ Every saving is an estimate. The memories' abstract views charge a disabled cloc
 
 ## Status
 
-The record run gave **SIGNOFF PASS** on `signoff/alic_lp.toml`: 29 checks passed in all three modes at SS, TT and FF, with the power goal of release 1.2 and the 19 planted faults of a non-release run. Every own check of `make signoff` passed on the same build: the model tests and generated cases, the mutant answers on the release's RTL, the floorplan and scan check, the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains of the placed netlist, the insertion and skew script, the SLVT count, the memory clock gate simulation, the two mute simulations and the view checks (129 of 129). The release run of `signoff run signoff/alic_lp.toml --release` on the record build has not been run yet on this commit. No item is pending.
+The record run gave **SIGNOFF PASS** on `signoff/alic_lp.toml`: 29 checks passed in all three modes at SS, TT and FF, with the power goal of release 1.2 and the 19 planted faults of a non-release run. Every own check of `make signoff` passed on the same build: the model tests and generated cases, the mutant answers on the release's RTL, the floorplan and scan check, the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains of the placed netlist, the insertion and skew script, the SLVT count, the memory clock gate simulation, the two mute simulations and the view checks (129 of 129). The release run on commit 21feaca gave SIGNOFF PASS with the lock, the record comparison and all 25 planted faults (section Release 1.2). `make ci` passed from a clean checkout of 559cf76 with an empty `HOME` in 15 minutes. No item is pending.
 
 Releases 1.0 and 1.1 still build as released: their final DEF and GDS from a clean checkout of 559cf76 are bit-identical to those of a build of 77d4e6f (`runs/lp.rst`). Their whole sign-off configurations stay runnable (`make signoff-1.0`, `make signoff-1.1`) but were not run whole for this release.
 
@@ -67,6 +67,7 @@ Open points, none of them a failing check:
 - The memory clock gate simulation runs on the RTL alone, not on the netlists.
 - The sign-off DRC judges a sample of the die's windows.
 - The equivalence proofs hold `scan_en` low and do not look for glitches on clocks and resets. The scan path is covered by the scan shift simulation alone.
+- Sign-off's comparison of the netlist with the RTL rests 1,562 of its 28,312 compare points (registers of the engine's correlation ring) on 20,000 random cycles. The project's own equivalence job of the placed netlist, part of `make ci`, proves it equal to the RTL with `scan_en` low.
 - Only `TAPS` = 2 is laid out. Synthesis alone (`make size`) gives a slack estimate of -6 ps at `TAPS` = 1 and -93 ps at `TAPS` = 3, against -56 ps at `TAPS` = 2, which closes after the layout.
 - The adaptation run holds only the first branch's weights to the true leakage, because the third- and fifth-order terms are nearly collinear with the first.
 - The bench runs take about 42 s together, over the 40 s that the sign-off command asks for, which slows its gate-level simulation and mutant checks.
@@ -86,7 +87,7 @@ Open points, none of them a failing check:
 
 ## Release 1.2
 
-Release 1.2 is signed off by `signoff run signoff/alic_lp.toml --release` on the commit that records the figures above, judging the record run's build. That run has not been made yet.
+Release 1.2 is commit 21feaca. `signoff run signoff/alic_lp.toml --release -j 8` gave SIGNOFF PASS on it, with 30 checks passed, the lock, the record comparison (17 of 17) and all 25 planted faults (21 minutes). It judged the build of the record run of 559cf76 (27 minutes, SIGNOFF PASS and every own check passed). The two commits differ only in the recorded figures, the pictures and the documents.
 
 Every view is rebuilt from a clean checkout by
 
