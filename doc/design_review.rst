@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1 and the memory clock gates of release 1.2 were reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1, the memory clock gates of release 1.2 and the spare and revision cells of release 1.3 were reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -169,3 +169,36 @@ Memory clock gates (release 1.2)
      - minor
      - The release record restates the breakdown from the sign-off power report before and after the change: each memory kind, the flops, the tree and the leakage, with the 1.9 mW of memory leakage and non-clock pin switching that no gate removes.
      - release 1.2 record (power before and after)
+
+Spare cells and revision (release 1.3)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - A spare flop with its clock pin on a ``TIELO`` has no clock in any mode. Timing lists it as an unclocked register, so the constraint check of sign-off fails in ``func``, ``shift`` and ``capture`` on every cluster, and in the early run of CI as well. Left off the chains, the flop would also add an exception to the Test section's list of flops off the chains.
+     - serious
+     - Each spare flop is clocked from its region's clock as an ordinary sink of the tree, with its data input tied low, and is stitched into a chain like every other flop.
+     - sign-off of the base in all three modes, floorplan and scan check (spare flops on the tree and in the chains)
+   * - S-2
+     - Bits 9 and 12 of ``ID`` are 0 and synthesis folds them away, and the read data merges into the D pins of ``ring_out_data``, which also carry the packets for other nodes. A spare gate that sets a bit on address 0 alone changes the data word of a foreign packet after a header that leaves the address at 0 (0xcafe_f00d passes as 0xcafe_f20d). The correct read-select term takes about eleven two-input operations, more than one cluster holds.
+     - serious
+     - Bits 15:8 of ``ID`` come from revision cells, a kept ``TIEHI`` and ``TIELO`` per bit, and ECO 2 moves the nets of two bits from one tie to the other.
+     - bench ``ring`` (foreign packet in a burst, ``ID`` reads) on the release 1.3 RTL and netlists with the ECO 2 bench patch
+   * - S-3
+     - An incremental global and detailed route of the routed database also moves neighbouring nets and clock trunks on M5 to M7, so a frozen list of untouched layers either fails or holds only M8 and M9.
+     - serious
+     - The changed nets are routed in a session of their own with every other net held and the new wiring kept to the lowest layers. The ECO configuration lists every untouched layer, holds cells added, removed, moved and resized at 0, and holds the rerouted nets to the changed bits' own.
+     - sign-off's frozen check on the ECO 2 database
+   * - S-4
+     - The four-state reset simulation expects ``ID`` = 0x0A11_0100 plus ``TAPS``, so it fails on release 1.3, and a new constant would break releases 1.0 to 1.2.
+     - minor
+     - Make passes the expected version byte of each release to the simulation.
+     - four-state simulation in the sign-off of every release

@@ -179,8 +179,8 @@ Registers
      - ``ID``
      - RO
      - ring
-     - 0x0A11_01nn
-     - 31:16 block code 0x0A11, 15:8 version 1, 7:0 ``TAPS``
+     - by release
+     - 31:16 block code 0x0A11, 15:8 revision, 7:0 ``TAPS``
    * - 0x01
      - ``CTRL``
      - RW
@@ -286,6 +286,27 @@ Registers
 
 Release 1.1 adds the ``mute`` field of ``CTRL`` and leaves muted samples out of ``CNT_UNCANCELLED``. A ``CTRL`` write writes bits 5:0 together. Any other address, and a write to a read-only register, is answered with status 3. Reads of a write-only register return zero, and every answer other than OK carries a zero data word. Counters are 16 bits, wrap, and are cleared only by their domain's reset. The flags of ``CMD_STATUS`` are cleared when the next command is accepted. ``WBUF`` is not reset, so a weight word that is still being committed stays intact across ``rst_ring_n``.
 
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` holds the block code in bits 31:16, the revision in bits 15:8 and the ``TAPS`` parameter in bits 7:0 (nn below, 0x02 in the laid-out block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+   * - 1.0
+     - 0x0A11_01nn
+   * - 1.1
+     - 0x0A11_01nn
+   * - 1.2
+     - 0x0A11_01nn
+   * - 1.3
+     - 0x0A11_13nn
+
+From release 1.3 the revision byte is driven by metal-programmable cells, a tie-high and a tie-low cell per bit with the bit connected to one of them, so a later change of metal alone can set it.
+
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -316,7 +337,7 @@ While ``cancel_en`` is 0 every channel passes uncancelled, as in release 1.0, an
    * - ``rst_tx_n``
      - None.
 
-The ``ID`` register is the same in both releases. Firmware tells a release 1.1 block by writing a mute bit and reading ``CTRL`` back, because release 1.0 reads bits 5:2 as zero.
+The ``ID`` register is the same in releases 1.0 to 1.2. Firmware tells a release 1.1 block by writing a mute bit and reading ``CTRL`` back, because release 1.0 reads bits 5:2 as zero.
 
 Weight and capture access
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -520,3 +520,94 @@ Threshold voltages
 ------------------
 
 RVT is the primary flavour for flops and most logic. LVT and SLVT serve critical paths (the correlation update among them) and the clock tree. SLVT is limited to 25% of the cells, counted by the project's own script.
+
+Spare and revision cells
+------------------------
+
+From release 1.3 the base layers carry a pool of spare cells for late fixes and a revision field that a change of metal alone can set. Function, ports, outline, pins, macro places, power grid and limits are those of release 1.2. The release 1.3 base is release 1.2's RTL with the revision cells added, laid out by the release flow with the spare pool, and release 1.3 is ECO 2 on that base. Release 1.2 still builds bit for bit, because the flow inserts the pool only when it lays out the base.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+Bits 15:8 of ``ID`` come from eight revision cells, one per bit. Each cell contains a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R``, and the bit's net is connected to one of them. Both ties are kept through synthesis and layout, all 16 are ``dont_touch``, and the open tie of each bit is placed beside the tie that drives the bit. A change of the bit is then a short wire from one tie to the other and leaves the base layers as they are. The base reads 0x01 in these bits, as releases 1.0 to 1.2 do.
+
+Spare gates on the read multiplexer cannot make the same change. Without the revision cells the version bits are constants that synthesis folds into the ring's read multiplexer, whose output merges into the D pins of ``ring_out_data``. Those pins also carry the packets for other nodes, so a gate that sets a bit on address 0 alone also changes the data word of a foreign packet whose header leaves the address at 0. A correct change needs the whole read-select term at those D pins (ring valid, data phase, live access, access allowed and address 0), about eleven two-input operations, which is more than one cluster of spare cells holds.
+
+Spare cells
+~~~~~~~~~~~
+
+The pool is a grid of clusters over the core, 8 columns by 5 rows, each cluster placed at or near the grid point at the centre of its grid cell. Each cluster contains the cells below, all in the main RVT flavour.
+
+.. list-table:: one cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - connection
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - inputs on the cluster's ``TIELO``, output open
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - inputs on the cluster's ``TIELO``, output open
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - input on the cluster's ``TIELO``, output open
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - inputs on the cluster's ``TIELO``, output open
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - inputs on the cluster's ``TIELO``, output open
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - inputs on the cluster's ``TIELO``, output open
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - input on the cluster's ``TIELO``, output open
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - ``D`` on the cluster's ``TIELO``, ``SE`` on ``scan_en``, ``CLK`` on the clock of the nearest chained register, in a scan chain
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - drives every tied input of the cluster
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - output open
+
+A cluster is named ``spare_cC_rR`` after its column C and row R, counted from 0 at the south-west corner. Its cells are named after the cluster and their kind (``spare_c3_r2_nand2_1``, ``spare_c3_r2_flop``), and the net of its ``TIELO`` is ``spare_cC_rR_low``. The gates and the ties are ``dont_touch``.
+
+The core is 215.46 x 143.64 um, so the grid pitches are 26.9 um and 28.7 um, and no point of a grid cell lies further than 19.7 um in a straight line from the grid point at its centre. The rest of the 30 um reach is left for grid points that are moved or dropped around the memories. A grid point is dropped where less than 20% of its grid cell is free for standard cells, and otherwise its cluster goes to the nearest free place. Macros with their 1.08 um halo and hard blockages count as closed. The soft blockages of the channels between the capture memories count as open, because repair buffers may be placed there. The pool has about 36 clusters (count from the base layout) and about 470 cells (count from the base layout), about 1% of the block.
+
+The placement stage inserts the pool after the first global placement and before the scan chains are stitched. The pool cells are held fixed through the incremental global placement and are then released to legalization, which puts each at the nearest legal place. Before legalization the stage measures the straight-line distance from the centre of every standard cell, tap cells excepted, to the nearest cluster's place, and it stops if any distance exceeds 30 um.
+
+The spare flops are not tied off like the gates. A flop whose clock pin sits on a tie has no clock in any mode, so timing lists it as an unclocked register and the constraint check of sign-off fails in all three modes, and such a flop would have to stay off the chains. Each spare flop is therefore clocked from the clock net of the nearest chained register, as an ordinary sink of its region's tree, and the scan stitch puts it in a chain like every other flop. The Test section's list of flops off the chains is unchanged. The spare flops are not ``dont_touch``, because a ``dont_touch`` flop stops the clock tree builder.
+
+The pool is counted apart from the rest of the block in the size and Vt records and in the power report, so that these figures compare with those of release 1.2. The floorplan and scan check holds the pool as well: the number of clusters and their mix, the reach, the tied inputs, and the spare flops on the tree and in the chains.
+
+Neither the pool nor the revision cells change the function. The spare gates drive nothing, the spare flops feed only the scan input of the next flop, and the revision cells give the constant that release 1.2 reads. The equivalence checks and the testbench therefore judge the base as they judge release 1.2, with the same bench and vectors, and the base is signed off with the limits of release 1.2, the power goal included.
+
+ECO 2
+~~~~~
+
+Release 1.3 sets bits 15:8 of ``ID`` to 0x13, so ``ID`` reads 0x0A11_13nn. Revision bits 1 and 4 (bits 9 and 12 of ``ID``) move from their ``TIELO`` to their ``TIEHI``. The block code, the ``TAPS`` field and everything else are unchanged. The RTL change is a patch of the revision constant, and the testbench change is a patch of the four expected ``ID`` values in the locked bench and of nothing else. Make applies each patch to a copy. Release 1.3 must pass the patched bench on RTL and netlists, the foreign-packet burst and the ``ID`` reads included.
+
+ECO 2 is a stage on the routed base database. It moves each changed bit's net from its ``TIELO`` to its ``TIEHI`` and routes only those nets, in a session of its own in which every other net is held as fixed wiring and the new wiring is kept to the lowest metal layers. The new wiring is then spliced into the base. An ordinary incremental route of the database would also move neighbouring nets and clock trunks on M5 to M7, and the untouched layers could no longer be named. No cell is added, removed, moved or resized, and the spare pool is left whole for later fixes.
+
+Release 1.3 is signed off with the limits of release 1.2, and the change is held to metal against the base database by the following frozen items and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - held to
+   * - ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``
+     - the base
+   * - every metal and via layer that ECO 2 leaves untouched
+     - the base
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+   * - ``nets_rerouted``
+     - at most the nets of the changed bits
+
+The equivalence check compares the ECO database with the synthesis of the patched RTL. The four-state reset simulation reads ``ID`` after reset and compares the version byte with the one that make passes for each release, 0x01 for releases 1.0 to 1.2 and the base and 0x13 for release 1.3. A constant in the simulation would fail either release 1.3 or the earlier releases.
