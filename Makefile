@@ -3,12 +3,16 @@
 include tools/flow.mk
 include tools/eco.mk
 include tools/lp.mk
+include tools/spares.mk
+include tools/eco2.mk
 include tools/views.mk
 
-# releases 1.0 and 1.2 shift their placed netlist, release 1.1 its ECO netlist, which holds the new scan flops
+# releases 1.0, 1.2 and the 1.3 base shift their placed netlist, releases 1.1 and 1.3 their ECO netlist
 SCAN_NETLIST_1.0 := $(LAYOUT)/3_place.v
 SCAN_NETLIST_1.1 := $(FINAL_1.1).v
 SCAN_NETLIST_1.2 := $(LP_LAYOUT)/3_place.v
+SCAN_NETLIST_1.3-base := $(SPARES_LAYOUT)/3_place.v
+SCAN_NETLIST_1.3 := $(FINAL_1.3).v
 SCAN_NETLIST := $(SCAN_NETLIST_$(RELEASE))
 SCAN_DIR := $(BUILD)/scan
 include tools/occ.mk
@@ -98,6 +102,11 @@ paths:
 power-breakdown:
 	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv
 
+# the spare and revision cells of the release 1.3 base, a generated file that is committed
+.PHONY: spare-table
+spare-table: $(FINAL_1.3-base).def
+	python3 scripts/spare_table.py $< runs/spares_table.rst
+
 # release 1.1 also shows the cells that ECO 1 added to the release 1.0 layout
 PICTURE_START_1.1 := ALIC_START_DEF=$(RELEASED).def
 
@@ -119,31 +128,53 @@ floorplan-check-place: $(FLOW_LAYOUT)/3_place.def
 OWN_CHECKS_1.0 := test model mutants floorplan-check occ taps xstate scan clocks vt
 OWN_CHECKS_1.1 := $(OWN_CHECKS_1.0) mute
 OWN_CHECKS_1.2 := $(OWN_CHECKS_1.1) gates
+OWN_CHECKS_1.3-base := $(OWN_CHECKS_1.2)
+OWN_CHECKS_1.3 := $(OWN_CHECKS_1.2)
 OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
+
+# Release 1.3 signs off its base and then ECO 2 on it, one whole run at a time. The hand-off views are made from
+# the ECO 2 database, so the base has no view checks.
+SIGNOFF_PARTS_1.3 := 1.3-base 1.3
+SIGNOFF_PARTS = $(or $(SIGNOFF_PARTS_$(RELEASE)),$(RELEASE))
+VIEWS_CHECK = $(if $(filter 1.3-base,$(RELEASE)),,views-check)
 
 # Everything that a planted fault needs is built before the whole run starts, since the run copies only the
 # built files that it reads or that a fault names, and only those that exist by then.
 FAULT_NEEDS = $(FINAL).odb $(FINAL).def $(FINAL).spef $(FINAL).v $(FINAL).gds $(SCAN_NETLIST) $(FLOW_SYNTH)/alic.v \
   $(FLOW_LAYOUT)/1_floorplan.def $(FLOW_LAYOUT)/3_place.def
 
-signoff: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEEDS)
+signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-full > $(BUILD)/signoff-full.out 2>&1 & full=$$!; \
+	for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory RELEASE=$$part signoff-part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed: $(SIGNOFF_PARTS)"
+
+.PHONY: signoff-part
+signoff-part: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEEDS)
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-full > $(BUILD)/signoff-full-$(SIGNOFF_NAME).out 2>&1 & full=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$full || failed="$$failed signoff-full"; \
-	cat $(BUILD)/signoff-full.out; \
-	$(MAKE) --no-print-directory -j 4 THREADS=2 views-check || failed="$$failed views-check"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+	cat $(BUILD)/signoff-full-$(SIGNOFF_NAME).out; \
+	for check in $(VIEWS_CHECK); do \
+	  $(MAKE) --no-print-directory -j 4 THREADS=2 $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff $(RELEASE): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(RELEASE): every check passed"
 
 # the configurations of the earlier releases on their own databases
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 signoff-1.0:
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff
 
 signoff-1.1:
 	$(MAKE) --no-print-directory RELEASE=1.1 signoff
+
+signoff-1.2:
+	$(MAKE) --no-print-directory RELEASE=1.2 signoff
 
 ci: test signoff-bench gates mute place eqcheck-place signoff-early-place floorplan-check-place

@@ -5,6 +5,13 @@ load_checkpoint
 # first placement, for the scan order and the correlation fence
 global_placement -timing_driven -routability_driven -density $place_density
 
+# the spare pool of the variant that carries one, ahead of the scan chains
+set spares [info exists ::env(ALIC_SPARES)]
+if {$spares} {
+  source [file dirname [info script]]/spares.tcl
+  insert_spare_pool
+}
+
 source [file dirname [info script]]/scan_stitch.tcl
 
 # a buffer at each input port that meets logic directly, the chain heads included
@@ -84,6 +91,11 @@ foreach iterm [memory_clock_pins] {
     puts [format "%s placed at %s/%s, %.1f %.1f um" [plain_name [$gate getName]] [plain_name [[$iterm getInst] getName]] \
       [[$iterm getMTerm] getName] [expr {$gate_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
   }
+}
+
+if {$spares} {
+  place_revision_cells
+  release_spare_pool
 }
 
 estimate_parasitics -placement

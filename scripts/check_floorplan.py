@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -16,6 +17,12 @@ PIN_LAYERS = {"north": "M5", "south": "M5", "west": "M4", "east": "M4"}
 DOMAIN_ROOTS = {"u_occ_dp/": "dp", "u_occ_tx/": "tx", "u_ring_clk_mux/": "ring"}
 TOP_SIGNAL_LAYER = 7
 UTILIZATION_TOLERANCE = 0.02
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+SPARE_CELL = re.compile(r"^(spare_c(\d+)_r(\d+))_(\w+)$")
+REVISION_TIE = re.compile(r"g_revision\[(\d+)\]/u_cell/u_(high|low)$")
+REVISION_BITS = 8
+POOL_SETTINGS = ("spare_columns", "spare_rows", "spare_reach", "spare_min_free", "spare_flop", "spare_tie_low",
+                 "spare_tie_high")
 
 
 def read_settings(path):
@@ -31,10 +38,12 @@ def read_settings(path):
 def read_lef(paths):
     sizes = {}
     pin_edges = {}
+    inputs = {}
     for path in paths:
         macro = None
         pin = None
         use = None
+        direction = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -48,13 +57,18 @@ def read_lef(paths):
                 elif macro and words[0] == "PIN":
                     pin = words[1]
                     use = "SIGNAL"
+                    direction = None
                 elif pin and words[0] == "USE":
                     use = words[1]
+                elif pin and words[0] == "DIRECTION":
+                    direction = words[1]
                 elif pin and words[0] == "RECT" and use == "SIGNAL":
                     pin_edges[macro].append((float(words[1]) + float(words[3])) / 2)
                 elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    if direction == "INPUT" and use == "SIGNAL":
+                        inputs.setdefault(macro, []).append(pin)
                     pin = None
-    return sizes, pin_edges
+    return sizes, pin_edges, inputs
 
 
 def plain_name(name):
@@ -273,7 +287,7 @@ def trace_chains(design, report, required):
     stitched = [name for name in scan_flops if (name, "SI") in pins_of]
     if not stitched:
         report.check(not required, f"scan chains: none stitched among {len(scan_flops)} scan flops")
-        return
+        return None
     memo = {}
     chains = []
     for net, members in loads.items():
@@ -311,6 +325,226 @@ def trace_chains(design, report, required):
     missing = [name for name in scan_flops if name not in on_chains]
     report.check(not missing, f"scan chains: {len(missing)} of {len(scan_flops)} scan flops off every chain"
                  + (f" (first {missing[0]})" if missing else ""))
+    return on_chains
+
+
+def first(items, count=3):
+    return f" ({'; '.join(items[:count])}{'; ...' if len(items) > count else ''})" if items else ""
+
+
+def read_pool_settings(path):
+    if not os.path.exists(path):
+        sys.exit(f"check_floorplan: the DEF holds a spare pool, and {path} is missing")
+    pool = read_settings(path)
+    with open(path) as tcl:
+        mix = re.search(r"^set spare_mix \{(.*?)\}", tcl.read(), re.S | re.M)
+    words = mix.group(1).split() if mix else []
+    pool["spare_mix"] = dict(zip(words[0::2], (int(count) for count in words[1::2])))
+    missing = [key for key in POOL_SETTINGS + ("spare_mix",) if not pool.get(key)]
+    if missing:
+        sys.exit(f"check_floorplan: {path} sets no {', '.join(missing)}")
+    return pool
+
+
+def cluster_mix(pool):
+    # cell names as the pool insertion gives them, each kind counted from 0
+    mix = {"tie_low": pool["spare_tie_low"], "tie_high": pool["spare_tie_high"]}
+    for master, count in pool["spare_mix"].items():
+        kind = re.match(r"[A-Z]+\d*", master).group(0).lower()
+        for index in range(count):
+            mix[f"{kind}_{index}"] = master
+    return mix
+
+
+def tcl_round(value):
+    return math.floor(value + 0.5)
+
+
+def inside_any(x, y, boxes):
+    return any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes)
+
+
+# The grid and the drop rule are those of the pool insertion, worked in database units as it does: macros with
+# their halo and hard blockages are closed, soft blockages open, and the free share is sampled on a 1 um grid.
+def kept_grid_points(design, settings, pool, sizes):
+    dbu = design["dbu"]
+    rows = design["rows"]
+    row_height = round(float(settings["row_height"]) * dbu)
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+            max(r[1] for r in rows) + row_height)
+    halo = tcl_round(float(settings["macro_row_halo"]) * dbu)
+    closed = [box for soft, box in design["blockages"] if not soft]
+    for master, location, _ in design["components"].values():
+        if master.startswith("fake"):
+            width, height = (round(v * dbu) for v in sizes[master])
+            closed.append((location[0] - halo, location[1] - halo, location[0] + width + halo,
+                           location[1] + height + halo))
+
+    columns = int(pool["spare_columns"])
+    rows_count = int(pool["spare_rows"])
+    pitch_x = (core[2] - core[0]) / columns
+    pitch_y = (core[3] - core[1]) / rows_count
+    kept = set()
+    for row in range(rows_count):
+        for column in range(columns):
+            x0 = tcl_round(core[0] + column * pitch_x)
+            y0 = tcl_round(core[1] + row * pitch_y)
+            x1 = tcl_round(x0 + pitch_x)
+            y1 = tcl_round(y0 + pitch_y)
+            samples = [(x, y) for x in range(x0 + dbu // 2, x1, dbu) for y in range(y0 + dbu // 2, y1, dbu)]
+            free = sum(not inside_any(x, y, closed) for x, y in samples)
+            if samples and free / len(samples) >= float(pool["spare_min_free"]):
+                kept.add(f"spare_c{column}_r{row}")
+    return kept
+
+
+def check_pool(design, report, settings, pool, sizes, inputs, on_chains, required):
+    pins_of, loads = build_index(design)
+    clusters = {}
+    for name, (master, location, _) in design["components"].items():
+        match = SPARE_CELL.match(name)
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(4)] = (name, master, location)
+
+    # clusters against the grid
+    expected = kept_grid_points(design, settings, pool, sizes)
+    missing = sorted(expected - clusters.keys())
+    extra = sorted(clusters.keys() - expected)
+    report.check(not missing and not extra,
+                 f"spare pool: {len(clusters)} clusters, {len(expected)} expected from the "
+                 f"{pool['spare_columns']} x {pool['spare_rows']} grid"
+                 + first([f"{name} missing" for name in missing] + [f"{name} off the grid" for name in extra]))
+
+    # mix, the flop of any drive and flavor
+    mix = cluster_mix(pool)
+    family = re.match(r"[A-Z]+", pool["spare_flop"]).group(0)
+    flop_master = re.compile(rf"^{family}x\d+_ASAP7_75t_[A-Z]+$")
+    wrong = []
+    for cluster, cells in sorted(clusters.items()):
+        for kind, master in mix.items():
+            if kind not in cells:
+                wrong.append(f"{cluster} has no {kind}")
+            elif cells[kind][1] != master:
+                wrong.append(f"{cluster}_{kind} is {cells[kind][1]}, not {master}")
+        if "flop" not in cells:
+            wrong.append(f"{cluster} has no flop")
+        elif not flop_master.match(cells["flop"][1]):
+            wrong.append(f"{cluster}_flop is {cells['flop'][1]}, not {family}")
+        wrong.extend(f"{cluster}_{kind} is no part of the mix" for kind in sorted(cells.keys() - mix.keys() - {"flop"}))
+    report.check(not wrong, f"spare mix: {len(mix) + 1} cells in each cluster, {len(wrong)} differences"
+                 + first(wrong))
+
+    standard, farthest = check_reach(design, report, clusters, float(pool["spare_reach"]), sizes)
+    check_ties(report, clusters, pins_of, inputs, sizes)
+    check_spare_flops(design, report, clusters, pins_of, loads, on_chains, required)
+
+    count = sum(len(cells) for cells in clusters.values())
+    return (f"spare pool: {len(clusters)} clusters, {count} cells, {100.0 * count / max(standard, 1):.2f}% of "
+            f"{standard} standard cells, farthest cell {farthest:.1f} um from a cluster")
+
+
+# A cluster stands at the centre of the bounding box of its cells.
+def check_reach(design, report, clusters, reach, sizes):
+    dbu = design["dbu"]
+    centres = {}
+    for cluster, cells in clusters.items():
+        boxes = []
+        for name, master, location in cells.values():
+            if location is not None:
+                width, height = (v * dbu for v in sizes[master])
+                boxes.append((location[0], location[1], location[0] + width, location[1] + height))
+        if boxes:
+            centres[cluster] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                                (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    standard = 0
+    unplaced = []
+    worst = (0.0, None, None)
+    for name, (master, location, _) in design["components"].items():
+        if master.startswith(("fake",) + PHYSICAL):
+            continue
+        standard += 1
+        if location is None:
+            unplaced.append(name)
+            continue
+        width, height = sizes[master]
+        x = location[0] + width * dbu / 2
+        y = location[1] + height * dbu / 2
+        distance, cluster = min(((math.hypot(x - cx, y - cy) / dbu, cluster)
+                                 for cluster, (cx, cy) in centres.items()), default=(math.inf, None))
+        if distance > worst[0]:
+            worst = (distance, name, cluster)
+    report.check(worst[0] <= reach and not unplaced,
+                 f"spare reach: farthest cell {worst[1]} {worst[0]:.1f} um from {worst[2]}, at most {reach:.0f} um"
+                 + first([f"{name} unplaced" for name in unplaced]))
+    return standard, worst[0]
+
+
+def check_ties(report, clusters, pins_of, inputs, sizes):
+    pins = 0
+    floating = []
+    off_net = []
+    others = []
+    for cluster, cells in sorted(clusters.items()):
+        low_net = pins_of.get((cells["tie_low"][0], "L")) if "tie_low" in cells else None
+        if "tie_high" not in cells:
+            others.append(f"{cluster} has no TIEHI")
+        for kind, (name, master, _) in sorted(cells.items()):
+            if kind.startswith("tie_"):
+                continue
+            if master not in sizes:
+                others.append(f"{name}: {master} is in no LEF")
+            for pin in ["D"] if kind == "flop" else inputs.get(master, []):
+                pins += 1
+                net = pins_of.get((name, pin))
+                if net is None:
+                    floating.append(f"spare input floating: {name} {pin}")
+                elif net != low_net:
+                    off_net.append(f"{name} {pin} on {net}, not on the TIELO net {low_net}")
+    with_high = sum("tie_high" in cells for cells in clusters.values())
+    report.check(not floating and not off_net and not others,
+                 f"spare ties: {pins - len(floating) - len(off_net)} of {pins} gate inputs and flop D pins on their "
+                 f"cluster's TIELO, {with_high} of {len(clusters)} clusters with a TIEHI"
+                 + first(floating + off_net + others))
+
+
+def check_spare_flops(design, report, clusters, pins_of, loads, on_chains, required):
+    memo = {}
+    flops = sorted(cells["flop"][0] for cells in clusters.values() if "flop" in cells)
+    domains = {flop: clock_domain(flop, design, pins_of, loads, memo) for flop in flops}
+    unclocked = [f"{flop} clock {domain}" for flop, domain in domains.items() if domain not in DOMAIN_ROOTS.values()]
+    counts = ", ".join(f"{domain} {list(domains.values()).count(domain)}" for domain in sorted(set(domains.values())))
+    report.check(not unclocked, f"spare flops: {len(flops) - len(unclocked)} of {len(flops)} clocked from a domain "
+                 f"root ({counts})" + first(unclocked))
+    if on_chains is None:
+        report.check(not required, f"spare flops: no chain stitched for {len(flops)} flops")
+    else:
+        off = [flop for flop in flops if flop not in on_chains]
+        report.check(not off, f"spare flops: {len(flops) - len(off)} of {len(flops)} on a scan chain" + first(off))
+
+
+def check_revision(design, report):
+    pins_of, loads = build_index(design)
+    ties = {}
+    for name in design["components"]:
+        match = REVISION_TIE.search(name)
+        if match:
+            ties.setdefault(int(match.group(1)), {})[match.group(2)] = name
+    problems = [f"bit {bit} is no revision bit" for bit in sorted(set(ties) - set(range(REVISION_BITS)))]
+    byte = 0
+    for bit in range(REVISION_BITS):
+        pair = ties.get(bit, {})
+        lost = [f"u_{side}" for side in ("high", "low") if side not in pair]
+        if lost:
+            problems.append(f"bit {bit} has no {' or '.join(lost)}")
+            continue
+        driving = [side for side, pin in (("high", "H"), ("low", "L"))
+                   if len(loads.get(pins_of.get((pair[side], pin)), [])) > 1]
+        if len(driving) != 1:
+            problems.append(f"bit {bit} driven by {' and '.join(driving) or 'neither tie'}")
+        elif driving == ["high"]:
+            byte |= 1 << bit
+    report.check(not problems, f"revision cells: {REVISION_BITS} bits, each with both ties and driven by exactly one, "
+                 f"version byte 0x{byte:02X}" + first(problems))
 
 
 def main():
@@ -318,6 +552,7 @@ def main():
     parser.add_argument("placed", help="DEF after placement (or later)")
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--spares", default=os.path.join(ROOT, "flow", "spares.tcl"), help="settings of the spare pool")
     parser.add_argument("--unstitched", action="store_true", help="the DEF comes before the scan stitch")
     args = parser.parse_args()
 
@@ -325,7 +560,7 @@ def main():
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
             if name.startswith("asap7sc7p5t_28_") or name.startswith("fake")]
-    sizes, pin_edges = read_lef(lefs)
+    sizes, pin_edges, inputs = read_lef(lefs)
     report = Report()
 
     placed = read_def(args.placed)
@@ -434,7 +669,21 @@ def main():
     report.check(not high, f"routing: {len(high)} signal nets above M7" + (f" (first {high[0]})" if high else ""))
 
     # scan chains
-    trace_chains(placed, report, required=not args.unstitched)
+    on_chains = trace_chains(placed, report, required=not args.unstitched)
+
+    # spare pool and revision cells, from the release 1.3 base on
+    has_pool = any(SPARE_CELL.match(name) for name in placed["components"])
+    has_revision = any(REVISION_TIE.search(name) for name in placed["components"])
+    if has_pool or has_revision:
+        report.check(has_pool and has_revision, f"spare pool {'present' if has_pool else 'missing'}, "
+                     f"revision cells {'present' if has_revision else 'missing'}")
+    if has_pool:
+        pool = read_pool_settings(args.spares)
+        summary = check_pool(placed, report, settings, pool, sizes, inputs, on_chains, not args.unstitched)
+    if has_revision:
+        check_revision(placed, report)
+    if has_pool:
+        print(summary)
 
     print(f"{report.failures} failed")
     return 1 if report.failures else 0

@@ -17,6 +17,8 @@ MEMORY_KINDS = (
 
 
 def part_of(instance, cell):
+    if instance.startswith("spare_"):
+        return "spare pool"
     for kind, master in MEMORY_KINDS:
         if cell == master:
             return f"{kind} memories"
@@ -73,8 +75,14 @@ def main():
     for part in ("capture memories", "weight memories", "FIFO memories", "clock gates", "flops", "clock tree",
                  "other logic", "fill and taps"):
         print(f"{part:<20} {counts.get(part, 0):>6} {parts.get(part, 0.0):>8.2f} {leaks.get(part, 0.0):>8.2f}")
+    # the spare pool apart, so that the block compares with releases that have none
+    if "spare pool" in parts:
+        print(f"{'spare pool':<20} {counts['spare pool']:>6} {parts['spare pool']:>8.2f} {leaks['spare pool']:>8.2f}")
     print(f"{'macro estimates':<20} {'':>6} {estimate:>8.2f}")
     print(f"{'total':<20} {sum(counts.values()):>6} {sum(parts.values()) + estimate:>8.2f} {leakage:>8.2f}")
+    if "spare pool" in parts:
+        print(f"{'total without pool':<20} {sum(counts.values()) - counts['spare pool']:>6} "
+              f"{sum(parts.values()) + estimate - parts['spare pool']:>8.2f} {leakage - leaks['spare pool']:>8.2f}")
 
 
 if __name__ == "__main__":

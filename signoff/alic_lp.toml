@@ -9,6 +9,7 @@ final = "$build/lp/layout/7_eco"
 scan_netlist = "$build/lp/layout/3_place.v"
 flow_layout = "$build/lp/layout"
 flow_netlist = "$build/lp/synth/alic.v"
+src = "$build/lp/src"
 
 [files]
 synth = "$build/lp/synth/alic.v"

@@ -256,7 +256,13 @@ module tb_x_state;
     reset_n = 1'b1;
   endtask
 
+  // version byte of ID, which differs between releases
+  logic [7:0] revision = 'x;
+
   initial begin
+    if (!$value$plusargs("revision=%h", revision)) begin
+      fail("no +revision=HH gives the version byte that ID must read");
+    end
     void'($value$plusargs("dp_reset_ns=%d", dp_reset_ns));
     void'($value$plusargs("tx_reset_ns=%d", tx_reset_ns));
     void'($value$plusargs("ring_reset_ns=%d", ring_reset_ns));
@@ -276,7 +282,7 @@ module tb_x_state;
 
     // reset values through the ring
     #1000000;
-    ring_read(ID, 32'h0A11_0100 | 32'(dut.TAPS), '1);
+    ring_read(ID, {16'h0A11, revision, 8'(dut.TAPS)}, '1);
     ring_read(CTRL, 32'h0, '1);
     ring_read(PAIR_DEPTH, 32'd32, '1);
     ring_read(ENG_PARAM, 32'h0E6, '1);
