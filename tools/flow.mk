@@ -10,52 +10,74 @@ SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
 VIEWS ?= $(BUILD)/views
 # Release 1.0 is the database of the ECO stage, and release 1.1 is ECO 1 laid into it. Release 1.2 is a new
-# layout of release 1.1's RTL with the memory clock gates, by the same flow in a folder of its own. RELEASE
-# chooses the database that is signed off and handed over, with its sign-off configuration and its sources.
-RELEASE ?= 1.2
-ifeq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1 or 1.2)
+# layout of release 1.1's RTL with the memory clock gates, by the same flow in a folder of its own. The base of
+# release 1.3 (1.3-base) is release 1.2's RTL with the revision cells, laid out with the spare pool, and release
+# 1.3 is ECO 2 on it. RELEASE chooses the database that is signed off and handed over, with its sign-off
+# configuration and its sources.
+RELEASE ?= 1.3
+ifeq ($(filter 1.0 1.1 1.2 1.3-base 1.3,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3-base or 1.3)
 endif
 LP := $(BUILD)/lp
 LP_LAYOUT := $(LP)/layout
+SPARES_LAYOUT := $(BUILD)/spares/layout
+ECO2 := $(BUILD)/eco2
 RELEASED := $(LAYOUT)/7_eco
 FINAL_1.0 := $(RELEASED)
 FINAL_1.1 := $(BUILD)/eco1/layout/8_eco1
 FINAL_1.2 := $(LP_LAYOUT)/7_eco
+FINAL_1.3-base := $(SPARES_LAYOUT)/7_eco
+FINAL_1.3 := $(ECO2)/layout/8_eco2
 FINAL = $(FINAL_$(RELEASE))
 SOURCES_1.0 := design.json
 SOURCES_1.1 := $(BUILD)/eco1/src/design.json
 SOURCES_1.2 := $(LP)/src/design.json
+SOURCES_1.3-base := $(BUILD)/spares/src/design.json
+SOURCES_1.3 := $(ECO2)/src/design.json
 RELEASE_SOURCES = $(SOURCES_$(RELEASE))
 RTL_DIR_1.0 := rtl
 RTL_DIR_1.1 := $(BUILD)/eco1/src/rtl
 RTL_DIR_1.2 := $(LP)/src/rtl
+RTL_DIR_1.3-base := $(BUILD)/spares/src/rtl
+RTL_DIR_1.3 := $(ECO2)/src/rtl
 RTL_DIR = $(RTL_DIR_$(RELEASE))
 RELEASE_LIST_1.0 := rtl/alic.f
 RELEASE_LIST_1.1 := $(BUILD)/eco1/src/alic.f
 RELEASE_LIST_1.2 := $(LP)/src/alic.f
+RELEASE_LIST_1.3-base := $(BUILD)/spares/src/alic.f
+RELEASE_LIST_1.3 := $(ECO2)/src/alic.f
 RELEASE_LIST = $(RELEASE_LIST_$(RELEASE))
 NETLIST_1.0 := $(SYNTH)/alic.v
 NETLIST_1.1 := $(BUILD)/eco1/synth/alic.v
 NETLIST_1.2 := $(LP)/synth/alic.v
+NETLIST_1.3-base := $(BUILD)/spares/synth/alic.v
+NETLIST_1.3 := $(ECO2)/synth/alic.v
 RELEASE_NETLIST = $(NETLIST_$(RELEASE))
 # the layout flow that made each release's database, with the netlist and file list it started from
 FLOW_LAYOUT_1.0 := $(LAYOUT)
 FLOW_LAYOUT_1.1 := $(LAYOUT)
 FLOW_LAYOUT_1.2 := $(LP_LAYOUT)
+FLOW_LAYOUT_1.3-base := $(SPARES_LAYOUT)
+FLOW_LAYOUT_1.3 := $(SPARES_LAYOUT)
 FLOW_LAYOUT = $(FLOW_LAYOUT_$(RELEASE))
 FLOW_SYNTH_1.0 := $(SYNTH)
 FLOW_SYNTH_1.1 := $(SYNTH)
 FLOW_SYNTH_1.2 := $(LP)/synth
+FLOW_SYNTH_1.3-base := $(BUILD)/spares/synth
+FLOW_SYNTH_1.3 := $(BUILD)/spares/synth
 FLOW_SYNTH = $(FLOW_SYNTH_$(RELEASE))
 FLOW_LIST_1.0 := rtl/alic.f
 FLOW_LIST_1.1 := rtl/alic.f
 FLOW_LIST_1.2 := $(RELEASE_LIST_1.2)
+FLOW_LIST_1.3-base := $(RELEASE_LIST_1.3-base)
+FLOW_LIST_1.3 := $(RELEASE_LIST_1.3-base)
 FLOW_LIST = $(FLOW_LIST_$(RELEASE))
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG_1.0 := signoff/alic.toml
 SIGNOFF_CONFIG_1.1 := signoff/alic_eco1.toml
 SIGNOFF_CONFIG_1.2 := signoff/alic_lp.toml
+SIGNOFF_CONFIG_1.3-base := signoff/alic_spares.toml
+SIGNOFF_CONFIG_1.3 := signoff/alic_eco2.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -106,24 +128,25 @@ CHECK_HOOK := tools/layout_checks.tcl
 STAGE_CHECKS := flow/check_place.tcl $(CHECK_HOOK)
 LAYOUT_ENV = ALIC_SDC=constraints/alic_flow.sdc ALIC_THREADS=$(THREADS) ALIC_CHECK_HOOK=$(CHECK_HOOK)
 
-# $(call stage,FOLDER,NETLIST,STAMP_PREFIX,NUMBER_NAME,SCRIPT,INPUT,MORE_FILES)
+# $(call stage,FOLDER,NETLIST,STAMP_PREFIX,NUMBER_NAME,SCRIPT,INPUT,MORE_FILES,VARIANT_ENV)
 define stage
 $(eval $(call content,$(3)$(4),$(6) $(5) $(FLOW_SETTINGS) $(CONSTRAINTS) $(7)))
 $(1)/$(4).odb: $(STAMPS)/$(3)$(4).sum
 	@mkdir -p $(1)/reports
-	$(LAYOUT_ENV) ALIC_REPORTS=$(1)/reports ALIC_NETLIST=$(2) ALIC_IN=$(6) ALIC_OUT=$(1)/$(4) \
+	$(LAYOUT_ENV) $(8) ALIC_REPORTS=$(1)/reports ALIC_NETLIST=$(2) ALIC_IN=$(6) ALIC_OUT=$(1)/$(4) \
 	  $(LAYPNR) -log $(1)/$(4).log $(5) > /dev/null || { tail -20 $(1)/$(4).log; exit 1; }
 endef
 
-# $(call flow,FOLDER,NETLIST,STAMP_PREFIX): every stage of the release flow, from a netlist to the ECO stage
+# $(call flow,FOLDER,NETLIST,STAMP_PREFIX,VARIANT_ENV,VARIANT_PLACE_FILES): every stage of the release flow, from
+# a netlist to the ECO stage
 define flow
-$(call stage,$(1),$(2),$(3),1_floorplan,flow/floorplan.tcl,$(2),flow/scan_swap.tcl scripts/outline.py $(STAGE_CHECKS))
-$(call stage,$(1),$(2),$(3),2_pdn,flow/pdn.tcl,$(1)/1_floorplan.odb,$(STAGE_CHECKS))
-$(call stage,$(1),$(2),$(3),3_place,flow/place.tcl,$(1)/2_pdn.odb,flow/scan_stitch.tcl $(STAGE_CHECKS))
-$(call stage,$(1),$(2),$(3),4_cts,flow/cts.tcl,$(1)/3_place.odb)
-$(call stage,$(1),$(2),$(3),5_route,flow/route.tcl,$(1)/4_cts.odb)
-$(call stage,$(1),$(2),$(3),6_final,flow/finish.tcl,$(1)/5_route.odb)
-$(call stage,$(1),$(2),$(3),7_eco,flow/eco.tcl,$(1)/6_final.odb)
+$(call stage,$(1),$(2),$(3),1_floorplan,flow/floorplan.tcl,$(2),flow/scan_swap.tcl scripts/outline.py $(STAGE_CHECKS),$(4))
+$(call stage,$(1),$(2),$(3),2_pdn,flow/pdn.tcl,$(1)/1_floorplan.odb,$(STAGE_CHECKS),$(4))
+$(call stage,$(1),$(2),$(3),3_place,flow/place.tcl,$(1)/2_pdn.odb,flow/scan_stitch.tcl $(STAGE_CHECKS) $(5),$(4))
+$(call stage,$(1),$(2),$(3),4_cts,flow/cts.tcl,$(1)/3_place.odb,,$(4))
+$(call stage,$(1),$(2),$(3),5_route,flow/route.tcl,$(1)/4_cts.odb,,$(4))
+$(call stage,$(1),$(2),$(3),6_final,flow/finish.tcl,$(1)/5_route.odb,,$(4))
+$(call stage,$(1),$(2),$(3),7_eco,flow/eco.tcl,$(1)/6_final.odb,,$(4))
 
 $(1)/%.def: $(1)/%.odb
 	@test -f $$@
@@ -168,9 +191,13 @@ $(eval $(call equivalence,synth,$(SYNTH)/alic.v,$(SYNTH),$(RTL_LIST)))
 $(eval $(call equivalence,place,$(LAYOUT)/3_place.v,$(SYNTH),$(RTL_LIST)))
 $(eval $(call equivalence,lp-synth,$(NETLIST_1.2),$(LP)/synth,$(RELEASE_LIST_1.2)))
 $(eval $(call equivalence,lp-place,$(LP_LAYOUT)/3_place.v,$(LP)/synth,$(RELEASE_LIST_1.2)))
+$(eval $(call equivalence,spares-synth,$(NETLIST_1.3-base),$(BUILD)/spares/synth,$(RELEASE_LIST_1.3-base)))
+$(eval $(call equivalence,spares-place,$(SPARES_LAYOUT)/3_place.v,$(BUILD)/spares/synth,$(RELEASE_LIST_1.3-base)))
 EQ_JOB_1.0 :=
 EQ_JOB_1.1 :=
 EQ_JOB_1.2 := lp-
+EQ_JOB_1.3-base := spares-
+EQ_JOB_1.3 := spares-
 EQ_JOB = $(EQ_JOB_$(RELEASE))
 
 # sign-off runs
@@ -179,6 +206,8 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 EARLY_CONFIG_1.0 := $(SIGNOFF_CONFIG_1.0)
 EARLY_CONFIG_1.1 := $(SIGNOFF_CONFIG_1.0)
 EARLY_CONFIG_1.2 := $(SIGNOFF_CONFIG_1.2)
+EARLY_CONFIG_1.3-base := $(SIGNOFF_CONFIG_1.3-base)
+EARLY_CONFIG_1.3 := $(SIGNOFF_CONFIG_1.3-base)
 EARLY = signoff run $(EARLY_CONFIG_$(RELEASE)) -j $(THREADS) --early
 EARLY_NAME = $(basename $(notdir $(EARLY_CONFIG_$(RELEASE))))
 # --release and --record for a release run

@@ -9,20 +9,24 @@ MODEL_MUTANTS := 94 97 101
 SOLVE_TEST := tests/mutants/tb_engine_solve.sv
 
 # The draw numbers the mutants of each RTL anew. The memory clock gates of release 1.2 bring in mutant 9, and
-# the survivors 13 and 14 of the earlier draws come as 14 and 15, so those two take the earlier patches.
+# the survivors 13 and 14 of the earlier draws come as 14 and 15, so those two take the earlier patches. The
+# revision cells of release 1.3 change no mutant of the draw, which is that of release 1.2.
+MUTANT_DRAW_1.3-base := 1.2
+MUTANT_DRAW_1.3 := 1.2
+DRAW = $(or $(MUTANT_DRAW_$(RELEASE)),$(RELEASE))
 UNIT_MUTANTS_1.0 := 13 91
 UNIT_MUTANTS_1.1 := 13 91
 UNIT_MUTANTS_1.2 := 14 91
-UNIT_MUTANTS = $(UNIT_MUTANTS_$(RELEASE))
+UNIT_MUTANTS = $(UNIT_MUTANTS_$(DRAW))
 PROVED_MUTANTS_1.0 := 14
 PROVED_MUTANTS_1.1 := 14
 PROVED_MUTANTS_1.2 := 15
-PROVED_MUTANTS = $(PROVED_MUTANTS_$(RELEASE))
+PROVED_MUTANTS = $(PROVED_MUTANTS_$(DRAW))
 GATE_MUTANTS_1.2 := 9
-GATE_MUTANTS = $(GATE_MUTANTS_$(RELEASE))
+GATE_MUTANTS = $(GATE_MUTANTS_$(DRAW))
 MUTANT_PATCH_1.2_14 := tests/mutants/mutant_13.patch
 MUTANT_PATCH_1.2_15 := tests/mutants/mutant_14.patch
-mutant_patch = $(or $(MUTANT_PATCH_$(RELEASE)_$(1)),tests/mutants/mutant_$(1).patch)
+mutant_patch = $(or $(MUTANT_PATCH_$(DRAW)_$(1)),tests/mutants/mutant_$(1).patch)
 
 .PHONY: mutants mutant-units mutant-gates mutant-proofs
 mutants: mutant-units mutant-gates mutant-proofs
@@ -104,7 +108,7 @@ MODEL_101_FILES = $(RTL_DIR)/alic_sync.sv $(RTL_DIR)/alic_reset_sync.sv $(RTL_DI
   $(RTL_DIR)/alic_ram_fifo.sv $(RTL_DIR)/alic_fifo.sv tests/mutants/regfile_lane.sv tb/cells/AO22x1_ASAP7_75t_R.sv \
   tb/cells/ICGx2_ASAP7_75t_SL.sv
 MODEL_101_DEFINES_1.2 := -DMEMORY_CLOCK_GATES
-MODEL_101_DEFINES = $(MODEL_101_DEFINES_$(RELEASE))
+MODEL_101_DEFINES = $(MODEL_101_DEFINES_$(DRAW))
 
 # abc pdr proves 94 in under a minute. On a failure the witness converter stops with an error, so the run
 # ends in ERROR (rc 16) after the line "returned FAIL" and leaves no trace.
