@@ -183,6 +183,23 @@ proc insert_spare_pool {} {
       [$flop findITerm CLK] connect $clock
       lappend cells $flop
 
+      # supplies of the new cells alone: a global connection would also mend any other cell's open supply pin,
+      # which the placement checks must see
+      foreach cell $cells {
+        foreach iterm [$cell getITerms] {
+          switch [$iterm getSigType] {
+            POWER {
+              $iterm connect [$block findNet VDD]
+              $iterm setSpecial
+            }
+            GROUND {
+              $iterm connect [$block findNet VSS]
+              $iterm setSpecial
+            }
+          }
+        }
+      }
+
       set width 0
       foreach cell $cells {
         incr width [[$cell getMaster] getWidth]
@@ -201,7 +218,6 @@ proc insert_spare_pool {} {
         [expr {$y / double($dbu)}] [llength $cells] [$clock getName]]
     }
   }
-  global_connect
   puts "spares: [llength $::spare_clusters] clusters"
 }
 
