@@ -109,6 +109,8 @@ spare-table: $(FINAL_1.3-base).def
 
 # release 1.1 also shows the cells that ECO 1 added to the release 1.0 layout
 PICTURE_START_1.1 := ALIC_START_DEF=$(RELEASED).def
+# release 1.3 also shows the spare pool and the revision bits that ECO 2 rerouted
+PICTURE_START_1.3 := ALIC_ECO_NETS=$(ECO2)/layout/scratch.nets
 
 pictures: $(FINAL).def
 	@mkdir -p $(PICTURES)

@@ -110,6 +110,42 @@ if {[info exists ::env(ALIC_START_DEF)]} {
   puts "new cells: [llength $new_cells] within $changed_box"
 }
 
+# the spare pool and the revision cells, and the nets that a metal-only change rerouted
+set spare_cells {}
+set revision_cells {}
+set revision_box {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    lappend spare_cells $name
+  } elseif {[regexp {g_revision.*u_cell} $name]} {
+    lappend revision_cells $name
+    set box [$inst getBBox]
+    set corners [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    if {$revision_box eq ""} {
+      set revision_box $corners
+    } else {
+      lassign $revision_box x0 y0 x1 y1
+      lassign $corners a0 b0 a1 b1
+      set revision_box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+    }
+  }
+}
+set rerouted_nets {}
+if {[info exists ::env(ALIC_ECO_NETS)]} {
+  set file [open $::env(ALIC_ECO_NETS)]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 1] eq "routed"} {
+      lappend rerouted_nets [lindex $line 0]
+    }
+  }
+  close $file
+}
+if {[llength $spare_cells] > 0 && ![info exists ::env(ALIC_VIEWS)]} {
+  lappend views spares
+}
+puts "spare cells: [llength $spare_cells], revision cells: [llength $revision_cells] within $revision_box"
+
 proc show {control visible} {
   gui::set_display_controls $control visible $visible
 }
@@ -174,6 +210,26 @@ proc draw {} {
     picture eco_cells
     lassign $::changed_box x0 y0 x1 y1
     picture eco_cells_zoom -area [list [expr {$x0 - 5}] [expr {$y0 - 5}] [expr {$x1 + 5}] [expr {$y1 + 5}]]
+    gui::clear_highlights -1
+  }
+
+  # spare cells in red and revision cells in yellow over the bare layout, and the revision cells close up with
+  # the rerouted nets in cyan
+  if {"spares" in $::views} {
+    show {Nets/Signal} false
+    show {Nets/Clock} false
+    foreach name $::spare_cells {
+      gui::highlight_inst $name 4
+    }
+    foreach name $::revision_cells {
+      gui::highlight_inst $name 1
+    }
+    picture spares
+    foreach name $::rerouted_nets {
+      gui::highlight_net $name 2
+    }
+    lassign $::revision_box x0 y0 x1 y1
+    picture revision_zoom -area [list [expr {$x0 - 3}] [expr {$y0 - 3}] [expr {$x1 + 3}] [expr {$y1 + 3}]]
     gui::clear_highlights -1
   }
 }
