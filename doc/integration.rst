@@ -1,12 +1,12 @@
 Osimo-ALIC integration notes
 ============================
 
-``alic`` is the adjacent leakage interference canceller of the modem SoC, placed between the receive channelizer and the OFDM demodulators. It is delivered as one flat hard block in ASAP7. Release 1.2 is a new layout of the RTL of release 1.1 (with the per-channel mute), to which a clock gate was added at each of the 14 memory clock pins (Osimo-ALIC specification, Memory clock gates). The release flow laid it out with the frozen outline, pins, macro places and power grid, and its function and ports are those of release 1.1. Its die is 219.780 x 147.960 um with a core of 215.460 x 143.640 um, and it has 46,547 placed cells and 12 SRAM macros. "The record run" below is the record run of release 1.2 (README, Targets and results), and every figure comes from its build. Its function, clocking and resets are specified in the Osimo-ALIC specification, and what is seen at its ports and registers in the Osimo-ALIC interface.
+``alic`` is the adjacent leakage interference canceller of the modem SoC, placed between the receive channelizer and the OFDM demodulators. It is delivered as one flat hard block in ASAP7. Release 1.3 has the function and ports of release 1.2 and adds a pool of spare cells and eight revision cells to the base layers (Osimo-ALIC specification, Spare and revision cells). Its base is the RTL of release 1.2 with the revision cells, laid out anew by the release flow with the spare pool in the frozen outline, pins, macro places and power grid. Release 1.3 is ECO 2 on that base, a change of metal alone that sets the revision byte of ``ID``. Its die is 219.780 x 147.960 um with a core of 215.460 x 143.640 um, and it has 47,019 standard cells (tap and filler cells not counted), 468 of them spare cells, and 12 SRAM macros. "The record run" below is the record run of release 1.3 (README, Targets and results), and every figure of the layout comes from its build. The figures of the spare pool, the scan chains and ECO 2 come from a build of the base and of ECO 2 outside the record run. Its function, clocking and resets are specified in the Osimo-ALIC specification, and what is seen at its ports and registers in the Osimo-ALIC interface.
 
 Placement in the SoC
 --------------------
 
-Each interface sits on the edge that faces the logic it serves. The pin sides and layers below are those of the record run's layout.
+Each interface sits on the edge that faces the logic it serves. The pin sides and layers below are those of release 1.3, which keeps the pins of release 1.2.
 
 .. list-table:: pins
    :header-rows: 1
@@ -29,7 +29,7 @@ Signals inside the block route on M1 to M7, and M8 and M9 carry the block's powe
 Hand-off views
 --------------
 
-Every view is built from the database of the release, which is the database that sign-off judged. For release 1.2 that is ``build/lp/layout/7_eco``. ``RELEASE=1.1`` makes the views of release 1.1 from ECO 1's database (``build/eco1/layout/8_eco1``), and ``RELEASE=1.0`` those of release 1.0 from ``build/layout/7_eco``. The make targets write into ``build/views/``.
+Every view is built from the database of the release, which is the database that sign-off judged. For release 1.3 that is ECO 2's database, ``build/eco2/layout/8_eco2``. ``RELEASE=1.2`` makes the views of release 1.2 from ``build/lp/layout/7_eco``, ``RELEASE=1.1`` those of release 1.1 from ECO 1's database (``build/eco1/layout/8_eco1``), and ``RELEASE=1.0`` those of release 1.0 from ``build/layout/7_eco``. The make targets write into ``build/views/``.
 
 .. list-table:: hand-off views
    :header-rows: 1
@@ -97,21 +97,21 @@ There is one Liberty view for each mode and corner. The SoC times the block with
      - model less sign-off at FF
    * - ``alic_func_*``
      - 39 of 39
-     - -20.6 to 4.4 ps
-     - -16.5 to 3.2 ps
-     - -12.3 to 2.7 ps
+     - -20.9 to 4.7 ps
+     - -16.7 to 3.4 ps
+     - -12.3 to 2.9 ps
    * - ``alic_shift_*``
      - 30 of 30
-     - -18.4 to 2.9 ps
-     - -13.8 to 1.7 ps
-     - -10.6 to 1.1 ps
+     - -21.8 to 2.7 ps
+     - -14.4 to 1.7 ps
+     - -13.1 to 1.1 ps
    * - ``alic_capture_*``
      - 33 of 33
-     - -20.6 to 4.2 ps
-     - -16.5 to 1.9 ps
-     - -12.3 to 1.3 ps
+     - -20.9 to 3.2 ps
+     - -16.7 to 1.3 ps
+     - -12.3 to 1.0 ps
 
-The figures in this table come from the view checks of the record run of release 1.2, against its whole sign-off run, in which all 129 items of ``make views-check`` passed.
+In the record run ``make views-check`` passed 129 of 129 items against the whole sign-off run, and the figures in this table come from it.
 
 OpenSTA passes no rising clock edge through an ICG cell whose enable is held high, by the when condition of the cell's clock arc in the kit's sequential libraries, so the OCC's clock gates would stop ``clk_dp`` and ``clk_tx`` in ``func``. The view checks read copies of those libraries with that condition removed (``build/views/liberty/``), and the SoC's timer needs the same copies. The kit has no layout for the three memories, so their cells are empty in the GDS and the SoC must merge the memory layouts before its own DRC and LVS.
 
@@ -137,9 +137,9 @@ Clocks
      - 10 ns
      - tester, used in test mode only
 
-Every register of the block captures on the rising edge. Each fast clock passes the block's own OCC (a clock gate and an AND-OR multiplexer) before its tree. From release 1.2 each memory clock pin sits behind a clock gate of its own, an ``ICGx5`` placed at the macro's clock pin in the layout, enabled by the macro's own enable and with ``scan_en`` as test enable. The insertion delay from each fast clock port to the registers and macro clock pins behind the OCC output, the OCC included, is at most 350 ps and the skew at most 80 ps in ``func`` and ``capture`` (Osimo-ALIC specification, Insertion delay and skew). The SoC tree balances ``clk_dp`` against the channelizer and the demodulators, and ``clk_tx`` against the logic that drives ``tx_*``, with the figures below. They come from the project's insertion and skew script on the layout of the record run, and are identical in ``func`` and ``capture``. The script counts the memory pins through their gates. The skew of ``clk_dp`` at SS rose from 19.6 ps in release 1.1 to 35.9 ps, because the memory pins now arrive 10 to 21 ps after the outputs of their leaf buffers. The Liberty views carry the same trees as clock-pin latency, from the clock port to the registers at zero input transition and without the port driver: ``clk_dp`` 203.8 to 250.8 ps at SS and 133.7 to 161.4 ps at FF, ``clk_tx`` 125.6 to 143.6 ps at SS and 82.8 to 94.5 ps at FF, and ``clk_ring`` 114.5 to 124.4 ps at SS and 75.8 to 82.6 ps at FF. The SoC balances its tree to the Liberty figures when it times the block through its views.
+Every register of the block captures on the rising edge. Each fast clock passes the block's own OCC (a clock gate and an AND-OR multiplexer) before its tree. From release 1.2 each memory clock pin sits behind a clock gate of its own, an ``ICGx5`` placed at the macro's clock pin in the layout, enabled by the macro's own enable and with ``scan_en`` as test enable. From release 1.3 the 36 spare flops are sinks of the trees as well, each on the leaf net of the nearest register (Spare and revision cells). The insertion delay from each fast clock port to the registers and macro clock pins behind the OCC output, the OCC included, is at most 350 ps and the skew at most 80 ps in ``func`` and ``capture`` (Osimo-ALIC specification, Insertion delay and skew). The SoC tree balances ``clk_dp`` against the channelizer and the demodulators, and ``clk_tx`` against the logic that drives ``tx_*``, with the figures below. They come from the project's insertion and skew script on the layout of the record run, and are identical in ``func`` and ``capture``. The script counts the memory pins through their gates and the spare flops with the registers. The memory pins arrive after the outputs of their leaf buffers (10 to 21 ps in release 1.2), which raised the skew of ``clk_dp`` at SS from 19.6 ps in release 1.1 to 35.9 ps in release 1.2. The Liberty views carry the same trees as clock-pin latency, from the clock port to the registers at zero input transition and without the port driver: ``clk_dp`` 209.3 to 253.9 ps at SS and 134.7 to 165.4 ps at FF, ``clk_tx`` 128.4 to 144.4 ps at SS and 85.4 to 95.4 ps at FF, and ``clk_ring`` 115.5 to 126.6 ps at SS and 76.5 to 83.4 ps at FF. The SoC balances its tree to the Liberty figures when it times the block through its views.
 
-.. list-table:: clock arrival behind each OCC, release 1.2
+.. list-table:: clock arrival behind each OCC, release 1.3
    :header-rows: 1
 
    * - clock
@@ -149,26 +149,26 @@ Every register of the block captures on the rising edge. Each fast clock passes 
      - skew
    * - ``clk_dp``
      - SS
-     - 287.5 ps
-     - 251.5 ps
-     - 35.9 ps
+     - 291.1 ps
+     - 256.0 ps
+     - 35.0 ps
    * - ``clk_dp``
      - FF
-     - 179.5 ps
-     - 156.5 ps
-     - 23.0 ps
+     - 183.9 ps
+     - 157.9 ps
+     - 26.0 ps
    * - ``clk_tx``
      - SS
-     - 190.8 ps
-     - 172.2 ps
-     - 18.6 ps
+     - 190.6 ps
+     - 170.0 ps
+     - 20.5 ps
    * - ``clk_tx``
      - FF
-     - 115.8 ps
-     - 105.4 ps
-     - 10.5 ps
+     - 114.2 ps
+     - 102.4 ps
+     - 11.8 ps
 
-The latest sink is a memory pin on both clocks, the clock pin of the capture macro ``u_cap.u_ram_b3.u_macro`` on ``clk_dp`` and the write clock pin of a FIFO macro on ``clk_tx``. The earliest sink of each clock is a register. The OCC control registers sit ahead of the gate and are not counted.
+The latest sink is a memory pin on both clocks, the clock pin of the capture macro ``u_cap.u_ram_b3.u_macro`` on ``clk_dp`` and the write clock pin of the FIFO macro ``u_fifo.u_ram_lo.u_macro`` on ``clk_tx``. The earliest sink of ``clk_dp`` is a register. On ``clk_tx`` it is the write clock pin of the other FIFO macro, ``u_fifo.u_ram_hi.u_macro``. In release 1.2 the earliest sink of both clocks was a register. The OCC control registers sit ahead of the gate and are not counted.
 
 Port timing
 -----------
@@ -244,7 +244,7 @@ In the modes that a row does not list, its ports capture nothing or are not read
 Sample streams
 --------------
 
-Both sample streams carry the channels in the order 0, 1, 2, 3. The channelizer must send at most one receive sample a cycle, and the running count of valid receive samples from any cycle to any later cycle must stay within 20 samples of 0.8192 per ``clk_dp`` cycle (Osimo-ALIC interface, Sample streams). Every valid receive sample leaves on ``out_*`` exactly 8 ``clk_dp`` cycles later with its channel tag, as the bench of the record run measured. No sample is dropped, reordered or delayed further, and a sample that cannot be cancelled leaves unchanged.
+Both sample streams carry the channels in the order 0, 1, 2, 3. The channelizer must send at most one receive sample a cycle, and the running count of valid receive samples from any cycle to any later cycle must stay within 20 samples of 0.8192 per ``clk_dp`` cycle (Osimo-ALIC interface, Sample streams). Every valid receive sample leaves on ``out_*`` exactly 8 ``clk_dp`` cycles later with its channel tag (Osimo-ALIC interface, Sample streams). No sample is dropped, reordered or delayed further, and a sample that cannot be cancelled leaves unchanged.
 
 Register ring and bring-up
 --------------------------
@@ -254,7 +254,7 @@ The node answers identifier 0x41, so no other node on the SoC ring may use it. E
 The block is brought up from the register ring as follows.
 
 1. Hold ``test_mode`` and ``scan_en`` low. With ``clk_dp``, ``clk_tx`` and ``clk_ring`` running, assert ``rst_dp_n``, ``rst_tx_n`` and ``rst_ring_n`` for at least 100 ns and release them in any order (Osimo-ALIC interface, After a reset).
-2. Read ``ID`` (0x00). Bits 7:0 give ``TAPS``, which sets how many ``WBUF`` registers a weight word takes (3 x ``TAPS``, so ``WBUF0`` to ``WBUF5`` at 0x08 to 0x0D for the delivered ``TAPS`` = 2). ``ID`` is answered even while a domain is in reset.
+2. Read ``ID`` (0x00). Bits 7:0 give ``TAPS``, which sets how many ``WBUF`` registers a weight word takes (3 x ``TAPS``, so ``WBUF0`` to ``WBUF5`` at 0x08 to 0x0D for the delivered ``TAPS`` = 2). Bits 15:8 give the revision (Osimo-ALIC interface, Identification). ``ID`` is answered even while a domain is in reset.
 3. Read ``PAIR_STATUS`` (0x20, ``clk_dp`` domain) and ``CNT_OVERFLOW`` (0x22, ``clk_tx`` domain) until both are answered with status 0. Status 1 means that the node has not yet seen that domain's reset end, and the access must be repeated (Osimo-ALIC interface, Requests that meet).
 4. Write the configuration: ``PAIR_DEPTH`` (0x02) and ``ENG_PARAM`` (0x03) if their reset values (32 words, ``LAMBDA`` 6 and ``MU`` 14) do not suit, and ``TX_CTRL`` (0x04) with ``enable`` set. Each write is stored in the node at once and reaches its domain within 100 ns (Osimo-ALIC interface, Configuration and status). A read returns the node's copy.
 5. Load the weights. For each of the 32 words at address {channel, state}, write ``WBUF0`` to ``WBUF5`` with {wi, wr} of weight k = b x ``TAPS`` + t, then write ``WCMD`` (0x11) with bit 8 set and the address in bits 4:0. Wait until ``CMD_STATUS`` (0x12) reads busy low, and check that bit 1 is clear. While busy is high, writes to ``WBUF``, ``WCMD`` and ``ENG_CMD`` are answered busy (status 2) and must be repeated (Osimo-ALIC interface, Weight and capture access). ``WVALID`` (0x27) then has bit {channel, state} set for every word written. The engine updates only valid words, so every word that is to adapt must be written first, with zeros if no earlier solution is known.
@@ -315,9 +315,9 @@ The drop analysis feeds the mesh at the SoC's bumps and nowhere else. The bump a
 
 The pitch is four times the M9 strap pitch of each rail, so every VDD bump lies over a VDD strap and a VSS strap runs 3.2 um from the centre of every VSS bump, inside its pad. It is also the coarsest such multiple that puts at least three rows of each rail over the block's height, because at 54 um the VSS rail would get only two rows. A VDD pad and its nearest VSS pads are 21.6 um apart in each direction, which leaves 5.6 um between their edges. The SoC must place the block so that its bumps fall as in the table.
 
-Each pad joins every strap of its rail that runs under it. The sign-off configuration feeds the mesh at points 2 um apart along those straps over the length of the pad, 180 points on VDD and 270 on VSS in the record run. The points are generated from the routed layout by ``make power-sources``, which must be run again when the outline or the mesh changes.
+Each pad joins every strap of its rail that runs under it. The sign-off configuration feeds the mesh at points 2 um apart along those straps over the length of the pad, 180 points on VDD and 270 on VSS. The points are generated from the routed layout by ``make power-sources``, which must be run again when the outline or the mesh changes.
 
-The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The record run took the power of the workload run at SS, 57.9 mW, of which 39.0 mW is in the memories (14.0 mW by their Liberty views and 25.0 mW by the per-macro estimates). Release 1.1 drew 82.6 mW on the same workload, and the memory clock gates account for nearly all of the difference. These figures are estimates, and the saving most of all, because the memories' abstract views charge a disabled clock edge like an enabled one. A real memory saves less.
+The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The record run took the power of the workload run at SS, 57.8 mW, of which 38.9 mW is in the memories (13.9 mW by their Liberty views and 25.0 mW by the per-macro estimates). On the same workload release 1.2 drew 57.9 mW and release 1.1 82.6 mW, and the memory clock gates of release 1.2 account for nearly all of the difference. These figures are estimates, and the saving most of all, because the memories' abstract views charge a disabled clock edge like an enabled one. A real memory saves less.
 
 .. list-table:: static drop at SS, record run
    :header-rows: 1
@@ -327,20 +327,20 @@ The limit is 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The record
      - at
      - worst drop at a standard cell
    * - VDD
-     - 9.7 mV (1.54%)
+     - 9.8 mV (1.55%)
      - ``u_fifo.u_ram_lo.u_macro``
-     - 7.4 mV
+     - 9.0 mV
    * - VSS
-     - 9.1 mV (1.44%)
+     - 9.3 mV (1.47%)
      - ``u_fifo.u_ram_hi.u_macro``
-     - 6.8 mV
+     - 7.7 mV
 
-The standard-cell column is read from the voltage maps of the same analysis, as the worst drop at any instance other than the 12 memories. The FIFO macros draw the most current for their area, and their supply pins see the worst drop. The analysis holds the bumps at the ideal supply, so the drop of the SoC grid, the bumps and the package adds to these figures. The SoC's own budget must leave this share to the block.
+The standard-cell column is read from the voltage maps of the same analysis, as the worst drop at any instance other than the 12 memories. The FIFO macros draw the most current for their area, and their supply pins see the worst drop on both rails. The analysis holds the bumps at the ideal supply, so the drop of the SoC grid, the bumps and the package adds to these figures. The SoC's own budget must leave this share to the block.
 
 Test
 ----
 
-In shift every scan register runs on ``scan_clk`` through eight chains from ``scan_in[k]`` to ``scan_out[k]``. The reset synchronizers and the OCC control registers are not on the chains. Each chain lies inside one clock domain, so it needs no lockup latch. A capture is made by the OCC of the domain that ``occ_enable`` selects, which passes one or two full pulses of its own PLL clock (Osimo-ALIC specification, OCC sequence and tester timing). The OCC counts on the ungated PLL clock, so the selected PLL must run at full rate throughout a capture.
+In shift every scan register runs on ``scan_clk`` through eight chains from ``scan_in[k]`` to ``scan_out[k]``. The reset synchronizers and the OCC control registers are not on the chains, and the 36 spare flops are. Each chain lies inside one clock domain, so it needs no lockup latch. A capture is made by the OCC of the domain that ``occ_enable`` selects, which passes one or two full pulses of its own PLL clock (Osimo-ALIC specification, OCC sequence and tester timing). The OCC counts on the ungated PLL clock, so the selected PLL must run at full rate throughout a capture.
 
 .. list-table:: test controls
    :header-rows: 1
@@ -372,9 +372,9 @@ In shift every scan register runs on ``scan_clk`` through eight chains from ``sc
 
 The 40 ns covers the whole OCC sequence, which takes at most 17 PLL cycles (20.8 ns on ``clk_tx``). The shift data ports are timed at 2.0 ns against ``scan_clk``, as in the port budgets table.
 
-The chain lengths and domains below are those of release 1.2, as the scan shift simulation of its placed netlist (``build/lp/layout/3_place.v``) counted them in the record run. The longest chain takes 1,252 ``scan_clk`` cycles to load, 12.52 us at 100 MHz. The chains were stitched anew in the layout of release 1.2, so they differ from those of release 1.1, whose longest chain had 1,266 flops.
+The chain lengths and domains below are those that the scan stitch reported when the base of release 1.3 was placed. ECO 2 changes no cell, so release 1.3 has the same chains, and the scan shift simulation of its netlist (``build/eco2/layout/8_eco2.v``) counts them again in the record run, where all eight chains shifted at 100 MHz with the lengths below. The longest chain takes 1,256 ``scan_clk`` cycles to load, 12.56 us at 100 MHz. The chains were stitched anew with the spare flops, so they differ from those of release 1.2, whose longest chain had 1,252 flops.
 
-.. list-table:: scan chains, release 1.2
+.. list-table:: scan chains, release 1.3
    :header-rows: 1
 
    * - chain
@@ -384,37 +384,107 @@ The chain lengths and domains below are those of release 1.2, as the scan shift 
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_tx``
-     - 875
+     - 881
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk_dp``
-     - 1,252
+     - 1,256
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk_dp``
-     - 1,252
+     - 1,256
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk_ring``
-     - 520
+     - 521
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk_dp``
-     - 1,252
+     - 1,256
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk_dp``
-     - 1,252
+     - 1,256
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_dp``
-     - 1,252
+     - 1,256
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_dp``
-     - 1,247
+     - 1,256
 
 The ring chain captures nothing in ``capture``, because its domain stays on ``scan_clk``, which the tester holds low.
+
+Spare and revision cells
+------------------------
+
+The base layers of release 1.3 carry a pool of spare cells for later changes of metal alone, and eight revision cells that drive the revision byte of ``ID`` (Osimo-ALIC specification, Spare and revision cells). Neither changes the function. The spare gates drive nothing, the spare flops feed only the scan input of the next flop, and the revision cells give the constant of the release.
+
+Spare pool
+~~~~~~~~~~
+
+The pool has 36 clusters, each at or near a point of a grid of 8 columns by 5 rows over the core. A cluster is named ``spare_cC_rR`` after its column C and row R, counted from 0 at the south-west corner. No cluster stands at the grid points ``c2_r0``, ``c4_r0``, ``c6_r0`` and ``c3_r4``, where less than 20% of the grid cell is free for standard cells. The 468 spare cells are 1.00% of the 47,019 standard cells, and in the routed base no standard cell lies further than 22.0 um from the centre of the nearest cluster, against the specification's 30 um. Every spare cell and revision tie is listed with its master, place, tie net and clock net in the generated table Spare and revision cells among the run records, which ``make spare-table`` writes from the base DEF. ECO 2 moved no cell, so its places hold for release 1.3, but its tie nets are those of the base, with revision bits 1 and 4 still on their ``TIELO``.
+
+Each cluster contains the 13 cells below. The output of its ``TIELO`` is the net ``spare_cC_rR_low``, which ties every gate input and the flop's ``D``.
+
+.. list-table:: one cluster, ``spare_cC_rR``
+   :header-rows: 1
+
+   * - instances
+     - cell
+     - connection
+   * - ``spare_cC_rR_tie_low``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives ``spare_cC_rR_low``
+   * - ``spare_cC_rR_tie_high``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - output open
+   * - ``spare_cC_rR_nand2_0``, ``spare_cC_rR_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - inputs on ``spare_cC_rR_low``, output open
+   * - ``spare_cC_rR_nor2_0``, ``spare_cC_rR_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - inputs on ``spare_cC_rR_low``, output open
+   * - ``spare_cC_rR_inv_0``, ``spare_cC_rR_inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - input on ``spare_cC_rR_low``, output open
+   * - ``spare_cC_rR_aoi22_0``
+     - ``AOI22x1_ASAP7_75t_R``
+     - inputs on ``spare_cC_rR_low``, output open
+   * - ``spare_cC_rR_oai22_0``
+     - ``OAI22x1_ASAP7_75t_R``
+     - inputs on ``spare_cC_rR_low``, output open
+   * - ``spare_cC_rR_xor2_0``
+     - ``XOR2x1_ASAP7_75t_R``
+     - inputs on ``spare_cC_rR_low``, output open
+   * - ``spare_cC_rR_buf_0``
+     - ``BUFx4_ASAP7_75t_R``
+     - input on ``spare_cC_rR_low``, output open
+   * - ``spare_cC_rR_flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``D`` on ``spare_cC_rR_low``, ``SE`` on ``scan_en``, ``CLK`` on the leaf clock net of the nearest chained register, ``SI`` and ``QN`` in a scan chain
+
+A flop with its clock pin on a tie would be an unclocked register in every mode, so the spare flops are clocked and chained. Each is a sink of its region's clock tree, on the net that the table names, and lies in a chain of that clock's domain. The spare flops are therefore counted in the clock figures (Clocks) and in the chain lengths (Test), and in capture each loads the 0 of its tie. The netlist of release 1.3 has spare gates and ties with open outputs, which a check of the SoC netlist will report and which are intended.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+Bit N of the revision byte (bit 8 + N of ``ID``) comes from ``u_ring.u_registers.g_revision[N].u_cell``, which contains a ``TIEHIx1_ASAP7_75t_R`` (``u_high``, pin ``H``) and a ``TIELOx1_ASAP7_75t_R`` (``u_low``, pin ``L``) placed side by side. The bit's net is on one of the two ties, and the other drives a net with no load. In the base, bit 0 is on its ``TIEHI`` and the other bits are on their ``TIELO``, so the base reads as release 1.2. ECO 2 moved the nets of bits 1 and 4 to their ``TIEHI``. Each release reads the ``ID`` value that the table in the Identification section of the Osimo-ALIC interface gives, and firmware tells release 1.3 from the earlier releases by bits 15:8.
+
+A bit is changed by moving its net to the other tie of its cell. The open net of that tie moves to the released tie, so that both ties keep a net, and only the bit's net is routed again. ``flow/eco2.tcl`` does this for every bit that differs from the revision that make reads from ``REVISION`` in the patched RTL, and stops when no bit differs.
+
+ECO 2 routed two nets again, ``_011677_`` (bit 1) and ``_011740_`` (bit 4), on M2 and M3 with their V1 and V2 vias. The via onto each new ``TIEHI`` pin lands on M1, so M1 changed as well. The open nets of the two ``TIEHI`` cells moved to the released ``TIELO`` cells without wiring. Sign-off's frozen check passed 18 of 18 items against the base DEF, with 0 cells added, removed, moved and resized and 2 nets rerouted. The routing session took about 30 s.
+
+Changes of metal alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix of metal alone starts from the release 1.3 DEF (``build/eco2/layout/8_eco2.def``) and takes its cells from the cluster nearest the logic that it changes. A spare flop serves only logic of the clock net that it sits on. The RTL change is a patch in ``eco/`` that make applies to a copy, and the equivalence check compares the fixed database with the synthesis of the patched RTL.
+
+1. Set ``dont_touch`` again on every spare gate and tie and on the 16 revision ties. The release database is made from a DEF and carries no ``dont_touch`` marks, so a sizing or repair command would otherwise be free to remove or resize the unused cells.
+2. Reconnect the spare cells. Each input that the fix uses moves from the cluster's ``spare_cC_rR_low`` to its signal, and the output is taken to the loads, which leave their old nets. An input that must stay high goes to the cluster's ``TIEHI``. A spare flop takes its ``D`` from the signal and drives its loads from ``QN``, and keeps its clock, ``SE`` and place in the chain.
+3. Route only the changed nets in a session of its own, read from the release DEF, in which every other net is held as special wiring and the new wiring is kept to the lowest layers, as ``flow/eco2.tcl`` does. A net that lost a pin, the cluster's tie net included, must be routed again too, because its old wiring still reaches that pin. The routed nets are then spliced into the release DEF (``scripts/splice_def.py``), and the database, netlist and SPEF are made from the spliced DEF (``flow/eco2_finish.tcl``). An incremental route of the whole database would move neighbouring nets and clock trunks.
+4. Sign off with a configuration for the fix, with the locked limits and a ``[frozen]`` table like that of ``signoff/alic_eco2.toml``: the release 1.3 DEF as its start, ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` kept, every metal and via layer that the fix leaves untouched in ``layers``, a goal of 0 for ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``, and a goal for ``nets_rerouted`` of the number of nets routed. A spare cell that a fix uses is neither added nor moved. M1 changes wherever a via lands on a cell pin, so it is not held in ``layers``.
 
 Estimates
 ---------
@@ -423,5 +493,5 @@ The three memories have abstract, typical-only views, which serve at every corne
 
 - Timing of every path that starts or ends at a memory. The constraints derate the memories' cell delays by 10% early and late, against 5% for the standard cells. The weight read takes 218 ps in the abstract view (Osimo-ALIC specification, Latency).
 - The clock arrival at the memory clock pins, whose load comes from the same views. The latest sink of each fast clock is a memory pin, so the insertion and skew figures of both depend on them.
-- The memory power, 39.0 mW of the 57.9 mW of the workload at SS in the record run, and the saving of the memory clock gates against the 82.6 mW of release 1.1. A real memory saves less from its gate than its abstract view shows (Power).
+- The memory power, 38.9 mW of the 57.8 mW of the workload at SS in the record run, and the saving of the memory clock gates of release 1.2 against the 82.6 mW of release 1.1. A real memory saves less from its gate than its abstract view shows (Power).
 - The static drop, and most of all the drop at the FIFO macros, which is the worst on both rails. The analysis takes each memory's workload power from its Liberty view and adds 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64`` (Osimo-ALIC specification, Power).
