@@ -146,3 +146,43 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,240
      - lp
+   * - release 1.3 base, first placements (reach stop with the channels closed, then 936 open supply pins)
+     - working tree ahead of ae6119f
+     - placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - spares
+   * - release 1.3 base, pool supplies by global connection
+     - ae6119f
+     - sign-off, every group but one planted fault and the record
+     - +24.8
+     - 0
+     - +8.5
+     - 19
+     - 0 (0)
+     - 7,305
+     - spares
+   * - ECO 2, first stages (global route kept to M3, then the released ties left without a net)
+     - working tree ahead of ae6119f
+     - ECO stage, frozen check
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2
+   * - release 1.3, base and ECO 2, record
+     - 44fbb8c
+     - sign-off, PASS
+     - +24.8
+     - 0
+     - +8.5
+     - 19
+     - 0 (0)
+     - 7,305
+     - spares, eco2

@@ -29,6 +29,21 @@ alic_eco1,setup_slack_ns,0.02868
 alic_eco1,synth_cells,43228
 alic_eco1,timed_endpoints,65341
 alic_eco1,wire_length_um,309763
+alic_eco2,bench_latency_cycles,8
+alic_eco2,bench_throughput_msps,819.2
+alic_eco2,cell_area_um2,7304.67
+alic_eco2,core_area_um2,30948.7
+alic_eco2,die_area_um2,32518.6
+alic_eco2,excepted_endpoints,27194
+alic_eco2,exceptions,43
+alic_eco2,hold_slack_ns,0.00845
+alic_eco2,max_delays_ns,1
+alic_eco2,period_ns,1
+alic_eco2,power_mw,57.7909
+alic_eco2,setup_slack_ns,0.024789
+alic_eco2,synth_cells,43300
+alic_eco2,timed_endpoints,65542
+alic_eco2,wire_length_um,313222
 alic_lp,bench_latency_cycles,8
 alic_lp,bench_throughput_msps,819.2
 alic_lp,cell_area_um2,7239.55
@@ -44,3 +59,18 @@ alic_lp,setup_slack_ns,0.026371
 alic_lp,synth_cells,43224
 alic_lp,timed_endpoints,65397
 alic_lp,wire_length_um,312521
+alic_spares,bench_latency_cycles,8
+alic_spares,bench_throughput_msps,819.2
+alic_spares,cell_area_um2,7304.67
+alic_spares,core_area_um2,30948.7
+alic_spares,die_area_um2,32518.6
+alic_spares,excepted_endpoints,27194
+alic_spares,exceptions,43
+alic_spares,hold_slack_ns,0.00845
+alic_spares,max_delays_ns,1
+alic_spares,period_ns,1
+alic_spares,power_mw,57.7909
+alic_spares,setup_slack_ns,0.024789
+alic_spares,synth_cells,43194
+alic_spares,timed_endpoints,65542
+alic_spares,wire_length_um,313221
