@@ -114,6 +114,26 @@ The record run's whole sign-off of ``signoff/alic_eco2.toml`` printed, among its
 
 Every own check of ``make signoff`` passed on the ECO 2 database in the same run, and the view checks, made from it, passed 129 of 129. The whole record run, the base and ECO 2 with their sign-off runs one after the other, took 49 minutes on 15 cores.
 
+Release run
+-----------
+
+``signoff run signoff/alic_eco2.toml --release -j 8`` then judged commit 343e934 (the record commit, which adds the recorded figures, the pictures and the documents to 44fbb8c) on the record run's build, in 31 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 160 s
+   PASS  frozen       18 of 18 items passed, 204 s
+   PASS  slack        63 of 63 items passed, 320 s
+   PASS  power        6 of 6 items passed, 616 s
+   PASS  mutants      2 of 2 items passed, 1201 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       26 of 26 items passed, 641 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS alic_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+The planted faults of a release run include ``spare_input_floating``, a spare gate input taken off its tie net in a copy of the ECO 2 database, which the floorplan and scan check caught.
+
 Equivalence and the bench
 -------------------------
 

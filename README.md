@@ -40,9 +40,7 @@ ECO 2 against the base, from the same run's sign-off of `signoff/alic_eco2.toml`
 | M4 to M9 and V3 to V9 | unchanged | unchanged (the new wiring is on M2 and M3, with V1, V2 and the M1 via landings) |
 | `ID` after reset | 0x0A11_1302 | read so by the patched bench and the four-state simulation |
 
-![spare pool and revision cells](doc/images/alic_spares.png)
-
-The spare pool (red) is 36 clusters on an 8 x 5 grid, each of two NAND2, two NOR2, two INV, one AOI22, one OAI22, one XOR2, one BUFx4, one scan flop and a TIELO and TIEHI, with every standard cell within 22.0 um of a cluster (at most 30 um). The revision cells (yellow) stand near the ring's read logic. `runs/spares_table.rst` lists every spare and revision cell with its place.
+The spare pool is 36 clusters on an 8 x 5 grid, each of two NAND2, two NOR2, two INV, one AOI22, one OAI22, one XOR2, one BUFx4, one scan flop and a TIELO and TIEHI, with every standard cell within 22.0 um of a cluster (at most 30 um). `runs/spares.rst` has its picture, and `runs/spares_table.rst` lists every spare and revision cell with its place.
 
 ### Power by part
 
@@ -71,7 +69,7 @@ Every memory figure is an estimate. The memories' abstract views charge a disabl
 
 ## Status
 
-The record run gave **SIGNOFF PASS** on `signoff/alic_spares.toml` (the base, 29 checks passed) and on `signoff/alic_eco2.toml` (ECO 2, 30 checks passed, the frozen table and ECO goals among them), in all three modes at SS, TT and FF, with the power goal of release 1.2 and the planted faults of a non-release run. Every own check of `make signoff` passed on both databases: the model tests and generated cases, the mutant answers on the release's RTL, the floorplan and scan check with the spare pool and revision cells, the OCC acceptance, TAPS 1 and 3 and four-state reset simulations (version byte 0x01 on the base, 0x13 on ECO 2), the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate simulation and the two mute simulations. The view checks passed 129 of 129 on the ECO 2 database. `.ci/run`, which runs `make ci`, passed from a clean checkout of 4d13478 with an empty `HOME` in 14 minutes. No item is pending.
+The record run gave **SIGNOFF PASS** on `signoff/alic_spares.toml` (the base, 29 checks passed) and on `signoff/alic_eco2.toml` (ECO 2, 30 checks passed, the frozen table and ECO goals among them), in all three modes at SS, TT and FF, with the power goal of release 1.2 and the planted faults of a non-release run. Every own check of `make signoff` passed on both databases: the model tests and generated cases, the mutant answers on the release's RTL, the floorplan and scan check with the spare pool and revision cells, the OCC acceptance, TAPS 1 and 3 and four-state reset simulations (version byte 0x01 on the base, 0x13 on ECO 2), the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate simulation and the two mute simulations. The view checks passed 129 of 129 on the ECO 2 database. The release run on commit 343e934 gave SIGNOFF PASS with the lock, the record comparison and all 26 planted faults (section Release 1.3). `.ci/run`, which runs `make ci`, passed from a clean checkout of 4d13478 with an empty `HOME` in 14 minutes. No item is pending.
 
 Releases 1.0, 1.1 and 1.2 still build as released: their final DEF and GDS from the record run's checkout are bit-identical to those of a build of ffde741, the last commit of release 1.2 (`runs/spares.rst`). Their whole sign-off configurations stay runnable (`make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0`) but were not run whole for this release.
 
@@ -80,6 +78,7 @@ Open points, none of them a failing check:
 - Every figure through the SRAM macros (their timing, their power and the drop at the macros) rests on abstract, typical-only views and is an estimate.
 - The release 1.3 database is made from a DEF, which carries no `dont_touch` marks, so a later change must mark the spare gates and the revision ties again before any repair (Integration notes, Spare and revision cells). The spare flops are not `dont_touch` in any database, because such a flop stops the tree builder.
 - ECO 2 changes M1 at the landing of a via on each new tie pin, so M1 is not among the layers that the frozen check holds.
+- The floorplan and scan check derives the expected number of clusters with the same grid and drop rule as the placement script, so it holds the pool to that rule rather than to a count of its own. ECO 2 takes the wanted version byte from the revision constant of the patched RTL by a text match, and stops when no bit would change.
 - The skew of `clk_dp` is 35.0 ps at SS, against 19.6 ps in release 1.1, because the memory pins arrive after their leaf buffers' outputs. It meets the 80 ps of the specification.
 - The RTL instantiates `ICGx2` memory clock gates, and the clock tree stage sizes them up to `ICGx5`. The project's own equivalence jobs prove the synthesized and the placed netlist, which still carry `ICGx2`, and sign-off proves the final netlist equal to the synthesized one.
 - The memory clock gate simulation runs on the RTL alone, not on the netlists.
@@ -107,7 +106,7 @@ Open points, none of them a failing check:
 
 ## Release 1.3
 
-Release 1.3 is ECO 2 on the base, signed off by `signoff/alic_eco2.toml`, with the figures of the record run of 44fbb8c (section Targets and results). The base is signed off by `signoff/alic_spares.toml` in the same run.
+Release 1.3 is commit 343e934, ECO 2 on the base. `signoff run signoff/alic_eco2.toml --release -j 8` gave SIGNOFF PASS on it, with 31 checks passed, the lock, the frozen table and ECO goals, the record comparison (17 of 17) and all 26 planted faults (31 minutes). It judged the build of the record run of 44fbb8c (50 minutes, SIGNOFF PASS on the base and on ECO 2, and every own check passed). The two commits differ only in the recorded figures, the pictures and the documents.
 
 Every view is rebuilt from a clean checkout by
 
