@@ -577,7 +577,7 @@ The pool is a grid of clusters over the core, 8 columns by 5 rows, each cluster 
 
 A cluster is named ``spare_cC_rR`` after its column C and row R, counted from 0 at the south-west corner. Its cells are named after the cluster and their kind (``spare_c3_r2_nand2_1``, ``spare_c3_r2_flop``), and the net of its ``TIELO`` is ``spare_cC_rR_low``. The gates and the ties are ``dont_touch``.
 
-The core is 215.46 x 143.64 um, so the grid pitches are 26.9 um and 28.7 um, and no point of a grid cell lies further than 19.7 um in a straight line from the grid point at its centre. The rest of the 30 um reach is left for grid points that are moved or dropped around the memories. A grid point is dropped where less than 20% of its grid cell is free for standard cells, and otherwise its cluster goes to the nearest free place. Macros with their 1.08 um halo and hard blockages count as closed. The soft blockages of the channels between the capture memories count as open, because repair buffers may be placed there. The pool has about 36 clusters (count from the base layout) and about 470 cells (count from the base layout), about 1% of the block.
+The core is 215.46 x 143.64 um, so the grid pitches are 26.9 um and 28.7 um, and no point of a grid cell lies further than 19.7 um in a straight line from the grid point at its centre. The rest of the 30 um reach is left for grid points that are moved or dropped around the memories. A grid point is dropped where less than 20% of its grid cell is free for standard cells, and otherwise its cluster goes to the nearest free place. Macros with their 1.08 um halo and hard blockages count as closed. The soft blockages of the channels between the capture memories count as open, because repair buffers may be placed there. In the base layout four grid points are dropped (three in the row of the capture memories and one between the weight memories), so the pool has 36 clusters and 468 cells, 1.0% of the placed standard cells, and the farthest standard cell lies 22.0 um from a cluster.
 
 The placement stage inserts the pool after the first global placement and before the scan chains are stitched. The pool cells are held fixed through the incremental global placement and are then released to legalization, which puts each at the nearest legal place. Before legalization the stage measures the straight-line distance from the centre of every standard cell, tap cells excepted, to the nearest cluster's place, and it stops if any distance exceeds 30 um.
 
