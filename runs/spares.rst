@@ -109,6 +109,8 @@ The record run's whole sign-off of ``signoff/alic_spares.toml`` printed, among i
    PASS  faults       19 of 19 items passed, 70 s
    SIGNOFF PASS alic_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+``signoff run signoff/alic_spares.toml --release -j 8`` on commit 343e934, on the record run's build, then gave ``SIGNOFF PASS alic_spares: 30 passed``, with the record comparison (17 of 17) and all 26 planted faults, ``spare_input_floating`` among them (29 minutes).
+
 The spare flops are clocked and chained, and the ``constrained`` check, which fails on an unclocked register, and the ``crossings`` check passed with them in all three modes. Every own check of ``make signoff`` passed on the base in the same run, the four-state simulation with the version byte 0x01 among them.
 
 Releases 1.0, 1.1 and 1.2
@@ -137,4 +139,4 @@ The placement script serves every release, and the pool is inserted only in the 
 What was not run
 ----------------
 
-The whole sign-off of releases 1.0, 1.1 and 1.2 (``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-1.2``) was not run for this release. Their databases are bit-identical to those that were signed off. The base was not given a release run of its own, because release 1.3 is the ECO 2 database. No other grid, mix or drop rule of the pool was laid out.
+The whole sign-off of releases 1.0, 1.1 and 1.2 (``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-1.2``) was not run for this release. Their databases are bit-identical to those that were signed off. No other grid, mix or drop rule of the pool was laid out.

@@ -69,7 +69,7 @@ Every memory figure is an estimate. The memories' abstract views charge a disabl
 
 ## Status
 
-The record run gave **SIGNOFF PASS** on `signoff/alic_spares.toml` (the base, 29 checks passed) and on `signoff/alic_eco2.toml` (ECO 2, 30 checks passed, the frozen table and ECO goals among them), in all three modes at SS, TT and FF, with the power goal of release 1.2 and the planted faults of a non-release run. Every own check of `make signoff` passed on both databases: the model tests and generated cases, the mutant answers on the release's RTL, the floorplan and scan check with the spare pool and revision cells, the OCC acceptance, TAPS 1 and 3 and four-state reset simulations (version byte 0x01 on the base, 0x13 on ECO 2), the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate simulation and the two mute simulations. The view checks passed 129 of 129 on the ECO 2 database. The release run on commit 343e934 gave SIGNOFF PASS with the lock, the record comparison and all 26 planted faults (section Release 1.3). `.ci/run`, which runs `make ci`, passed from a clean checkout of 4d13478 with an empty `HOME` in 14 minutes. No item is pending.
+The record run gave **SIGNOFF PASS** on `signoff/alic_spares.toml` (the base, 29 checks passed) and on `signoff/alic_eco2.toml` (ECO 2, 30 checks passed, the frozen table and ECO goals among them), in all three modes at SS, TT and FF, with the power goal of release 1.2 and the planted faults of a non-release run. Every own check of `make signoff` passed on both databases: the model tests and generated cases, the mutant answers on the release's RTL, the floorplan and scan check with the spare pool and revision cells, the OCC acceptance, TAPS 1 and 3 and four-state reset simulations (version byte 0x01 on the base, 0x13 on ECO 2), the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate simulation and the two mute simulations. The view checks passed 129 of 129 on the ECO 2 database. The release run on commit 343e934 gave SIGNOFF PASS with the lock, the record comparison and all 26 planted faults (section Release 1.3). `.ci/run`, which runs `make ci`, passed from clean checkouts of 4d13478 and 71453f1 with an empty `HOME`, in 14 minutes each. No item is pending.
 
 Releases 1.0, 1.1 and 1.2 still build as released: their final DEF and GDS from the record run's checkout are bit-identical to those of a build of ffde741, the last commit of release 1.2 (`runs/spares.rst`). Their whole sign-off configurations stay runnable (`make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0`) but were not run whole for this release.
 
@@ -106,7 +106,7 @@ Open points, none of them a failing check:
 
 ## Release 1.3
 
-Release 1.3 is commit 343e934, ECO 2 on the base. `signoff run signoff/alic_eco2.toml --release -j 8` gave SIGNOFF PASS on it, with 31 checks passed, the lock, the frozen table and ECO goals, the record comparison (17 of 17) and all 26 planted faults (31 minutes). It judged the build of the record run of 44fbb8c (50 minutes, SIGNOFF PASS on the base and on ECO 2, and every own check passed). The two commits differ only in the recorded figures, the pictures and the documents.
+Release 1.3 is commit 343e934, ECO 2 on the base. `signoff run signoff/alic_eco2.toml --release -j 8` gave SIGNOFF PASS on it, with 31 checks passed, the lock, the frozen table and ECO goals, the record comparison (17 of 17) and all 26 planted faults (31 minutes). It judged the build of the record run of 44fbb8c (50 minutes, SIGNOFF PASS on the base and on ECO 2, and every own check passed). `signoff run signoff/alic_spares.toml --release -j 8` on the same commit and build also gave SIGNOFF PASS for the base, with 30 checks passed, the record comparison (17 of 17) and all 26 planted faults (29 minutes). The two commits differ only in the recorded figures, the pictures and the documents.
 
 Every view is rebuilt from a clean checkout by
 
