@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1, the memory clock gates of release 1.2 and the spare and revision cells of release 1.3 were reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1, the memory clock gates of release 1.2, the spare and revision cells of release 1.3 and the 1.1 GHz speed grade of release 1.4 were reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -202,3 +202,31 @@ Spare cells and revision (release 1.3)
      - minor
      - Make passes the expected version byte of each release to the simulation.
      - four-state simulation in the sign-off of every release
+
+1.1 GHz speed grade (release 1.4)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - At a time precision of 1 ps the bench's ``clk_dp`` at ``+period_ns=0.909`` has half periods of 455 ps, while ``clk_tx`` keeps its exact mean of 1.1096 ns. Words are written at 901.21 MS/s and read at 900.22 MS/s, so the FIFO gains about a word a microsecond and overflows 24 to 32 us after lock, and the workload run fails on its overflow and restart counters on RTL and netlists. The throughput figure still reads 901.2, because the bench computes it from ``period_ns``.
+     - serious
+     - The design description of release 1.4 gives the bench a precision of 100 fs, and the own simulations use the same.
+     - bench ``workload`` at 0.909 ns, with its counters and the final FIFO level in the release 1.4 record
+   * - F-2
+     - Radix-4 recoding of the 16-bit weight gives the same eight rows as the AND array over the 8-bit basis byte, so it gains nothing on the first filter stage, whose paths start at ``basis_copy``, and adds 192 flops.
+     - minor
+     - The basis byte is recoded in the cycle where the basis word waits ahead of its copy register (five rows), and the final adders become prefix adders.
+     - placed path record before and after each RTL change
+   * - F-3
+     - A grade still missed after three attempts would leave no release, where a missed figure should stay on the pending list and the hand-off go on.
+     - minor
+     - The plan keeps a missed grade on the pending list with its best figure and cause and releases from the best routed database, saying so in the release notes.
+     - none; the release notes and the pending list, if it happens

@@ -304,6 +304,10 @@ Identification
      - 0x0A11_01nn
    * - 1.3
      - 0x0A11_13nn
+   * - 1.4
+     - 0x0A11_14nn
+
+Release 1.4 is the 1.1 GHz speed grade of release 1.3, with the same register map. Firmware tells it by the revision byte alone.
 
 From release 1.3 the revision byte is driven by metal-programmable cells, a tie-high and a tie-low cell per bit with the bit connected to one of them, so a later change of metal alone can set it.
 

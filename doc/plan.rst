@@ -611,3 +611,71 @@ Release 1.3 is signed off with the limits of release 1.2, and the change is held
      - at most the nets of the changed bits
 
 The equivalence check compares the ECO database with the synthesis of the patched RTL. The four-state reset simulation reads ``ID`` after reset and compares the version byte with the one that make passes for each release, 0x01 for releases 1.0 to 1.2 and the base and 0x13 for release 1.3. A constant in the simulation would fail either release 1.3 or the earlier releases.
+
+1.1 GHz speed grade
+-------------------
+
+Release 1.4 is release 1.3 closed 10% faster, for a modem whose reference runs both sample PLLs 10% faster. Function, register map, ports, pins, outline, macros and their places, the spare pool and the revision cells are those of release 1.3, so the faster part fits the same slot of the SoC floorplan. ``ID`` reads 0x0A11_14nn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.3
+   * - ``clk_dp``
+     - 0.909 ns (1.1 GHz)
+     - 1.000 ns
+   * - ``clk_tx``
+     - 1.1097 ns (901.12 MHz)
+     - 1.2207 ns
+   * - ``clk_ring``, ``scan_clk``
+     - 10 ns
+     - 10 ns
+   * - throughput at 82% valid
+     - 901.12 MS/s, 225.28 MS/s per channel
+     - 819.2 MS/s
+   * - latency
+     - 8 ``clk_dp`` cycles
+     - 8 ``clk_dp`` cycles
+   * - bound on crossings and asynchronous inputs
+     - 0.9 ns
+     - 1.0 ns
+   * - power on the workload run at SS
+     - at most 66.0 mW
+     - at most 60.0 mW
+
+The setup and hold uncertainties (30 and 37 ps, 8 ps) and the port budgets (400 ps on ``rx_*``, 650 ps on ``tx_*``, 450 ps on ``out_*``, 4.0 ns on ``ring_*``) keep their values, because PLL jitter and the neighbours' time do not shrink with the period. The block's own share of the cycle therefore falls to 479 ps after the receive ports, 429 ps before the outputs and 423 ps after the transmit ports. The crossing bound stays under one ``clk_dp`` period, so a Gray pointer's bits and a handshake's held data still arrive within one receiving period, and the OCC's wait of eight cycles still covers the spread of ``scan_en``. The macro power estimates of the drop analysis scale with the clock to 2.2, 3.3 and 1.65 mW. The power goal is release 1.2's 60 mW at the same energy per sample. About 63.6 mW is expected before any upsizing: release 1.3's 32.8 mW of cell and memory Liberty power times 1.1, plus 27.5 mW of macro estimates.
+
+Every ``clk_dp`` endpoint of release 1.3 with less than 91 ps of slack at SS, and every ``clk_tx`` endpoint with less than 111 ps, misses the grade. Timed at the new periods, the release 1.3 layout misses on 441 endpoints.
+
+.. list-table:: release 1.3 layout at the grade's periods, ``func`` at SS
+   :header-rows: 1
+
+   * - unit
+     - failing endpoints
+     - worst slack
+   * - filter multipliers, first stage (``basis_copy`` to ``partial_low`` and ``partial_high``)
+     - 179
+     - -66.2 ps
+   * - filter, other stages
+     - 46
+     - -57.9 ps
+   * - engine solver, gradient and their multipliers
+     - 173
+     - -52.8 ps
+   * - basis generators (``clk_tx``)
+     - 36
+     - -76.4 ps
+   * - correlation recursion (``u_eng.u_corr``)
+     - 3
+     - -41.2 ps
+   * - pairing counters (``offset``, ``cnt_uncancelled``)
+     - 4
+     - -44.6 ps
+
+Closure goes in this order, each step judged at placement. First the RTL, within the same cycles of the cycle table: work moves between existing stages, the basis byte is recoded for the multipliers in the cycle where it waits ahead of the operand copies (five partial-product rows in place of eight), final adders become prefix adders, counters and compares are split or precomputed, and the engine's paths are shortened. No stage is added on the receive path and no multicycle path is used. A change on the transmit side keeps every port cycle. The correlation recursion stays one cycle. Then threshold voltages (LVT, then SLVT within the 25% limit) and sizing, then placement and clocks, with the filter halves and the correlation group kept compact under their macros. Useful skew is allowed within the insertion and skew limits and is recorded where it is used. The floorplan stays unless a path report shows that a macro's place limits the grade.
+
+The bench and its vectors, with the ECO 1 and ECO 2 bench patches, are those of release 1.3. Release 1.4 adds a bench patch that changes only the expected ``ID``, and runs every bench run at ``+period_ns=0.909``, which also sets the bench's ``clk_tx`` to 1.2207 times that period. The bench's time precision is 100 fs in release 1.4. At 1 ps the simulator rounds the 454.5 ps half period of ``clk_dp`` to 455 ps while ``clk_tx`` keeps its exact mean, and the FIFO gains a word every microsecond and overflows in the workload run. The project's own simulations use the same precision and run at the new periods where they have clocks of their own. The four-state reset simulation expects version byte 0x14.
+
+Release 1.4 is a new layout from RTL, with the spare pool and the revision cells, against constraints of its own at the grade's periods. Its RTL is release 1.3's with the grade's patches. Releases 1.0 to 1.3 keep their constraints, build bit for bit and stay signed off by their own configurations. If the grade is missed after three different, well-founded attempts, the miss stays on the pending list with its best figure and cause, the release goes on from the best routed database, and the release notes say that it is not signed off at 1.1 GHz.
