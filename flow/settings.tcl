@@ -158,7 +158,7 @@ proc find_instance {pattern} {
 # checkpoints
 # The flow repairs against its own constraints, which hold every mode's paths at once. After the tree the port
 # delays count from the mean clock arrival, so the constraints are read once the tree's delays can be estimated.
-set flow_sdc constraints/alic_flow.sdc
+set flow_sdc [expr {[info exists ::env(ALIC_SDC)] ? $::env(ALIC_SDC) : "constraints/alic_flow.sdc"}]
 
 proc load_checkpoint {{clocks ideal}} {
   read_libraries

@@ -1,15 +1,15 @@
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/alic_func.sdc"]
+sdc = ["$sdc_dir/alic_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/alic_shift.sdc"]
+sdc = ["$sdc_dir/alic_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/alic_capture.sdc"]
+sdc = ["$sdc_dir/alic_capture.sdc"]
 
 # memories, with the project's own models
 [[macro]]

@@ -3,6 +3,8 @@ design = "design.json"
 
 # release 1.0, and the build folder for runs on a trial layout
 [vars]
+# the constraints of the 1.0 GHz grade
+sdc_dir = "constraints"
 build = "build"
 release = "1.0"
 final = "$build/layout/7_eco"

@@ -3,6 +3,8 @@ design = "$build/eco1/src/design.json"
 
 # release 1.1: ECO 1 on the release 1.0 database, with the patched RTL and testbench
 [vars]
+# the constraints of the 1.0 GHz grade
+sdc_dir = "constraints"
 build = "build"
 release = "1.1"
 final = "$build/eco1/layout/8_eco1"

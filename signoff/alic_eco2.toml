@@ -3,6 +3,8 @@ design = "$build/eco2/src/design.json"
 
 # release 1.3: ECO 2 on the routed base, with the patched RTL and testbench
 [vars]
+# the constraints of the 1.0 GHz grade
+sdc_dir = "constraints"
 build = "build"
 release = "1.3"
 final = "$build/eco2/layout/8_eco2"

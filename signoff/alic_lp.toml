@@ -3,6 +3,8 @@ design = "$build/lp/src/design.json"
 
 # release 1.2: release 1.1's RTL with a clock gate at each memory clock pin, laid out anew by the release flow
 [vars]
+# the constraints of the 1.0 GHz grade
+sdc_dir = "constraints"
 build = "build"
 release = "1.2"
 final = "$build/lp/layout/7_eco"

@@ -3,6 +3,8 @@ design = "$build/spares/src/design.json"
 
 # release 1.3 base: release 1.2's RTL with the revision cells, laid out anew with the spare pool
 [vars]
+# the constraints of the 1.0 GHz grade
+sdc_dir = "constraints"
 build = "build"
 release = "1.3-base"
 final = "$build/spares/layout/7_eco"
