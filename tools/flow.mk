@@ -12,46 +12,54 @@ VIEWS ?= $(BUILD)/views
 # Release 1.0 is the database of the ECO stage, and release 1.1 is ECO 1 laid into it. Release 1.2 is a new
 # layout of release 1.1's RTL with the memory clock gates, by the same flow in a folder of its own. The base of
 # release 1.3 (1.3-base) is release 1.2's RTL with the revision cells, laid out with the spare pool, and release
-# 1.3 is ECO 2 on it. RELEASE chooses the database that is signed off and handed over, with its sign-off
+# 1.3 is ECO 2 on it. Release 1.4, the 1.1 GHz speed grade, is release 1.3's RTL with the grade's patches, laid
+# out anew with the spare pool against the grade's constraints. RELEASE chooses the database that is signed off and handed over, with its sign-off
 # configuration and its sources.
-RELEASE ?= 1.3
-ifeq ($(filter 1.0 1.1 1.2 1.3-base 1.3,$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3-base or 1.3)
+RELEASE ?= 1.4
+ifeq ($(filter 1.0 1.1 1.2 1.3-base 1.3 1.4,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3-base, 1.3 or 1.4)
 endif
 LP := $(BUILD)/lp
 LP_LAYOUT := $(LP)/layout
 SPARES_LAYOUT := $(BUILD)/spares/layout
 ECO2 := $(BUILD)/eco2
+FAST := $(BUILD)/fast
+FAST_LAYOUT := $(FAST)/layout
 RELEASED := $(LAYOUT)/7_eco
 FINAL_1.0 := $(RELEASED)
 FINAL_1.1 := $(BUILD)/eco1/layout/8_eco1
 FINAL_1.2 := $(LP_LAYOUT)/7_eco
 FINAL_1.3-base := $(SPARES_LAYOUT)/7_eco
 FINAL_1.3 := $(ECO2)/layout/8_eco2
+FINAL_1.4 := $(FAST_LAYOUT)/7_eco
 FINAL = $(FINAL_$(RELEASE))
 SOURCES_1.0 := design.json
 SOURCES_1.1 := $(BUILD)/eco1/src/design.json
 SOURCES_1.2 := $(LP)/src/design.json
 SOURCES_1.3-base := $(BUILD)/spares/src/design.json
 SOURCES_1.3 := $(ECO2)/src/design.json
+SOURCES_1.4 := $(FAST)/src/design.json
 RELEASE_SOURCES = $(SOURCES_$(RELEASE))
 RTL_DIR_1.0 := rtl
 RTL_DIR_1.1 := $(BUILD)/eco1/src/rtl
 RTL_DIR_1.2 := $(LP)/src/rtl
 RTL_DIR_1.3-base := $(BUILD)/spares/src/rtl
 RTL_DIR_1.3 := $(ECO2)/src/rtl
+RTL_DIR_1.4 := $(FAST)/src/rtl
 RTL_DIR = $(RTL_DIR_$(RELEASE))
 RELEASE_LIST_1.0 := rtl/alic.f
 RELEASE_LIST_1.1 := $(BUILD)/eco1/src/alic.f
 RELEASE_LIST_1.2 := $(LP)/src/alic.f
 RELEASE_LIST_1.3-base := $(BUILD)/spares/src/alic.f
 RELEASE_LIST_1.3 := $(ECO2)/src/alic.f
+RELEASE_LIST_1.4 := $(FAST)/src/alic.f
 RELEASE_LIST = $(RELEASE_LIST_$(RELEASE))
 NETLIST_1.0 := $(SYNTH)/alic.v
 NETLIST_1.1 := $(BUILD)/eco1/synth/alic.v
 NETLIST_1.2 := $(LP)/synth/alic.v
 NETLIST_1.3-base := $(BUILD)/spares/synth/alic.v
 NETLIST_1.3 := $(ECO2)/synth/alic.v
+NETLIST_1.4 := $(FAST)/synth/alic.v
 RELEASE_NETLIST = $(NETLIST_$(RELEASE))
 # the layout flow that made each release's database, with the netlist and file list it started from
 FLOW_LAYOUT_1.0 := $(LAYOUT)
@@ -59,18 +67,21 @@ FLOW_LAYOUT_1.1 := $(LAYOUT)
 FLOW_LAYOUT_1.2 := $(LP_LAYOUT)
 FLOW_LAYOUT_1.3-base := $(SPARES_LAYOUT)
 FLOW_LAYOUT_1.3 := $(SPARES_LAYOUT)
+FLOW_LAYOUT_1.4 := $(FAST_LAYOUT)
 FLOW_LAYOUT = $(FLOW_LAYOUT_$(RELEASE))
 FLOW_SYNTH_1.0 := $(SYNTH)
 FLOW_SYNTH_1.1 := $(SYNTH)
 FLOW_SYNTH_1.2 := $(LP)/synth
 FLOW_SYNTH_1.3-base := $(BUILD)/spares/synth
 FLOW_SYNTH_1.3 := $(BUILD)/spares/synth
+FLOW_SYNTH_1.4 := $(FAST)/synth
 FLOW_SYNTH = $(FLOW_SYNTH_$(RELEASE))
 FLOW_LIST_1.0 := rtl/alic.f
 FLOW_LIST_1.1 := rtl/alic.f
 FLOW_LIST_1.2 := $(RELEASE_LIST_1.2)
 FLOW_LIST_1.3-base := $(RELEASE_LIST_1.3-base)
 FLOW_LIST_1.3 := $(RELEASE_LIST_1.3-base)
+FLOW_LIST_1.4 := $(RELEASE_LIST_1.4)
 FLOW_LIST = $(FLOW_LIST_$(RELEASE))
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG_1.0 := signoff/alic.toml
@@ -78,7 +89,11 @@ SIGNOFF_CONFIG_1.1 := signoff/alic_eco1.toml
 SIGNOFF_CONFIG_1.2 := signoff/alic_lp.toml
 SIGNOFF_CONFIG_1.3-base := signoff/alic_spares.toml
 SIGNOFF_CONFIG_1.3 := signoff/alic_eco2.toml
+SIGNOFF_CONFIG_1.4 := signoff/alic_fast.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
+# the constraints of each mode, by grade
+SDC_DIR_1.4 := constraints/fast
+SDC_DIR = $(or $(SDC_DIR_$(RELEASE)),constraints)
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 GATESYN := gatesyn
@@ -107,12 +122,12 @@ endef
 FORCE:
 
 # synthesis
-# $(call synthesis,FOLDER,FILE_LIST,STAMP,MORE_PREREQUISITES)
+# $(call synthesis,FOLDER,FILE_LIST,STAMP,MORE_PREREQUISITES,VARIANT_ENV)
 define synthesis
 $(1)/alic.v: $(STAMPS)/$(3).sum $(4)
 	@mkdir -p $(1)
 	rm -rf $(1)/stages
-	ALIC_FILELIST=$(2) ALIC_SYNTH_DIR=$(1) ALIC_THREADS=$$(THREADS) \
+	$(5) ALIC_FILELIST=$(2) ALIC_SYNTH_DIR=$(1) ALIC_THREADS=$$(THREADS) \
 	  $$(GATESYN) --run-record $(1)/record.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
@@ -137,16 +152,16 @@ $(1)/$(4).odb: $(STAMPS)/$(3)$(4).sum
 	  $(LAYPNR) -log $(1)/$(4).log $(5) > /dev/null || { tail -20 $(1)/$(4).log; exit 1; }
 endef
 
-# $(call flow,FOLDER,NETLIST,STAMP_PREFIX,VARIANT_ENV,VARIANT_PLACE_FILES): every stage of the release flow, from
-# a netlist to the ECO stage
+# $(call flow,FOLDER,NETLIST,STAMP_PREFIX,VARIANT_ENV,VARIANT_PLACE_FILES,VARIANT_FILES): every stage of the
+# release flow, from a netlist to the ECO stage
 define flow
-$(call stage,$(1),$(2),$(3),1_floorplan,flow/floorplan.tcl,$(2),flow/scan_swap.tcl scripts/outline.py $(STAGE_CHECKS),$(4))
-$(call stage,$(1),$(2),$(3),2_pdn,flow/pdn.tcl,$(1)/1_floorplan.odb,$(STAGE_CHECKS),$(4))
-$(call stage,$(1),$(2),$(3),3_place,flow/place.tcl,$(1)/2_pdn.odb,flow/scan_stitch.tcl $(STAGE_CHECKS) $(5),$(4))
-$(call stage,$(1),$(2),$(3),4_cts,flow/cts.tcl,$(1)/3_place.odb,,$(4))
-$(call stage,$(1),$(2),$(3),5_route,flow/route.tcl,$(1)/4_cts.odb,,$(4))
-$(call stage,$(1),$(2),$(3),6_final,flow/finish.tcl,$(1)/5_route.odb,,$(4))
-$(call stage,$(1),$(2),$(3),7_eco,flow/eco.tcl,$(1)/6_final.odb,,$(4))
+$(call stage,$(1),$(2),$(3),1_floorplan,flow/floorplan.tcl,$(2),flow/scan_swap.tcl scripts/outline.py $(STAGE_CHECKS) $(6),$(4))
+$(call stage,$(1),$(2),$(3),2_pdn,flow/pdn.tcl,$(1)/1_floorplan.odb,$(STAGE_CHECKS) $(6),$(4))
+$(call stage,$(1),$(2),$(3),3_place,flow/place.tcl,$(1)/2_pdn.odb,flow/scan_stitch.tcl $(STAGE_CHECKS) $(5) $(6),$(4))
+$(call stage,$(1),$(2),$(3),4_cts,flow/cts.tcl,$(1)/3_place.odb,$(6),$(4))
+$(call stage,$(1),$(2),$(3),5_route,flow/route.tcl,$(1)/4_cts.odb,$(6),$(4))
+$(call stage,$(1),$(2),$(3),6_final,flow/finish.tcl,$(1)/5_route.odb,$(6),$(4))
+$(call stage,$(1),$(2),$(3),7_eco,flow/eco.tcl,$(1)/6_final.odb,$(6),$(4))
 
 $(1)/%.def: $(1)/%.odb
 	@test -f $$@
@@ -193,11 +208,14 @@ $(eval $(call equivalence,lp-synth,$(NETLIST_1.2),$(LP)/synth,$(RELEASE_LIST_1.2
 $(eval $(call equivalence,lp-place,$(LP_LAYOUT)/3_place.v,$(LP)/synth,$(RELEASE_LIST_1.2)))
 $(eval $(call equivalence,spares-synth,$(NETLIST_1.3-base),$(BUILD)/spares/synth,$(RELEASE_LIST_1.3-base)))
 $(eval $(call equivalence,spares-place,$(SPARES_LAYOUT)/3_place.v,$(BUILD)/spares/synth,$(RELEASE_LIST_1.3-base)))
+$(eval $(call equivalence,fast-synth,$(NETLIST_1.4),$(FAST)/synth,$(RELEASE_LIST_1.4)))
+$(eval $(call equivalence,fast-place,$(FAST_LAYOUT)/3_place.v,$(FAST)/synth,$(RELEASE_LIST_1.4)))
 EQ_JOB_1.0 :=
 EQ_JOB_1.1 :=
 EQ_JOB_1.2 := lp-
 EQ_JOB_1.3-base := spares-
 EQ_JOB_1.3 := spares-
+EQ_JOB_1.4 := fast-
 EQ_JOB = $(EQ_JOB_$(RELEASE))
 
 # sign-off runs
@@ -208,6 +226,7 @@ EARLY_CONFIG_1.1 := $(SIGNOFF_CONFIG_1.0)
 EARLY_CONFIG_1.2 := $(SIGNOFF_CONFIG_1.2)
 EARLY_CONFIG_1.3-base := $(SIGNOFF_CONFIG_1.3-base)
 EARLY_CONFIG_1.3 := $(SIGNOFF_CONFIG_1.3-base)
+EARLY_CONFIG_1.4 := $(SIGNOFF_CONFIG_1.4)
 EARLY = signoff run $(EARLY_CONFIG_$(RELEASE)) -j $(THREADS) --early
 EARLY_NAME = $(basename $(notdir $(EARLY_CONFIG_$(RELEASE))))
 # --release and --record for a release run
@@ -231,7 +250,7 @@ CLOCK_CHECKS := $(foreach mode,func capture,$(foreach corner,ss ff,clock-$(mode)
 .PHONY: $(CLOCK_CHECKS)
 $(CLOCK_CHECKS): clock-%: $(FINAL).odb
 	@mkdir -p $(FLOW_LAYOUT)/reports
-	ALIC_MODE=$(word 1,$(subst -, ,$*)) ALIC_CORNER=$(word 2,$(subst -, ,$*)) ALIC_SDC=constraints/alic_$(word 1,$(subst -, ,$*)).sdc \
+	ALIC_MODE=$(word 1,$(subst -, ,$*)) ALIC_CORNER=$(word 2,$(subst -, ,$*)) ALIC_SDC=$(SDC_DIR)/alic_$(word 1,$(subst -, ,$*)).sdc \
 	  ALIC_IN=$(FINAL).odb ALIC_SPEF=$(FINAL).spef ALIC_REPORTS=$(FLOW_LAYOUT)/reports \
 	  $(LAYPNR) -log $(FLOW_LAYOUT)/reports/clock_tree_$*.log scripts/clock_tree_report.tcl > /dev/null; \
 	status=$$?; sed -n '/^clk_[a-z]* /,/left out/p' $(FLOW_LAYOUT)/reports/clock_tree_$*.log; exit $$status

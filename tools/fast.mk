@@ -1,0 +1,47 @@
+# Release 1.4, the 1.1 GHz speed grade: release 1.3's RTL and bench with the grade's patches, in a copy, its
+# synthesis and the release flow with the spare pool, both against the grade's constraints, in a folder of its
+# own. Each step reruns when the checksum of its inputs changes.
+FAST_SRC := $(FAST)/src
+FAST_SDC := $(wildcard constraints/fast/*.sdc)
+FAST_RTL_PATCHES ?= $(sort $(wildcard fast/rtl_*.patch))
+FAST_PATCHES := $(ECO2_PATCHES) $(FAST_RTL_PATCHES) fast/bench.patch fast/design.patch
+FAST_ENV := ALIC_SDC=constraints/fast/alic_func.sdc
+FAST_FLOW_ENV := ALIC_SPARES=1 ALIC_SDC=constraints/fast/alic_flow.sdc
+
+.PHONY: fast fast-src fast-synth fast-place fast-constraints
+fast: $(FINAL_1.4).odb $(FINAL_1.4).gds
+fast-src: $(FAST_SRC)/design.json
+fast-synth: $(NETLIST_1.4)
+fast-place: $(FAST_LAYOUT)/3_place.odb
+
+# the grade's constraints are generated from the others and committed
+fast-constraints:
+	python3 scripts/fast_constraints.py
+	git diff --exit-code --stat -- constraints/fast
+
+$(eval $(call content,fast_src,$(FAST_PATCHES) $(ECO1_SOURCES)))
+$(eval $(call patched_sources,$(FAST_SRC),$(FAST_PATCHES),fast_src))
+
+$(eval $(call content,fast_synth,$(STAMPS)/fast_src.sum tools/synth.tcl $(CONSTRAINTS) $(FAST_SDC)))
+$(eval $(call synthesis,$(FAST)/synth,$(FAST_SRC)/alic.f,fast_synth,$(FAST_SRC)/design.json,$(FAST_ENV)))
+
+$(eval $(call flow,$(FAST_LAYOUT),$(NETLIST_1.4),fast_,$(FAST_FLOW_ENV),flow/spares.tcl,$(FAST_SDC)))
+
+# failing setup endpoints by unit and stage at SS in func, at any stage of the grade's flow: ideal clocks at
+# placement, propagated after the tree, extracted wires on the final database
+ENDPOINT_STAGE ?= 3_place
+# count endpoints under this slack, in ps
+ENDPOINT_MARGIN ?= 0
+ENDPOINT_MODE_3_place :=
+ENDPOINT_MODE_7_eco := ALIC_SPEF=$(FAST_LAYOUT)/7_eco.spef
+ENDPOINT_MODE = $(if $(filter 1_% 2_% 3_%,$(ENDPOINT_STAGE)),,$(or $(ENDPOINT_MODE_$(ENDPOINT_STAGE)),ALIC_PROPAGATED=1))
+
+.PHONY: fast-endpoints
+fast-endpoints: $(FAST_LAYOUT)/$(ENDPOINT_STAGE).odb
+	@mkdir -p $(FAST_LAYOUT)/reports
+	$(ENDPOINT_MODE) ALIC_MARGIN=$(ENDPOINT_MARGIN) ALIC_IN=$< ALIC_SDC=constraints/fast/alic_func.sdc \
+	  ALIC_OUT=$(FAST_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).txt \
+	  $(LAYPNR) -log $(FAST_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).log scripts/endpoint_slacks.tcl > /dev/null \
+	  || { tail -20 $(FAST_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).log; exit 1; }
+	python3 scripts/endpoint_classes.py $(FAST_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).txt --unit ps \
+	  --margin $(ENDPOINT_MARGIN)
