@@ -5,14 +5,16 @@ include tools/eco.mk
 include tools/lp.mk
 include tools/spares.mk
 include tools/eco2.mk
+include tools/fast.mk
 include tools/views.mk
 
-# releases 1.0, 1.2 and the 1.3 base shift their placed netlist, releases 1.1 and 1.3 their ECO netlist
+# releases 1.0, 1.2, the 1.3 base and 1.4 shift their placed netlist, releases 1.1 and 1.3 their ECO netlist
 SCAN_NETLIST_1.0 := $(LAYOUT)/3_place.v
 SCAN_NETLIST_1.1 := $(FINAL_1.1).v
 SCAN_NETLIST_1.2 := $(LP_LAYOUT)/3_place.v
 SCAN_NETLIST_1.3-base := $(SPARES_LAYOUT)/3_place.v
 SCAN_NETLIST_1.3 := $(FINAL_1.3).v
+SCAN_NETLIST_1.4 := $(FAST_LAYOUT)/3_place.v
 SCAN_NETLIST := $(SCAN_NETLIST_$(RELEASE))
 SCAN_DIR := $(BUILD)/scan
 include tools/occ.mk
@@ -132,6 +134,7 @@ OWN_CHECKS_1.1 := $(OWN_CHECKS_1.0) mute
 OWN_CHECKS_1.2 := $(OWN_CHECKS_1.1) gates
 OWN_CHECKS_1.3-base := $(OWN_CHECKS_1.2)
 OWN_CHECKS_1.3 := $(OWN_CHECKS_1.2)
+OWN_CHECKS_1.4 := $(OWN_CHECKS_1.2)
 OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
 
 # Release 1.3 signs off its base and then ECO 2 on it, one whole run at a time. The hand-off views are made from
@@ -169,7 +172,7 @@ signoff-part: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEED
 	echo "signoff $(RELEASE): every check passed"
 
 # the configurations of the earlier releases on their own databases
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff-1.0:
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff
 
@@ -178,5 +181,8 @@ signoff-1.1:
 
 signoff-1.2:
 	$(MAKE) --no-print-directory RELEASE=1.2 signoff
+
+signoff-1.3:
+	$(MAKE) --no-print-directory RELEASE=1.3 signoff
 
 ci: test signoff-bench gates mute place eqcheck-place signoff-early-place floorplan-check-place
