@@ -20,7 +20,7 @@ $(eval $(call synthesis,$(ECO2)/synth,$(ECO2_SRC)/alic.f,eco2_synth,$(ECO2_SRC)/
 # the changed revision bits routed in a scratch session, with the revision value of the patched RTL
 $(eval $(call content,eco2_route,$(ECO2_BASE).def $(STAMPS)/eco2_src.sum flow/eco2.tcl $(FLOW_SETTINGS)))
 
-$(ECO2_SCRATCH).def: $(STAMPS)/eco2_route.sum
+$(ECO2_SCRATCH).def: $(STAMPS)/eco2_route.sum $(ECO2_SRC)/design.json
 	@mkdir -p $(ECO2)/layout/reports
 	revision=$$(sed -n "s/.*REVISION = 8'h\([0-9A-Fa-f]*\);.*/0x\1/p" $(ECO2_SRC)/rtl/alic_register_file.sv); \
 	  test -n "$$revision" || { echo "eco2: no revision value in the patched RTL"; exit 1; }; \
