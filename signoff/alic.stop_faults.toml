@@ -1,16 +1,16 @@
-# a hold exception on a port that the design does not have
+# a hold exception on a port that the design does not have, in the constraints of both grades
 [[fault]]
 name = "stop_unmatched_port"
 patch = "tests/faults/stop_unmatched_port.patch"
-build = "make RELEASE=$release synth THREADS=2"
+build = "python3 scripts/fast_constraints.py > /dev/null && make RELEASE=$release synth THREADS=2"
 command = "make RELEASE=$release place THREADS=2"
 says = "stop: 1 constraint query that matches nothing"
 
-# the scan outputs without output delays
+# the scan outputs without output delays, in the constraints of both grades
 [[fault]]
 name = "stop_scan_out_delay"
 patch = "tests/faults/stop_scan_out_delay.patch"
-build = "make RELEASE=$release synth THREADS=2"
+build = "python3 scripts/fast_constraints.py > /dev/null && make RELEASE=$release synth THREADS=2"
 command = "make RELEASE=$release place THREADS=2"
 says = "stop: 8 unconstrained endpoints"
 
