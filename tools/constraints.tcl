@@ -7,7 +7,7 @@ read_db $::env(ALIC_IN)
 read_spef $::env(ALIC_SPEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/alic_$::env(ALIC_MODE).sdc
+read_sdc $::env(ALIC_SDC)
 set_propagated_clock [all_clocks]
 set sdc $::env(ALIC_OUT)
 write_sdc -map_hpins -digits 6 $sdc

@@ -4,6 +4,11 @@
 VIEW_DB ?= $(FINAL)
 VIEW_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 VIEWS ?= $(BUILD)/views
+# the limits of the release's speed grade, which set every period, uncertainty, budget and bound that is checked
+VIEW_LIMITS_1.4 := signoff/alic_fast.limits.toml
+VIEW_LIMITS = $(or $(VIEW_LIMITS_$(RELEASE)),signoff/alic.limits.toml)
+# the grade's mode files source the shared environment, so both folders are copied
+VIEW_CONSTRAINTS = $(sort $(CONSTRAINTS) $(wildcard $(SDC_DIR)/*.sdc))
 MODES := func shift capture
 CORNERS := SS TT FF
 MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
@@ -41,15 +46,15 @@ $(VIEWS)/alic.spef: $(VIEW_DB).def scripts/extract_parasitics.tcl
 # driving cells, because the model would count the driver into every arc.
 UNDRIVEN := $(VIEWS)/undriven
 
-$(UNDRIVEN)/constraints/alic_func.sdc: $(CONSTRAINTS)
-	@mkdir -p $(UNDRIVEN)/constraints
-	for file in $(CONSTRAINTS); do \
+$(UNDRIVEN)/$(SDC_DIR)/alic_func.sdc: $(VIEW_CONSTRAINTS)
+	@mkdir -p $(UNDRIVEN)/constraints $(UNDRIVEN)/$(SDC_DIR)
+	for file in $(VIEW_CONSTRAINTS); do \
 	  sed -e '/^[[:space:]]*set_driving_cell/d' -e 's#constraints/#$(UNDRIVEN)/constraints/#g' $$file > $(UNDRIVEN)/$$file; \
 	done
 
 define timing_model
-$(VIEWS)/alic_$(1)_$(2).lib: $(VIEW_DB).odb $(VIEWS)/alic.spef tools/views.tcl $(UNDRIVEN)/constraints/alic_func.sdc
-	$(VIEW_ENV) ALIC_MODE=$(1) ALIC_CORNER=$(2) ALIC_SDC=$(UNDRIVEN)/constraints/alic_$(1).sdc ALIC_OUT=$$@ \
+$(VIEWS)/alic_$(1)_$(2).lib: $(VIEW_DB).odb $(VIEWS)/alic.spef tools/views.tcl $(UNDRIVEN)/$(SDC_DIR)/alic_func.sdc
+	$(VIEW_ENV) ALIC_MODE=$(1) ALIC_CORNER=$(2) ALIC_SDC=$(UNDRIVEN)/$(SDC_DIR)/alic_$(1).sdc ALIC_OUT=$$@ \
 	  $(LAYPNR) -log $$@.log tools/views.tcl > /dev/null || { tail -20 $$@.log; exit 1; }
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
@@ -74,9 +79,9 @@ $(LIBRARY_COPIES)/%.lib: $(LIB_DIR)/%.lib
 # from the register that sign-off takes at that corner, nearest the mean arrival. One register for every
 # corner came up to 1.1 ps off sign-off's at FF, since no register follows another's arrival from corner to
 # corner, so each corner has a file of its own.
-$(VIEWS)/work/alic_%.sdc: $(VIEW_DB).odb $(VIEWS)/alic.spef tools/constraints.tcl $(CONSTRAINTS)
+$(VIEWS)/work/alic_%.sdc: $(VIEW_DB).odb $(VIEWS)/alic.spef tools/constraints.tcl $(VIEW_CONSTRAINTS)
 	@mkdir -p $(VIEWS)/work
-	$(VIEW_ENV) ALIC_MODE=$* ALIC_OUT=$@ $(LAYPNR) -log $@.log tools/constraints.tcl > /dev/null \
+	$(VIEW_ENV) ALIC_SDC=$(SDC_DIR)/alic_$*.sdc ALIC_OUT=$@ $(LAYPNR) -log $@.log tools/constraints.tcl > /dev/null \
 	  || { tail -20 $@.log; exit 1; }
 
 define arrivals
@@ -119,8 +124,8 @@ $(VIEW_CHECKS)/wrapper.v: $(VIEWS)/alic.v scripts/check_views.py
 
 define model_report
 $(VIEW_CHECKS)/budgets_$(1)_$(2).sdc: $(VIEWS)/alic.v $(VIEWS)/alic_$(1)_$(2).sdc $(VIEW_CHECKS)/flat_$(1)_$(2).txt \
-    scripts/check_views.py signoff/alic.limits.toml
-	python3 scripts/check_views.py budgets --mode $(1) --netlist $(VIEWS)/alic.v --sdc-view $(VIEWS)/alic_$(1)_$(2).sdc \
+    scripts/check_views.py $(VIEW_LIMITS)
+	python3 scripts/check_views.py budgets --limits $(VIEW_LIMITS) --mode $(1) --netlist $(VIEWS)/alic.v --sdc-view $(VIEWS)/alic_$(1)_$(2).sdc \
 	  --flat $(VIEW_CHECKS)/flat_$(1)_$(2).txt --out $$@
 
 $(VIEW_CHECKS)/model_$(1)_$(2).txt: $(VIEWS)/alic_$(1)_$(2).lib $(VIEW_CHECKS)/wrapper.v $(VIEW_CHECKS)/budgets_$(1)_$(2).sdc \
@@ -131,7 +136,7 @@ $(VIEW_CHECKS)/model_$(1)_$(2).txt: $(VIEWS)/alic_$(1)_$(2).lib $(VIEW_CHECKS)/w
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call model_report,$(mode),$(corner)))))
 
-CHECK_VIEWS = python3 scripts/check_views.py check --limits signoff/alic.limits.toml --signoff $(VIEW_SIGNOFF) \
+CHECK_VIEWS = python3 scripts/check_views.py check --limits $(VIEW_LIMITS) --signoff $(VIEW_SIGNOFF) \
   --signoff-report $(VIEW_SIGNOFF)/report.json --def $(VIEW_DB).def --lef $(VIEWS)/alic.lef --netlist $(VIEWS)/alic.v \
   --spef $(VIEWS)/alic.spef --macro-dir $(PLATFORM) --memories $(MEMORIES) --memory-count 12 \
   --liberty $(foreach model,$(MODELS),$(model)=$(VIEWS)/alic_$(model).lib) \
