@@ -29,7 +29,7 @@ Signals inside the block route on M1 to M7, and M8 and M9 carry the block's powe
 Hand-off views
 --------------
 
-Every view is built from the database of the release, which is the database that sign-off judged. For release 1.3 that is ECO 2's database, ``build/eco2/layout/8_eco2``. ``RELEASE=1.2`` makes the views of release 1.2 from ``build/lp/layout/7_eco``, ``RELEASE=1.1`` those of release 1.1 from ECO 1's database (``build/eco1/layout/8_eco1``), and ``RELEASE=1.0`` those of release 1.0 from ``build/layout/7_eco``. The make targets write into ``build/views/``.
+Every view is built from the database of the release, which is the database that sign-off judged. For release 1.3 that is ECO 2's database, ``build/eco2/layout/8_eco2``, made with ``RELEASE=1.3``. Make's default release is 1.4, whose views are described in Release 1.4: the 1.1 GHz grade. ``RELEASE=1.2`` makes the views of release 1.2 from ``build/lp/layout/7_eco``, ``RELEASE=1.1`` those of release 1.1 from ECO 1's database (``build/eco1/layout/8_eco1``), and ``RELEASE=1.0`` those of release 1.0 from ``build/layout/7_eco``. The make targets write into ``build/views/``.
 
 .. list-table:: hand-off views
    :header-rows: 1
@@ -85,7 +85,7 @@ There is one Liberty view for each mode and corner. The SoC times the block with
 
 ``scan_en`` has a setup arc alone, because the tester moves it only while ``scan_clk`` is low and the constraints check no hold on it. A port that a mode only bounds by 1.0 ns, such as ``rx_*`` in ``shift``, still has a setup arc in that view but no hold arc, and needs no timing at the SoC in that mode (Port timing).
 
-``make views-check`` holds the views to the layout and to the sign-off run. The LEF is compared with the DEF, and the netlist and SPEF with each other and with sign-off's extraction. Each SDC is read back by OpenSTA with the netlist and SPEF at its own corner, and its worst setup and hold slack must lie within 1 ps of the sign-off run's at SS and FF. The three files of a mode must differ only in their reference pins. Each Liberty view is timed under a top that holds the block as one cell, with its mode's port budgets counted from the reference arrivals read back at the same corner. The slack of every budgeted port must then lie between 25 ps below and 5 ps above sign-off's at SS and FF, and the flat read-back's at TT. The view is more pessimistic at outputs because it has no clock path in common with the port's reference register. The read-back and sign-off time ``scan_en`` against its 1.0 ns bound, so its slack in the ``shift`` views is compared with nothing and must not be negative. ``make views-check-typical`` runs the Liberty items at TT alone, which need no sign-off run. The views of another database are made with ``VIEW_DB`` (the database without suffix) and checked against its own sign-off run with ``VIEW_SIGNOFF``.
+``make views-check`` holds the views to the layout and to the sign-off run. The LEF is compared with the DEF, and the netlist and SPEF with each other and with sign-off's extraction. Each SDC is read back by OpenSTA with the netlist and SPEF at its own corner, and its worst setup and hold slack must lie within 1 ps of the sign-off run's at SS and FF. The three files of a mode must differ only in their reference pins, and their clock periods and uncertainties, the delays of every budgeted port and every ``set_max_delay`` bound must be those of the release's locked limits (``signoff/alic.limits.toml`` for releases 1.0 to 1.3). Each Liberty view is timed under a top that holds the block as one cell, with its mode's port budgets counted from the reference arrivals read back at the same corner. The slack of every budgeted port must then lie between 25 ps below and 5 ps above sign-off's at SS and FF, and the flat read-back's at TT. The view is more pessimistic at outputs because it has no clock path in common with the port's reference register. The read-back and sign-off time ``scan_en`` against its 1.0 ns bound, so its slack in the ``shift`` views is compared with nothing and must not be negative. ``make views-check-typical`` runs the Liberty items at TT alone, which need no sign-off run. The views of another database are made with ``VIEW_DB`` (the database without suffix) and checked against its own sign-off run with ``VIEW_SIGNOFF``.
 
 .. list-table:: Liberty items of ``make views-check`` on the release database
    :header-rows: 1
@@ -111,7 +111,7 @@ There is one Liberty view for each mode and corner. The SoC times the block with
      - -16.7 to 1.3 ps
      - -12.3 to 1.0 ps
 
-In the record run ``make views-check`` passed 129 of 129 items against the whole sign-off run, and the figures in this table come from it.
+In the record run ``make views-check`` passed 129 of 129 items against the whole sign-off run, and the figures in this table come from it. The check has since gained the three items that hold each mode's SDC files to the limits, 132 in all.
 
 OpenSTA passes no rising clock edge through an ICG cell whose enable is held high, by the when condition of the cell's clock arc in the kit's sequential libraries, so the OCC's clock gates would stop ``clk_dp`` and ``clk_tx`` in ``func``. The view checks read copies of those libraries with that condition removed (``build/views/liberty/``), and the SoC's timer needs the same copies. The kit has no layout for the three memories, so their cells are empty in the GDS and the SoC must merge the memory layouts before its own DRC and LVS.
 
@@ -485,6 +485,188 @@ A later fix of metal alone starts from the release 1.3 DEF (``build/eco2/layout/
 2. Reconnect the spare cells. Each input that the fix uses moves from the cluster's ``spare_cC_rR_low`` to its signal, and the output is taken to the loads, which leave their old nets. An input that must stay high goes to the cluster's ``TIEHI``. A spare flop takes its ``D`` from the signal and drives its loads from ``QN``, and keeps its clock, ``SE`` and place in the chain.
 3. Route only the changed nets in a session of its own, read from the release DEF, in which every other net is held as special wiring and the new wiring is kept to the lowest layers, as ``flow/eco2.tcl`` does. A net that lost a pin, the cluster's tie net included, must be routed again too, because its old wiring still reaches that pin. The routed nets are then spliced into the release DEF (``scripts/splice_def.py``), and the database, netlist and SPEF are made from the spliced DEF (``flow/eco2_finish.tcl``). An incremental route of the whole database would move neighbouring nets and clock trunks.
 4. Sign off with a configuration for the fix, with the locked limits and a ``[frozen]`` table like that of ``signoff/alic_eco2.toml``: the release 1.3 DEF as its start, ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` kept, every metal and via layer that the fix leaves untouched in ``layers``, a goal of 0 for ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``, and a goal for ``nets_rerouted`` of the number of nets routed. A spare cell that a fix uses is neither added nor moved. M1 changes wherever a via lands on a cell pin, so it is not held in ``layers``.
+
+Release 1.4: the 1.1 GHz grade
+------------------------------
+
+Release 1.4 is release 1.3 closed 10% faster, for a modem whose reference runs both sample PLLs 10% faster (Osimo-ALIC specification, 1.1 GHz speed grade). Function, register map, ports, outline, pin edges and layers, macros and their places, the spare pool and the revision cells are those of release 1.3, so the block takes the same slot in the SoC floorplan, and the sections above hold for it except where this section differs. It is a new layout from RTL, ``build/fast/layout/7_eco``, signed off by ``signoff/alic_fast.toml`` against the locked limits ``signoff/alic_fast.limits.toml``, which stand alone and do not include the 1.0 GHz limits.
+
+The receive input stays valid on 1,024 of every 1,250 ``clk_dp`` cycles, the same 0.8192 per cycle as before, so the block carries 901.12 MS/s, 225.28 MS/s per channel. Every valid receive sample still leaves exactly 8 ``clk_dp`` cycles later. ``ID`` reads 0x0A11_1402 (revision byte 0x14, ``TAPS`` = 2), and firmware tells the grade from bits 15:8.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: clocks of the 1.1 GHz grade
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_dp``
+     - 0.909 ns (1.1 GHz)
+     - 30 ps
+     - 8 ps
+   * - ``clk_tx``
+     - 1.1097 ns (901.12 MHz)
+     - 37 ps
+     - 8 ps
+   * - ``clk_ring``
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``scan_clk``
+     - 10 ns
+     - 30 ps
+     - 8 ps
+
+The periods hold in every mode, ``capture`` included. The uncertainties are those of release 1.3, because PLL jitter and the margins do not shrink with the period. The insertion limit of 350 ps and the skew limit of 80 ps in each fast domain are unchanged. The OCC sequence still takes at most 17 PLL cycles, 18.9 ns on ``clk_tx``, so the tester's 40 ns with ``scan_en`` low still covers it.
+
+Port timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets keep their values in ps, since the channelizer, the demodulators and the transmit logic keep their time. The block's own share of each cycle therefore shrinks by the whole change of period. References, minimum delays, drivers and loads are those of the port budgets table (Port timing).
+
+.. list-table:: port budgets of the 1.1 GHz grade
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - block's share at 1.0 GHz
+     - block's share at 1.1 GHz
+   * - ``rx_*``
+     - input 400 ps of ``clk_dp``
+     - 600 ps
+     - 509 ps
+   * - ``tx_*``
+     - input 650 ps of ``clk_tx``
+     - 570.7 ps
+     - 459.7 ps
+   * - ``out_*``
+     - output 450 ps of ``clk_dp``
+     - 550 ps
+     - 459 ps
+   * - ``ring_*``
+     - input 4.0 ns, output 4.0 ns of ``clk_ring``
+     - 6.0 ns
+     - 6.0 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - input 2.0 ns, output 2.0 ns of ``scan_clk``
+     - 8.0 ns
+     - 8.0 ns
+
+Every ``set_max_delay`` of the grade is 0.9 ns, in place of 1.0 ns. That bounds each clock-domain crossing, the resets, ``occ_enable[1:0]`` and ``occ_two_pulses``, ``scan_en`` in ``shift``, and each port path in the modes where the port captures nothing or is not read. The bound stays under one ``clk_dp`` period, so a Gray pointer's bits and a handshake's held data still arrive within one receiving period, and the OCC's wait still covers the spread of ``scan_en``. As at 1.0 GHz, it is a limit on the wire and logic inside the block, not a budget for the SoC.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``RELEASE=1.4`` makes the grade's views from ``build/fast/layout/7_eco`` with the constraints of ``constraints/fast/``, and ``make views-check`` holds them to ``signoff/alic_fast.limits.toml`` and to the grade's sign-off run (``build/signoff/alic_fast``). Every view in the hand-off views table belongs to the grade: ``alic.gds``, ``alic.lef``, ``alic.v``, ``alic.spef``, and ``alic_MODE_CORNER.lib`` and ``alic_MODE_CORNER.sdc`` for the three modes at SS, TT and FF. The LEF has the outline, obstructions and supply straps of release 1.3 and every pin on its release 1.3 edge and layer, but the cells, wiring and parasitics are new, and the SDC files carry the grade's periods and bounds. The pin placer places pins by the netlist within each edge's range, and in the build below 81 signal pins (most of ``rx_*``, ``out_*`` and ``tx_*``, eight ``ring_in_data`` bits and both ``occ_enable`` bits) lie up to 20.3 um along their edge from their release 1.3 places. Until the record run shows the pins at their release 1.3 places, the SoC must take the pin places from the grade's own LEF. The files have the names of release 1.3's views, and the library names inside the Liberty files are the same too (``alic_func_SS`` and so on), so an SoC that keeps both grades must keep their views in separate folders and read one grade's set at a time.
+
+The figures below are placeholders. They come from a build of release 1.4 outside the record run, in the build folder ``build/h-views``: the flow (``make BUILD=build/h-views THREADS=4 FAST_RTL_PATCHES=fast/rtl_revision.patch fast``), the sign-off groups ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained`` and ``parasitics`` of ``signoff/alic_fast.toml`` on that build, and ``make views-check`` with ``RELEASE=1.4``, which passed 132 of 132 items. That sign-off run gave setup slack +33.7 ps at SS and hold slack +7.3 ps at FF. The final figures will be taken from the release 1.4 record run.
+
+.. list-table:: Liberty clock-pin latency, placeholder from the ``build/h-views`` run
+   :header-rows: 1
+
+   * - clock
+     - views
+     - SS
+     - FF
+   * - ``clk_dp``
+     - ``alic_func_*``, ``alic_capture_*``
+     - 208.8 to 255.0 ps
+     - 133.0 to 162.2 ps
+   * - ``clk_tx``
+     - ``alic_func_*``, ``alic_capture_*``
+     - 128.2 to 149.5 ps
+     - 84.5 to 97.3 ps
+   * - ``clk_ring``
+     - ``alic_func_*``
+     - 103.1 to 115.0 ps
+     - 67.9 to 76.1 ps
+   * - ``scan_clk``
+     - ``alic_shift_*``
+     - 216.7 to 265.0 ps
+     - 141.3 to 169.8 ps
+   * - ``scan_clk``
+     - ``alic_capture_*``
+     - 230.9 to 245.1 ps
+     - 149.7 to 159.0 ps
+
+The latencies are counted as in release 1.3, from the clock port to the registers at zero input transition and without the port driver.
+
+.. list-table:: worst port slack at sign-off, placeholder from the ``build/h-views`` run
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - ``rx_*``
+     - ``func``
+     - 262.9 ps
+     - 49.0 ps
+     - 369.6 ps
+     - 14.4 ps
+   * - ``tx_*``
+     - ``func``
+     - 234.0 ps
+     - 50.6 ps
+     - 329.7 ps
+     - 12.9 ps
+   * - ``out_*``
+     - ``func``
+     - 259.5 ps
+     - 111.5 ps
+     - 351.1 ps
+     - 47.7 ps
+   * - ``ring_*``
+     - ``func``
+     - 5,778.3 ps
+     - 38.8 ps
+     - 5,879.0 ps
+     - 7.3 ps
+   * - ``scan_in[7:0]``
+     - ``shift``
+     - 7,677.3 ps
+     - 53.5 ps
+     - 7,826.2 ps
+     - 16.7 ps
+   * - ``scan_out[7:0]``
+     - ``shift``
+     - 7,566.3 ps
+     - 130.0 ps
+     - 7,778.8 ps
+     - 56.9 ps
+
+In the same run the Liberty views timed the budgeted ports within the bounds of the view check against sign-off at SS and FF and against the flat read-back at TT.
+
+.. list-table:: Liberty items of ``make views-check``, placeholder from the ``build/h-views`` run
+   :header-rows: 1
+
+   * - views
+     - items passed
+     - model less sign-off at SS
+     - model less flat read-back at TT
+     - model less sign-off at FF
+   * - ``alic_func_*``
+     - 39 of 39
+     - -23.0 to 4.3 ps
+     - -16.4 to 3.2 ps
+     - -12.9 to 2.5 ps
+   * - ``alic_shift_*``
+     - 30 of 30
+     - -20.5 to 2.6 ps
+     - -15.3 to 1.5 ps
+     - -11.6 to 1.1 ps
+   * - ``alic_capture_*``
+     - 33 of 33
+     - -23.0 to 2.4 ps
+     - -16.4 to 1.6 ps
+     - -12.9 to 1.2 ps
+
+The drop analysis of the grade adds 2.2 mW for each ``fakeram_256x64``, 3.3 mW for each ``fakeram7_64x256`` and 1.65 mW for each ``fakeregfile_64x64``, the statement's figures scaled by the clock. Like every figure through the memories, these are estimates (Estimates).
 
 Estimates
 ---------

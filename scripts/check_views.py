@@ -73,7 +73,7 @@ def read_limits(path):
     clocks = {entry["name"]: entry for entry in limits["timing"]["clock"]}
     budgets = [entry for entry in limits["timing"]["port"] if entry["name"] != "*"]
     environment = next(entry for entry in limits["timing"]["port"] if entry["name"] == "*")
-    return clocks, budgets, environment
+    return clocks, budgets, environment, limits["timing"]["max_delay_ns"]
 
 
 def in_mode(entries, mode):
@@ -110,6 +110,33 @@ def port_exceptions(sdc_path):
         if len(options) == 1 and "-through" not in options:
             found.update(re.findall(r"get_ports \{([^}]+)\}", next(iter(options.values()))))
     return bounded, unheld
+
+
+def sdc_figures(path):
+    """Clock periods and uncertainties, set_max_delay bounds and port delays of a written SDC, in ps."""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    periods, uncertainties, bounds = {}, defaultdict(dict), []
+    delays = defaultdict(dict)
+    for line in text.split("\n"):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "create_clock":
+            match = re.search(r"-name (\S+) .*-period (\S+)", line)
+            periods[match.group(1)] = float(match.group(2))
+        elif words[0] == "set_clock_uncertainty":
+            match = re.match(r"set_clock_uncertainty (?:(-setup|-hold) )?(\S+) (?:\[get_clocks \{)?([^\s{}\]]+)", line)
+            for check in [match.group(1)[1:]] if match.group(1) else ["setup", "hold"]:
+                uncertainties[match.group(3)][check] = float(match.group(2))
+        elif words[0] == "set_max_delay":
+            bounds.append(float(words[-1]))
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            port = re.findall(r"get_ports \{([^}]+)\}", line)[-1]
+            sides = [side for side in ("min", "max") if f" -{side} " in f"{line} "] or ["min", "max"]
+            for side in sides:
+                delays[port][side] = float(words[1])
+    return periods, uncertainties, bounds, delays
 
 
 def budget_of(port, budgets):
@@ -638,7 +665,56 @@ def check_netlist(report, args):
 
 # constraints and read-back
 
-def check_sdc(report, args, clocks):
+def check_sdc_limits(report, args, mode, paths, clocks, budgets, bound):
+    """Periods, uncertainties, port delays and bounds of one mode's views against the limits."""
+    wrong = []
+    timed = defaultdict(set)
+    bound_count = 0
+    ports = netlist_ports(args.netlist) if args.netlist and os.path.isfile(args.netlist) else None
+    if ports is None:
+        report.check(False, f"sdc/{mode}/limits", "no netlist to find the budgeted ports")
+        return
+    entries = in_mode(budgets, mode)
+    for corner, path in paths.items():
+        periods, uncertainties, bounds, delays = sdc_figures(path)
+        for name, entry in clocks.items():
+            if mode not in entry.get("modes", MODES):
+                continue
+            hold, setup = (value * 1000 for value in entry["uncertainty_ns"])
+            figures = {"period": (periods.get(name), entry["period_ns"] * 1000),
+                       "setup uncertainty": (uncertainties[name].get("setup"), setup),
+                       "hold uncertainty": (uncertainties[name].get("hold"), hold)}
+            for figure, (ours, wanted) in figures.items():
+                if ours is None or abs(ours - wanted) > 1e-3:
+                    wrong.append(f"{corner} {name} {figure} {ours} ps, limits {wanted:g}")
+        over = [value for value in bounds if value > bound * 1000 + 1e-3]
+        if over:
+            wrong.append(f"{corner} {len(over)} set_max_delay bounds over {bound * 1000:g} ps, up to {max(over):g}")
+        bound_count = max(bound_count, len(bounds))
+        bounded, _ = port_exceptions(path)
+        for port, direction in sorted(ports.items()):
+            entry = budget_of(port, entries)
+            if entry is None or port in bounded:
+                continue
+            budget = entry.get("input_ns" if direction == "input" else "output_ns")
+            if budget is None:
+                continue
+            for side, wanted in zip(("min", "max"), budget):
+                ours = delays.get(port, {}).get(side)
+                if ours is None or abs(ours - wanted * 1000) > 1e-3:
+                    wrong.append(f"{corner} {port} {direction} delay -{side} {ours} ps, limits {wanted * 1000:g}")
+                else:
+                    timed[entry["name"]].add(port)
+    in_use = sorted(name for name, entry in clocks.items() if mode in entry.get("modes", MODES))
+    report.check(not wrong, f"sdc/{mode}/limits",
+                 f"{len(wrong)} figures off the limits in {len(paths)} files; periods of "
+                 + ", ".join(f"{name} {clocks[name]['period_ns'] * 1000:g}" for name in in_use)
+                 + f" ps; {bound_count} set_max_delay bounds at most {bound * 1000:g} ps; ports at their budget: "
+                 + ", ".join(f"{name} {len(found)}" for name, found in sorted(timed.items()))
+                 + (f"; first: {wrong[0]}" if wrong else ""))
+
+
+def check_sdc(report, args, clocks, budgets, bound):
     sdcs = pairs(args.sdc)
     flats = pairs(args.flat)
     figures = None
@@ -669,6 +745,7 @@ def check_sdc(report, args, clocks):
                      + (f", wanted {', '.join(sorted(wanted))} at {', '.join(wrong)}" if wrong else "")
                      + (f"; {', '.join(differ)} differ from {CORNERS[0]} beyond the reference pins" if differ
                         else f"; the {len(CORNERS)} corners differ only in their reference pins"))
+        check_sdc_limits(report, args, mode, paths, clocks, budgets, bound)
         for corner in READ_BACK_CORNERS:
             flat_path = flats.get(f"{mode}_{corner}")
             if not need(report, f"sdc/{mode}/{corner}", flat_path):
@@ -711,7 +788,7 @@ def write_wrapper(args):
 
 def write_budgets(args):
     """The sign-off environment and one mode's port budgets, for the wrapper at one corner."""
-    clocks, budgets, environment = read_limits(args.limits)
+    clocks, budgets, environment, _ = read_limits(args.limits)
     entries = in_mode(budgets, args.mode)
     ports = netlist_ports(args.netlist)
     owners = {port: clock for port, clock in port_clocks(args.sdc_view).items() if budget_of(port, entries)}
@@ -761,7 +838,7 @@ def main():
     parser.add_argument("--sdc", nargs="*", metavar="MODE_CORNER=FILE")
     parser.add_argument("--sdc-view", help="the SDC view of the mode at the corner, for budgets")
     parser.add_argument("--flat", nargs="*", metavar="MODE_CORNER=FILE", help="one report alone for budgets")
-    parser.add_argument("--limits", default="signoff/alic.limits.toml")
+    parser.add_argument("--limits", help="the locked limits of the release's speed grade")
     parser.add_argument("--signoff", help="folder of the sign-off run")
     parser.add_argument("--signoff-report")
     parser.add_argument("--macro-dir", help="platform folder with lef/ and lib/NLDM/")
@@ -774,6 +851,8 @@ def main():
         write_wrapper(args)
         return 0
     if args.action == "budgets":
+        if not args.limits or not os.path.isfile(args.limits):
+            sys.exit(f"check_views: no limits file {args.limits or ''}")
         args.flat = args.flat[0]
         write_budgets(args)
         return 0
@@ -781,14 +860,14 @@ def main():
     report = Report()
     sections = args.sections.split(",")
     if not need(report, "limits", args.limits):
-        clocks, budgets = {}, []
+        clocks, budgets, bound = {}, [], 0.0
     else:
-        clocks, budgets, _ = read_limits(args.limits)
+        clocks, budgets, _, bound = read_limits(args.limits)
     checks = {
         "lef": lambda: check_lef(report, args),
         "liberty": lambda: check_liberty(report, args, clocks, budgets),
         "netlist": lambda: check_netlist(report, args),
-        "sdc": lambda: check_sdc(report, args, clocks),
+        "sdc": lambda: check_sdc(report, args, clocks, budgets, bound),
     }
     for section in sections:
         try:
