@@ -1,6 +1,6 @@
 # Osimo-ALIC
 
-Osimo-ALIC (`alic`) is the adjacent leakage interference canceller of a DOCSIS 4.0 full-duplex cable modem receiver. It models the distortion that the upstream amplifier leaks into the four downstream OFDM channels beside the FDX band as a memory polynomial of the transmit signal, subtracts it from the received samples, and adapts its weights from captured blocks. It is one flat block in ASAP7 at 1.0 GHz, with about 47,000 placed cells and 12 SRAM macros. This is release 1.3.
+Osimo-ALIC (`alic`) is the adjacent leakage interference canceller of a DOCSIS 4.0 full-duplex cable modem receiver. It models the distortion that the upstream amplifier leaks into the four downstream OFDM channels beside the FDX band as a memory polynomial of the transmit signal, subtracts it from the received samples, and adapts its weights from captured blocks. It is one flat block in ASAP7 at 1.0 GHz, with about 47,000 placed cells and 12 SRAM macros. Release 1.3 is the signed-off release, and the figures below are its own. Release 1.4, the 1.1 GHz speed grade, is in progress and not signed off (section Release 1.4).
 
 ![routed layout](doc/images/alic_routed.png)
 
@@ -104,14 +104,22 @@ Open points, none of them a failing check:
 
 `rtl/` stays the frozen RTL of release 1.0, so that every release rebuilds from the same files. Each target applies the patches in order to a copy and leaves that release's RTL there as plain SystemVerilog files, with its file list (`build/eco2/src/alic.f` for release 1.3).
 
+## Release 1.4 (in progress)
+
+Release 1.4 closes the same block with `clk_dp` at 1.1 GHz (0.909 ns) and `clk_tx` at 901.12 MHz (1.1097 ns), 901.12 MS/s at the same latency, in the same outline and slot. It is not signed off. Make's default release is now 1.4, so `make signoff` builds and judges it; `make signoff-1.3` signs off release 1.3.
+
+Done so far: the specification, interface and design review of the grade; the grade's constraints (`constraints/fast/`, generated); `signoff/alic_fast.toml` with the locked limits; the grade's patches of the version byte, the bench's expected `ID` and the design description (periods and a bench precision of 100 fs); the grade's build in `build/fast/`; and the hand-off views, which follow the release's constraints and limits. The release 1.3 layout timed at the new periods misses on 441 endpoints, and release 1.3's RTL with only the version byte changed, synthesized and laid out against the grade's constraints, met the grade at sign-off: setup +33.7 ps, hold +7.3 ps, 63.89 mW against 66.0, 901.2 MS/s, latency 8, SLVT 15.7% (a whole run on the build of commit 3651e8f, every check passed but the record and four planted faults, two of them fixed since and two artefacts of that run). `runs/fast.rst` has the record so far. `make ci` on release 1.4 passed with an empty `HOME` from a clean checkout of 01ffd74 (9 minutes).
+
+Open for release 1.4: the RTL changes of the closure order and their gains, release 1.3's pin places (81 pins moved in this layout), the own simulations at the grade's periods and precision and the four-state simulation's version byte 0x14, the answer to mutant 105 of the grade's draw, the record and release runs, and the comparison of releases 1.0 to 1.3 with a build of fe94bd8.
+
 ## Release 1.3
 
 Release 1.3 is commit 343e934, ECO 2 on the base. `signoff run signoff/alic_eco2.toml --release -j 8` gave SIGNOFF PASS on it, with 31 checks passed, the lock, the frozen table and ECO goals, the record comparison (17 of 17) and all 26 planted faults (31 minutes). It judged the build of the record run of 44fbb8c (50 minutes, SIGNOFF PASS on the base and on ECO 2, and every own check passed). `signoff run signoff/alic_spares.toml --release -j 8` on the same commit and build also gave SIGNOFF PASS for the base, with 30 checks passed, the record comparison (17 of 17) and all 26 planted faults (29 minutes). The two commits differ only in the recorded figures, the pictures and the documents.
 
 Every view is rebuilt from a clean checkout by
 
-    make signoff THREADS=8
-    make gds lef lib netlist spef sdc
+    make signoff-1.3 THREADS=8
+    make RELEASE=1.3 gds lef lib netlist spef sdc
 
 which leave the views of the release 1.3 database (ECO 2) in `build/views/` (GDS, LEF abstract, Liberty and SDC of each mode at SS, TT and FF, netlist and SPEF). `doc/integration.rst` is the reference for chip integration, and its section Spare and revision cells says how a later change of metal alone uses the pool.
 
@@ -131,11 +139,13 @@ Release 1.0 is commit b6f3c50, whose release run gave SIGNOFF PASS on `signoff/a
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, on release 1.3: model tests, bench and design checks, coverage and mutants, memory clock gate and mute simulations, flow of the base through placement with its stops and the spare pool, equivalence of the placed netlist, early sign-off, floorplan and scan check |
+| `make ci` | the test command, on the default release (1.4; `RELEASE=1.3` for release 1.3): model tests, bench and design checks, coverage and mutants, memory clock gate and mute simulations, flow through placement with its stops and the spare pool, equivalence of the placed netlist, early sign-off, floorplan and scan check |
 | `make test` | the reference model's own tests |
 | `make finish` | synthesis, floorplan, power grid, placement, clock tree, routing, GDS |
-| `make signoff` | release 1.3: the base's flow and ECO 2, the whole sign-off of `signoff/alic_spares.toml` and then of `signoff/alic_eco2.toml`, every own check on each, and the view checks on ECO 2 (`SIGNOFF_FLAGS=--record` to record the figures; a release is `signoff run signoff/alic_eco2.toml --release` after it) |
+| `make signoff` | release 1.4 (in progress): its flow, the whole sign-off of `signoff/alic_fast.toml`, every own check and the view checks |
+| `make signoff-1.3` | release 1.3: the base's flow and ECO 2, the whole sign-off of `signoff/alic_spares.toml` and then of `signoff/alic_eco2.toml`, every own check on each, and the view checks on ECO 2 (`SIGNOFF_FLAGS=--record` to record the figures; a release is `signoff run signoff/alic_eco2.toml --release` after it) |
 | `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for release 1.2 with `signoff/alic_lp.toml`, release 1.1 with `signoff/alic_eco1.toml`, and release 1.0 with `signoff/alic.toml` |
+| `make fast`, `make fast-endpoints`, `make fast-constraints` | release 1.4's RTL, synthesis and flow into `build/fast/`; its failing endpoints by unit at a stage (`ENDPOINT_STAGE`, `ENDPOINT_MARGIN` in ps); and the check that the grade's generated constraints are current |
 | `make spares`, `make eco2` | the release 1.3 base (RTL, synthesis and flow with the pool, into `build/spares/`), and ECO 2 on it (into `build/eco2/`) |
 | `make lp` | release 1.2's RTL, synthesis and flow, into `build/lp/` |
 | `make eco1` | ECO 1 on the release 1.0 database, into `build/eco1/` |
