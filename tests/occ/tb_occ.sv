@@ -5,11 +5,41 @@ module tb_occ #(
   parameter int PULSE_ERROR = 0
 );
 
-  localparam realtime DP_HIGH = 500;
-  localparam realtime DP_LOW = 500;
-  localparam realtime TX_HIGH = 610;
-  localparam realtime TX_LOW = 611;
   localparam realtime SCAN_HALF = 5000;
+
+  // PLL periods in ns from the command line
+  function automatic realtime period_ns(input string name, input realtime default_ns);
+    realtime value;
+    value = default_ns;
+    void'($value$plusargs({name, "=%f"}, value));
+    return value;
+  endfunction
+
+  // Each phase is a whole number of simulator steps, and the high phase is the shorter one where the period
+  // has an odd number of them.
+  function automatic realtime phase_ps(input realtime period, input bit high);
+    realtime step;
+    longint steps;
+    step = 10.0 ** ($timeprecision - $timeunit);
+    steps = longint'(period * 1000.0 / step);
+    return high ? (steps / 2) * step : (steps - steps / 2) * step;
+  endfunction
+
+  realtime dp_high = phase_ps(period_ns("dp_period_ns", 1.0), 1'b1);
+  realtime dp_low = phase_ps(period_ns("dp_period_ns", 1.0), 1'b0);
+  realtime tx_high = phase_ps(period_ns("tx_period_ns", 1.221), 1'b1);
+  realtime tx_low = phase_ps(period_ns("tx_period_ns", 1.221), 1'b0);
+
+  // times are compared to a tenth of the 100 fs step and printed in ps
+  function automatic bit near(input realtime a, input realtime b);
+    return a - b < 0.01 && b - a < 0.01;
+  endfunction
+
+  function automatic string ps(input realtime value);
+    realtime whole;
+    whole = $floor(value + 0.5);
+    return near(value, whole) ? $sformatf("%0d", longint'(whole)) : $sformatf("%0.1f", value);
+  endfunction
 
   logic clk_dp = 1'b0;
   logic clk_tx = 1'b0;
@@ -23,10 +53,13 @@ module tb_occ #(
   logic [1:0] occ_enable = 2'b00;
   logic occ_two_pulses = 1'b0;
 
-  always #(DP_HIGH) clk_dp = ~clk_dp;
   always begin
-    #(TX_LOW) clk_tx = 1'b1;
-    #(TX_HIGH) clk_tx = 1'b0;
+    #(dp_low) clk_dp = 1'b1;
+    #(dp_high) clk_dp = 1'b0;
+  end
+  always begin
+    #(tx_low) clk_tx = 1'b1;
+    #(tx_high) clk_tx = 1'b0;
   end
   always #5000 clk_ring = ~clk_ring;
 
@@ -77,8 +110,8 @@ module tb_occ #(
   assign domain_clock[1] = dut.u_occ_tx.clk_out;
 
   string domain_name [2] = '{"clk_dp", "clk_tx"};
-  realtime pll_high [2] = '{DP_HIGH, TX_HIGH};
-  realtime pll_period [2] = '{DP_HIGH + DP_LOW, TX_HIGH + TX_LOW};
+  realtime pll_high [2] = '{dp_high, tx_high};
+  realtime pll_period [2] = '{dp_high + dp_low, tx_high + tx_low};
 
   int errors = 0;
   bit checking = 1'b0;
@@ -89,14 +122,14 @@ module tb_occ #(
 
   task automatic fail(input string message);
     errors++;
-    $display("FAIL at %0t ps: %s", $realtime, message);
+    $display("FAIL at %s ps: %s", ps($realtime), message);
   endtask
 
   // edge monitors
   for (genvar d = 0; d < 2; d++) begin : g_monitor
     always @(posedge domain_clock[d]) begin
-      if (checking && in_capture && rises[d] > 0 && $realtime - rise_time[d] != pll_period[d]) begin
-        fail($sformatf("%s pulses %0t ps apart, not at full rate", domain_name[d], $realtime - rise_time[d]));
+      if (checking && in_capture && rises[d] > 0 && !near($realtime - rise_time[d], pll_period[d])) begin
+        fail($sformatf("%s pulses %s ps apart, not at full rate", domain_name[d], ps($realtime - rise_time[d])));
       end
       previous_rise[d] = rise_time[d];
       rise_time[d] = $realtime;
@@ -108,8 +141,8 @@ module tb_occ #(
       realtime expected;
       width = $realtime - rise_time[d];
       expected = in_capture ? pll_high[d] : SCAN_HALF;
-      if (checking && rises[d] > 0 && width != expected) begin
-        fail($sformatf("%s pulse %0t ps wide, expected %0t ps", domain_name[d], width, expected));
+      if (checking && rises[d] > 0 && !near(width, expected)) begin
+        fail($sformatf("%s pulse %s ps wide, expected %s ps", domain_name[d], ps(width), ps(expected)));
       end
     end
   end
@@ -147,7 +180,8 @@ module tb_occ #(
     occ_two_pulses = pulses == 2;
     expect_shift(4, {label, ", shift before capture"});
 
-    // capture with scan_clk held low
+    // Capture with scan_clk held low. The scan_en window and the 2 ns before the next scan_clk edge are the
+    // tester's timing, which does not follow the PLL periods.
     #(SCAN_HALF);
     for (int d = 0; d < 2; d++) begin
       start[d] = rises[d];
@@ -175,7 +209,7 @@ module tb_occ #(
     scan_clk = 1'b1;
     #1;
     for (int d = 0; d < 2; d++) begin
-      if (rises[d] != start[d] + 1 || rise_time[d] != edge_time) begin
+      if (rises[d] != start[d] + 1 || !near(rise_time[d], edge_time)) begin
         fail($sformatf("%s: the scan_clk edge 2 ns after scan_en rose did not reach %s", label, domain_name[d]));
       end
     end
@@ -187,6 +221,14 @@ module tb_occ #(
   endtask
 
   initial begin
+    // a period that the simulator's precision cannot make would be checked against the wrong pulses
+    if (!near(pll_period[0], 1000.0 * period_ns("dp_period_ns", 1.0)) ||
+        !near(pll_period[1], 1000.0 * period_ns("tx_period_ns", 1.221))) begin
+      fail($sformatf("clk_dp %s ps and clk_tx %s ps are not the periods asked for at this precision",
+                     ps(pll_period[0]), ps(pll_period[1])));
+    end
+    $display("NOTE clk_dp %s ps, clk_tx %s ps (high %s ps)", ps(pll_period[0]), ps(pll_period[1]), ps(tx_high));
+
     #20000;
     test_mode = 1'b1;
     #20000;

@@ -22,10 +22,43 @@ module tb_x_state;
   logic clk_ring = 1'b0;
   logic scan_clk = 1'b0;
 
-  always #500 clk_dp = ~clk_dp;
+  // clk_dp and clk_tx periods in ns from the command line
+  function automatic realtime period_ns(input string name, input realtime default_ns);
+    realtime value;
+    value = default_ns;
+    void'($value$plusargs({name, "=%f"}, value));
+    return value;
+  endfunction
+
+  // Each phase is a whole number of simulator steps, and the high phase is the shorter one where the period
+  // has an odd number of them.
+  function automatic realtime phase_ps(input realtime period, input bit high);
+    realtime step;
+    longint steps;
+    step = 10.0 ** ($timeprecision - $timeunit);
+    steps = longint'(period * 1000.0 / step);
+    return high ? (steps / 2) * step : (steps - steps / 2) * step;
+  endfunction
+
+  realtime dp_high = phase_ps(period_ns("dp_period_ns", 1.0), 1'b1);
+  realtime dp_low = phase_ps(period_ns("dp_period_ns", 1.0), 1'b0);
+  realtime tx_high = phase_ps(period_ns("tx_period_ns", 1.221), 1'b1);
+  realtime tx_low = phase_ps(period_ns("tx_period_ns", 1.221), 1'b0);
+
+  function automatic string ps(input realtime value);
+    realtime whole;
+    whole = $floor(value + 0.5);
+    return value - whole < 0.01 && whole - value < 0.01 ? $sformatf("%0d", longint'(whole)) :
+                                                          $sformatf("%0.1f", value);
+  endfunction
+
   always begin
-    #611 clk_tx = 1'b1;
-    #610 clk_tx = 1'b0;
+    #(dp_low) clk_dp = 1'b1;
+    #(dp_high) clk_dp = 1'b0;
+  end
+  always begin
+    #(tx_low) clk_tx = 1'b1;
+    #(tx_high) clk_tx = 1'b0;
   end
   always #5000 clk_ring = ~clk_ring;
   always #5000 scan_clk = ~scan_clk;
@@ -92,7 +125,7 @@ module tb_x_state;
   task automatic fail(input string message);
     errors++;
     if (reports < 20) begin
-      $display("FAIL x_state at %0t ps: %s", $realtime, message);
+      $display("FAIL x_state at %s ps: %s", ps($realtime), message);
     end
     reports++;
   endtask
@@ -268,6 +301,10 @@ module tb_x_state;
     void'($value$plusargs("ring_reset_ns=%d", ring_reset_ns));
     check_from_start = $test$plusargs("check_from_start");
     checking = check_from_start;
+    if (ps(dp_high + dp_low) != ps(1000.0 * period_ns("dp_period_ns", 1.0)) ||
+        ps(tx_high + tx_low) != ps(1000.0 * period_ns("tx_period_ns", 1.221))) begin
+      fail("the clock periods asked for are not whole steps of the simulator's precision");
+    end
 
     // clocks run from X for a while before the resets
     #20000;
@@ -277,8 +314,8 @@ module tb_x_state;
       hold_reset(rst_ring_n, ring_reset_ns);
     join
     checking = 1'b1;
-    $display("NOTE resets released at %0t ps after %0d, %0d and %0d ns (dp, tx, ring)", $realtime, dp_reset_ns,
-             tx_reset_ns, ring_reset_ns);
+    $display("NOTE resets released at %s ps after %0d, %0d and %0d ns (dp, tx, ring), clk_dp %s ps, clk_tx %s ps",
+             ps($realtime), dp_reset_ns, tx_reset_ns, ring_reset_ns, ps(dp_high + dp_low), ps(tx_high + tx_low));
 
     // reset values through the ring
     #1000000;
