@@ -26,6 +26,7 @@ include tools/scan.mk
 include tools/faults.mk
 include tools/size.mk
 include tools/mutants.mk
+include tools/fast_bench.mk
 
 .PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
 .PHONY: power-sources
@@ -77,6 +78,10 @@ xstate: $(RELEASE_SOURCES) x-state-sim
 gates: $(RELEASE_SOURCES) gate-sim
 
 mute: $(RELEASE_SOURCES) mute-sim
+
+# the FIFO level and restart causes through the workload run, at the grade's precision
+.PHONY: fifo-level
+fifo-level: $(RELEASE_SOURCES) fast-bench-sim
 
 scan-sim: $(SCAN_NETLIST)
 scan: scan-sim
@@ -134,7 +139,7 @@ OWN_CHECKS_1.1 := $(OWN_CHECKS_1.0) mute
 OWN_CHECKS_1.2 := $(OWN_CHECKS_1.1) gates
 OWN_CHECKS_1.3-base := $(OWN_CHECKS_1.2)
 OWN_CHECKS_1.3 := $(OWN_CHECKS_1.2)
-OWN_CHECKS_1.4 := $(OWN_CHECKS_1.2)
+OWN_CHECKS_1.4 := $(OWN_CHECKS_1.2) fifo-level
 OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
 
 # Release 1.3 signs off its base and then ECO 2 on it, one whole run at a time. The hand-off views are made from

@@ -36,42 +36,42 @@ needs = ["$scan_netlist"]
 [[fault]]
 name = "occ_third_pulse"
 patch = "tests/faults/occ_third_pulse.patch"
-command = "make occ"
+command = "make RELEASE=$release occ"
 says = "got 3 capture pulses, expected 2"
 
 # the last capture pulse cut short by the select
 [[fault]]
 name = "occ_truncated_pulse"
 patch = "tests/faults/occ_truncated_pulse.patch"
-command = "make occ"
+command = "make RELEASE=$release occ"
 says = "pulse 0 ps wide"
 
 # clk_dp captures also pulse clk_tx
 [[fault]]
 name = "occ_other_domain"
 patch = "tests/faults/occ_other_domain.patch"
-command = "make occ"
+command = "make RELEASE=$release occ"
 says = "clk_tx got 1 capture pulses, expected 0"
 
 # the ring framing register left out of reset
 [[fault]]
 name = "xstate_ring_framing"
 patch = "tests/faults/xstate_ring_framing.patch"
-command = "make xstate"
+command = "make RELEASE=$release xstate"
 says = "FAIL x_state"
 
 # the transmit enable left out of reset, so TX_CTRL reads back unknown
 [[fault]]
 name = "xstate_tx_enable"
 patch = "tests/faults/xstate_tx_enable.patch"
-command = "make xstate"
+command = "make RELEASE=$release xstate"
 says = "ring_out_data is 0000000X while ring_out_valid is high"
 
 # a delay line fault that only filters of three taps have
 [[fault]]
 name = "taps_delay_line"
 patch = "tests/faults/taps_delay_line.patch"
-command = "make taps"
+command = "make RELEASE=$release taps"
 says = "FAIL TAPS=3"
 
 # eight hold buffers ahead of one clk_dp register
