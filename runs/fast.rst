@@ -75,11 +75,37 @@ A whole sign-off run of that database (``signoff run signoff/alic_fast.toml -j 8
 
 The bench passed all eleven runs at ``+period_ns=0.909`` with a precision of 100 fs (``--only bench``, 18 of 18 items), so the sign-off command takes that timescale and the fallback periods of 0.908 and 1.1084 ns are not needed. The mutant draw on this RTL met both bars and left eight survivors: 9, 14, 15, 91, 94, 97 and 101, which are those of release 1.2's draw, and 105 (``u_fifo.cnt_overflow[1]`` stuck at 0), which has no answer yet. The floorplan and scan check passed on the routed database, with version byte 0x14 in the revision cells.
 
+Bench precision
+---------------
+
+A wrapper of the locked bench's workload run (``make fifo-level``) reads the FIFO level and the pairing's restart causes from the design. Its figures come from the simulator on the RTL with the version byte alone; the verdicts and the throughput from ``--only design,bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bench
+     - restart and overflow counts while locked
+     - FIFO level at lock and at the end
+   * - release 1.4, 0.909 ns, 100 fs
+     - 18 of 18 passed
+     - 0 and 0
+     - 35, 35 (35 to 36)
+   * - release 1.4, 0.909 ns, 1 ps
+     - workload and load_limit failed
+     - 12,429 and 17,636
+     - 32, 64 (first overflow 29.8 us after lock)
+   * - release 1.3, 1.0 ns, 1 ps
+     - 18 of 18 passed
+     - 0 and 0
+     - 35, 35 (35 to 36)
+
+The bench's throughput figure reads 901.2 MS/s in the failing case too, because the bench computes it from ``period_ns``. The own simulations (OCC, four-state, TAPS, scan, mute, memory clock gates) run at the grade's periods at 100 fs for release 1.4 and stop when a period is not a whole number of simulator steps.
+
 Open
 ----
 
 - The RTL changes of the closure order (basis byte recoding, prefix adders, the engine's fan-out, the counters) are not yet part of the release, so their gains are not recorded here.
 - In this layout 81 signal pins stand up to 20.3 um along their edge from release 1.3's places, on the same edges and layers, because the pin placer works from the netlist. The grade must keep release 1.3's pins.
-- The own simulations do not yet run at the grade's periods and precision, and the four-state simulation has no version byte for release 1.4.
 - Mutant 105 of the release 1.4 draw has no answer.
 - No record or release run of ``signoff/alic_fast.toml`` has been made, and the final DEF and GDS of releases 1.0 to 1.3 have not yet been compared with a build of fe94bd8 from the final commit. The sums of that build are known: its releases 1.0 to 1.2 equal the build of ffde741.

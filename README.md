@@ -108,9 +108,11 @@ Open points, none of them a failing check:
 
 Release 1.4 closes the same block with `clk_dp` at 1.1 GHz (0.909 ns) and `clk_tx` at 901.12 MHz (1.1097 ns), 901.12 MS/s at the same latency, in the same outline and slot. It is not signed off. Make's default release is now 1.4, so `make signoff` builds and judges it; `make signoff-1.3` signs off release 1.3.
 
-Done so far: the specification, interface and design review of the grade; the grade's constraints (`constraints/fast/`, generated); `signoff/alic_fast.toml` with the locked limits; the grade's patches of the version byte, the bench's expected `ID` and the design description (periods and a bench precision of 100 fs); the grade's build in `build/fast/`; and the hand-off views, which follow the release's constraints and limits. The release 1.3 layout timed at the new periods misses on 441 endpoints, and release 1.3's RTL with only the version byte changed, synthesized and laid out against the grade's constraints, met the grade at sign-off: setup +33.7 ps, hold +7.3 ps, 63.89 mW against 66.0, 901.2 MS/s, latency 8, SLVT 15.7% (a whole run on the build of commit 3651e8f, every check passed but the record and four planted faults, two of them fixed since and two artefacts of that run). `runs/fast.rst` has the record so far. `make ci` on release 1.4 passed with an empty `HOME` from a clean checkout of 01ffd74 (9 minutes).
+Done so far: the specification, interface and design review of the grade; the grade's constraints (`constraints/fast/`, generated); `signoff/alic_fast.toml` with the locked limits; the grade's patches of the version byte, the bench's expected `ID` and the design description (periods and a bench precision of 100 fs); the grade's build in `build/fast/`; and the hand-off views, which follow the release's constraints and limits. The release 1.3 layout timed at the new periods misses on 441 endpoints, and release 1.3's RTL with only the version byte changed, synthesized and laid out against the grade's constraints, met the grade at sign-off: setup +33.7 ps, hold +7.3 ps, 63.89 mW against 66.0, 901.2 MS/s, latency 8, SLVT 15.7% (a whole run on the build of commit 3651e8f, every check passed but the record and four planted faults, two of them fixed since and two artefacts of that run). `runs/fast.rst` has the record so far. `make ci` on release 1.4 passed with an empty `HOME` from clean checkouts of 01ffd74 and 9d352cc (9 minutes each).
 
-Open for release 1.4: the RTL changes of the closure order and their gains, release 1.3's pin places (81 pins moved in this layout), the own simulations at the grade's periods and precision and the four-state simulation's version byte 0x14, the answer to mutant 105 of the grade's draw, the record and release runs, and the comparison of releases 1.0 to 1.3 with a build of fe94bd8.
+The own simulations now take the grade's periods at 100 fs for release 1.4 (OCC, four-state with version byte 0x14, TAPS, scan, mute, memory clock gates) and pass there and on release 1.3, where their waveforms are unchanged. A new own check wraps the locked bench's workload run and reads the FIFO level and restart causes. It passes at 100 fs, with the level at 35 to 36 words from lock to end and no count, and fails at 1 ps, where the FIFO overflows 29.8 us after lock. These simulations repeat the same block of clock generation, which `duplicates` lists.
+
+Open for release 1.4: the RTL changes of the closure order and their gains, release 1.3's pin places (81 pins moved in this layout), the answer to mutant 105 of the grade's draw, the record and release runs, and the comparison of releases 1.0 to 1.3 with a build of fe94bd8.
 
 ## Release 1.3
 
