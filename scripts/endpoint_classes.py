@@ -43,6 +43,9 @@ def from_report(path, margin):
     with open(path) as report:
         for line in report:
             line = line.strip()
+            if line == "No paths found.":
+                parsed += 1
+                continue
             if not line or line.startswith(("max_delay", "Endpoint", "Required", "---")) or "group" in line:
                 continue
             match = line_form.match(line)
@@ -79,7 +82,8 @@ def main():
     for label, _ in CLASSES:
         if counts[label]:
             print(f"{label:44} {counts[label]:9d} {worst[label] * 1000:9.1f}")
-    print(f"{'all':44} {sum(counts.values()):9d} {min(worst.values(), default=0.0) * 1000:9.1f}")
+    overall = f"{min(worst.values()) * 1000:9.1f}" if worst else f"{'none':>9}"
+    print(f"{'all':44} {sum(counts.values()):9d} {overall}")
 
 
 if __name__ == "__main__":
