@@ -125,7 +125,13 @@ set south_pins [concat [get_ports {ring_*}] [get_ports {scan_*}] [get_ports {rst
   [get_ports {occ_*}] [get_ports clk_ring]]
 set south_end [expr {$capture_west + 3 * $capture_step + 2 * $channel_width}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.3f-%.3f $core_x0 $south_end]
-place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns -corner_avoidance 2 -min_distance 0.4
+# A speed grade keeps the pins of the release that it derives from: a generated file places each pin where that
+# release has it, inside the same regions. The pin placer places them otherwise.
+if {[info exists ::env(ALIC_PINS)]} {
+  source $::env(ALIC_PINS)
+} else {
+  place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns -corner_avoidance 2 -min_distance 0.4
+}
 
 # scan flops
 source [file dirname [info script]]/scan_swap.tcl
