@@ -1,12 +1,14 @@
 # answers to the mutants that the sign-off draw leaves alive: a unit test that kills each of UNIT_MUTANTS, the
-# memory clock gate simulation that kills each of GATE_MUTANTS, an equivalence proof of the RTL against each of
-# PROVED_MUTANTS, and a model-checking proof for each of MODEL_MUTANTS, all made from the mutant's patch in
-# tests/mutants/. The patch of a mutant that stays open is kept, so that build/mutants/RELEASE/N/proof.done
-# tries it again. Each release's answers are made on its own RTL.
+# FIFO counter test that kills each of COUNTER_MUTANTS, the memory clock gate simulation that kills each of
+# GATE_MUTANTS, an equivalence proof of the RTL against each of PROVED_MUTANTS, and a model-checking proof for
+# each of MODEL_MUTANTS, all made from the mutant's patch in tests/mutants/. The patch of a mutant that stays
+# open is kept, so that build/mutants/RELEASE/N/proof.done tries it again. Each release's answers are made on its
+# own RTL.
 MUTANT_DIR := $(BUILD)/mutants/$(RELEASE)
 MUTANT_ROOT := $(shell realpath -m $(BUILD))/mutants/$(RELEASE)
 MODEL_MUTANTS := 94 97 101
 SOLVE_TEST := tests/mutants/tb_engine_solve.sv
+COUNTER_TEST := tests/mutants/tb_fifo_counters.sv
 
 # The draw numbers the mutants of each RTL anew. The memory clock gates of release 1.2 bring in mutant 9, and
 # the survivors 13 and 14 of the earlier draws come as 14 and 15, so those two take the earlier patches. The
@@ -26,10 +28,24 @@ GATE_MUTANTS_1.2 := 9
 GATE_MUTANTS = $(GATE_MUTANTS_$(DRAW))
 MUTANT_PATCH_1.2_14 := tests/mutants/mutant_13.patch
 MUTANT_PATCH_1.2_15 := tests/mutants/mutant_14.patch
+
+# Release 1.4's draw, on release 1.3's RTL with the new version byte, leaves the seven survivors of release 1.2's
+# under the same numbers, and 105 (bit 1 of the overflow counter stuck at 0), which the bench's overflow run no
+# longer catches at the grade's clocks.
+UNIT_MUTANTS_1.4 := 14 91
+COUNTER_MUTANTS_1.4 := 105
+COUNTER_MUTANTS = $(COUNTER_MUTANTS_$(DRAW))
+PROVED_MUTANTS_1.4 := 15
+GATE_MUTANTS_1.4 := 9
+MUTANT_PATCH_1.4_14 := tests/mutants/mutant_13.patch
+MUTANT_PATCH_1.4_15 := tests/mutants/mutant_14.patch
 mutant_patch = $(or $(MUTANT_PATCH_$(DRAW)_$(1)),tests/mutants/mutant_$(1).patch)
 
-.PHONY: mutants mutant-units mutant-gates mutant-proofs
+.PHONY: mutants mutant-units mutant-counters mutant-gates mutant-proofs
 mutants: mutant-units mutant-gates mutant-proofs
+ifneq ($(COUNTER_MUTANTS),)
+mutants: mutant-counters
+endif
 
 # mutated copy of the RTL
 define mutant_copy
@@ -42,19 +58,33 @@ $(MUTANT_DIR)/$(1)/rtl.done: $(call mutant_patch,$(1)) $(RELEASE_SOURCES) $(RTL_
 	@touch $$@
 endef
 
-$(foreach number,$(sort $(UNIT_MUTANTS) $(GATE_MUTANTS) $(PROVED_MUTANTS) $(MODEL_MUTANTS)),\
+$(foreach number,$(sort $(UNIT_MUTANTS) $(COUNTER_MUTANTS) $(GATE_MUTANTS) $(PROVED_MUTANTS) $(MODEL_MUTANTS)),\
   $(eval $(call mutant_copy,$(number))))
 
-# The unit test must pass on the RTL and fail with its own error message on each mutant.
+# A unit test must pass on the RTL and fail with its own error message on each mutant.
+# $(call unit_kills,MUTANTS,LOG,COMMAND), where COMMAND names the mutated RTL as $$rtl
+define unit_kills
+@for number in $(1); do \
+  rtl=$(MUTANT_DIR)/$$number/rtl; \
+  $(3) > $(MUTANT_DIR)/$$number/$(2) 2>&1 && { echo "FAIL mutant $$number: the unit test passes on it"; exit 1; }; \
+  grep -q '^ERROR ' $(MUTANT_DIR)/$$number/$(2) \
+    || { tail -5 $(MUTANT_DIR)/$$number/$(2); echo "FAIL mutant $$number: the unit test did not run"; exit 1; }; \
+  echo "mutant $$number: killed, $$(grep -m1 '^ERROR ' $(MUTANT_DIR)/$$number/$(2))"; \
+done
+endef
+
 mutant-units: $(foreach number,$(UNIT_MUTANTS),$(MUTANT_DIR)/$(number)/rtl.done)
 	poppy sim $(SOLVE_TEST) rtl/alic_engine_solve.sv --top tb_engine_solve --seed 1
-	@for number in $(UNIT_MUTANTS); do \
-	  poppy sim $(SOLVE_TEST) $(MUTANT_DIR)/$$number/rtl/alic_engine_solve.sv --top tb_engine_solve --seed 1 \
-	    > $(MUTANT_DIR)/$$number/unit.log 2>&1 && { echo "FAIL mutant $$number: the unit test passes on it"; exit 1; }; \
-	  grep -q '^ERROR ' $(MUTANT_DIR)/$$number/unit.log \
-	    || { tail -5 $(MUTANT_DIR)/$$number/unit.log; echo "FAIL mutant $$number: the unit test did not run"; exit 1; }; \
-	  echo "mutant $$number: killed, $$(grep -m1 '^ERROR ' $(MUTANT_DIR)/$$number/unit.log)"; \
-	done
+	$(call unit_kills,$(UNIT_MUTANTS),unit.log,poppy sim $(SOLVE_TEST) $$rtl/alic_engine_solve.sv --top tb_engine_solve --seed 1)
+
+# The FIFO runs with the release's macro model and the bench's cell models.
+counter_test = poppy sim $(COUNTER_TEST) $(addprefix $(1)/,alic_sync.sv alic_reset_sync.sv alic_clock_gate.sv \
+  alic_ram_fifo.sv alic_fifo.sv models/fakeregfile_64x64.sv) \
+  $(addprefix $(RTL_DIR)/../tb/cells/,AO22x1_ASAP7_75t_R.sv ICGx2_ASAP7_75t_SL.sv) --top tb_fifo_counters --seed 1
+
+mutant-counters: $(foreach number,$(COUNTER_MUTANTS),$(MUTANT_DIR)/$(number)/rtl.done)
+	$(call counter_test,$(RTL_DIR))
+	$(call unit_kills,$(COUNTER_MUTANTS),counters.log,$(call counter_test,$$rtl))
 
 # The gate simulation must pass on the RTL, which the own checks run, and fail on each mutant.
 mutant-gates: $(foreach number,$(GATE_MUTANTS),$(MUTANT_DIR)/$(number)/rtl.done)
@@ -108,6 +138,7 @@ MODEL_101_FILES = $(RTL_DIR)/alic_sync.sv $(RTL_DIR)/alic_reset_sync.sv $(RTL_DI
   $(RTL_DIR)/alic_ram_fifo.sv $(RTL_DIR)/alic_fifo.sv tests/mutants/regfile_lane.sv tb/cells/AO22x1_ASAP7_75t_R.sv \
   tb/cells/ICGx2_ASAP7_75t_SL.sv
 MODEL_101_DEFINES_1.2 := -DMEMORY_CLOCK_GATES
+MODEL_101_DEFINES_1.4 := -DMEMORY_CLOCK_GATES
 MODEL_101_DEFINES = $(MODEL_101_DEFINES_$(DRAW))
 
 # abc pdr proves 94 in under a minute. On a failure the witness converter stops with an error, so the run
