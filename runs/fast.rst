@@ -73,7 +73,92 @@ A whole sign-off run of that database (``signoff run signoff/alic_fast.toml -j 8
      - 291.1 / 183.9, 35.0 / 26.0 ps
      - 291.8 / 180.5, 36.8 / 24.0 ps
 
-The bench passed all eleven runs at ``+period_ns=0.909`` with a precision of 100 fs (``--only bench``, 18 of 18 items), so the sign-off command takes that timescale and the fallback periods of 0.908 and 1.1084 ns are not needed. The mutant draw on this RTL met both bars and left eight survivors: 9, 14, 15, 91, 94, 97 and 101, which are those of release 1.2's draw, and 105 (``u_fifo.cnt_overflow[1]`` stuck at 0), which has no answer yet. The floorplan and scan check passed on the routed database, with version byte 0x14 in the revision cells.
+The bench passed all eleven runs at ``+period_ns=0.909`` with a precision of 100 fs (``--only bench``, 18 of 18 items), so the sign-off command takes that timescale and the fallback periods of 0.908 and 1.1084 ns are not needed. The mutant draw on this RTL met both bars and left eight survivors: 9, 14, 15, 91, 94, 97 and 101, which are those of release 1.2's draw, and 105 (``u_fifo.cnt_overflow[1]`` stuck at 0), which the bench's ``pair_errors`` run catches in release 1.3's draw but not at the grade's clocks. ``make RELEASE=1.4 mutants`` answers all eight on release 1.4's RTL: 9 by the memory clock gate simulation, 14 and 91 by the solver unit test, 15 by the equivalence check, 94, 97 and 101 by model checks, and 105 by a unit testbench of the FIFO's overflow counter (``tests/mutants/tb_fifo_counters.sv``), which checks the exact count after each of 300 overflowing pushes and through the wrap from 65535 to 0, and that refused pushes and a ``clk_dp`` reset leave it alone. It passes on the RTL with 131,433 checks and fails on mutant 105 at the second overflow (``CNT_OVERFLOW 0, expected 2``). The floorplan and scan check passed on the routed database, with version byte 0x14 in the revision cells.
+
+Pins of release 1.3
+-------------------
+
+The pin placer places pins by the netlist within each edge's range, so the first build of the grade (3651e8f) had 81 signal pins up to 20.3 um along their edge from release 1.3's places, on the same edges and layers. The grade's floorplan now sources ``fast/pins.tcl``, a generated file with one ``place_pin`` per signal pin at release 1.3's layer, centre and size, written by ``scripts/pin_places.py`` from release 1.3's final DEF (``make fast-pins`` writes it again and fails when it differs from the committed file, which was seen to fail on a moved pin). The older releases still run the pin placer. In the build of e8004c3 all 188 pins of ``build/fast/layout/7_eco.def``, supplies included, and the 12 macro places equal those of release 1.3 (ECO 2 database of the build of fe94bd8).
+
+RTL changes of the closure order
+--------------------------------
+
+Three patches on release 1.3's RTL were tried, each within the same cycles and with no stage added on the receive path. They are kept in ``fast/attempts/`` and build with ``make BUILD=FOLDER THREADS=4 FAST_RTL_PATCHES="fast/rtl_revision.patch fast/attempts/NAME.patch" fast``. Each was judged at placement, where ideal clocks make the classes comparable, by ``make fast-endpoints ENDPOINT_STAGE=3_place ENDPOINT_MARGIN=60`` (endpoints under +60 ps at SS in ``func``). Every build below is of the flow of e8004c3 with release 1.3's pins, at 4 threads.
+
+- ``basis``: a copy of the basis power register for each of the two ``i`` multipliers, to halve the load of ``power``.
+- ``engine``: the solver's two shifts split into a right shift each with the saturation test beside the shifter, the combine step on an adder of its own, the write decision and the scale branch registered a cycle ahead, and a copy of the multiplier's ``a`` operand for each half.
+- ``filter``: the basis byte recoded to radix-4 digits in the cycle where it waits for the weight read (DR-25), carry-save rows, and Han-Carlson prefix adders for the multiplier and the half sums. The basis copy widens from 16 to 25 and from 12 to 19 bits.
+
+.. list-table:: endpoints under +60 ps at placement, and worst slack in ps
+   :header-rows: 1
+
+   * - class
+     - RTL unchanged
+     - ``basis``
+     - ``engine``
+     - ``filter``
+   * - filter multipliers, first stage
+     - 142 (+1.8)
+     - 171 (+11.9)
+     - 107 (+10.4)
+     - 106 (+16.2)
+   * - filter, other stages
+     - 9 (+27.2)
+     - 16 (+13.7)
+     - 15 (+24.8)
+     - 24 (0.0)
+   * - engine solver, gradient and multipliers
+     - 161 (+14.7)
+     - 166 (+15.7)
+     - 21 (+20.5)
+     - 161 (+19.3)
+   * - basis generators
+     - 11 (+8.1)
+     - 14 (+30.6)
+     - 3 (+52.9)
+     - 12 (+39.8)
+   * - correlation recursion
+     - 1 (+53.9)
+     - 0
+     - 2 (+32.2)
+     - 1 (+38.7)
+   * - all
+     - 324 (+1.8)
+     - 367 (+11.9)
+     - 148 (+10.4)
+     - 304 (0.0)
+
+No endpoint missed at placement in any of the four. The engine patch removes the engine class almost entirely (161 to 21 endpoints under +60 ps), and the filter patch takes a quarter of the first filter stage. The basis patch gains nothing in its own class. Because the first stage of the filter and the engine move between runs by up to a few tens of endpoints as synthesis trades LVT and SLVT against area, the whole flow and the sign-off groups ``power`` and ``slack`` judged the two patches that gained at placement (``signoff run signoff/alic_fast.toml -D build=FOLDER --only power,slack -j 4``):
+
+.. list-table:: whole flow of each change, SS
+   :header-rows: 1
+
+   * - figure
+     - RTL unchanged
+     - ``engine``
+     - ``filter``
+   * - synthesized cells
+     - 43,942
+     - 44,304
+     - 51,319
+   * - worst setup slack
+     - +27.8 ps
+     - +23.7 ps
+     - +28.0 ps
+   * - worst hold slack (FF)
+     - +8.2 ps
+     - +7.5 ps
+     - +8.8 ps
+   * - power on the workload
+     - 63.45 mW
+     - 63.66 mW
+     - 65.02 mW
+   * - SLVT share (``make vt``)
+     - 11.9%
+     - 11.2%
+     - 7.5%
+
+Neither change gains at sign-off. The filter patch cuts SLVT by a third but adds 17% of cells and 1.6 mW, which leaves 1.0 mW of the 66 mW goal, and its slack equals that of the unchanged RTL. The engine patch saves a few SLVT cells and loses 4 ps. Since the unchanged RTL meets the grade with SLVT at half its limit, release 1.4 keeps release 1.3's RTL with only the version byte, and its function, bench, equivalence and mutant answers carry over. No patch was judged by the bench or a proof for this reason: the engine patch changes the solver's shifts and the timing of the solve write, and would need the solver unit test and an equivalence or model-checking proof before use. Vt and sizing then closed the grade (synthesis and repair choose LVT and SLVT against the grade's constraints), and placement and clocks needed no change: no useful skew is used.
 
 Bench precision
 ---------------
@@ -102,10 +187,12 @@ A wrapper of the locked bench's workload run (``make fifo-level``) reads the FIF
 
 The bench's throughput figure reads 901.2 MS/s in the failing case too, because the bench computes it from ``period_ns``. The own simulations (OCC, four-state, TAPS, scan, mute, memory clock gates) run at the grade's periods at 100 fs for release 1.4 and stop when a period is not a whole number of simulator steps.
 
+Releases 1.0 to 1.3
+-------------------
+
+The floorplan script that the grade changed serves every release. ``make THREADS=4 eco eco1 lp``, and ``make fast-pins``, which builds the 1.3 base and ECO 2, in the build of e8004c3 gave final DEF and GDS files of releases 1.0, 1.1, 1.2, the 1.3 base and 1.3 that are bit-identical to those of the build of fe94bd8.
+
 Open
 ----
 
-- The RTL changes of the closure order (basis byte recoding, prefix adders, the engine's fan-out, the counters) are not yet part of the release, so their gains are not recorded here.
-- In this layout 81 signal pins stand up to 20.3 um along their edge from release 1.3's places, on the same edges and layers, because the pin placer works from the netlist. The grade must keep release 1.3's pins.
-- Mutant 105 of the release 1.4 draw has no answer.
-- No record or release run of ``signoff/alic_fast.toml`` has been made, and the final DEF and GDS of releases 1.0 to 1.3 have not yet been compared with a build of fe94bd8 from the final commit. The sums of that build are known: its releases 1.0 to 1.2 equal the build of ffde741.
+- No record or release run of ``signoff/alic_fast.toml`` has been made.
