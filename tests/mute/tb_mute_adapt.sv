@@ -17,20 +17,14 @@ module tb_mute_adapt;
   logic clk_tx = 1'b0;
   logic clk_ring = 1'b0;
 
-  // clk_dp period in ns from the command line, as a whole number of simulator steps
-  function automatic realtime period_ns(input string name, input realtime default_ns);
-    realtime value;
-    value = default_ns;
-    void'($value$plusargs({name, "=%f"}, value));
-    return value;
-  endfunction
+  `include "clock_periods.svh"
 
-  realtime step = 10.0 ** ($timeprecision - $timeunit);
-  longint dp_steps = longint'(1000.0 * period_ns("dp_period_ns", 1.0) / 10.0 ** ($timeprecision - $timeunit));
+  // clk_dp period in simulator steps, which clk_tx follows
+  longint dp_steps = period_steps(period_ns("dp_period_ns", 1.0));
 
   always begin
-    #((dp_steps - dp_steps / 2) * step) clk_dp = 1'b1;
-    #((dp_steps / 2) * step) clk_dp = 1'b0;
+    #(dp_low) clk_dp = 1'b1;
+    #(dp_high) clk_dp = 1'b0;
   end
   always #5000 clk_ring = ~clk_ring;
 
@@ -39,7 +33,7 @@ module tb_mute_adapt;
     longint edge_count;
     edge_count = 0;
     forever begin
-      #(((edge_count + 1) * dp_steps * 1250 / 2048 - edge_count * dp_steps * 1250 / 2048) * step);
+      #(((edge_count + 1) * dp_steps * 1250 / 2048 - edge_count * dp_steps * 1250 / 2048) * step_ps());
       clk_tx = ~clk_tx;
       edge_count++;
     end
@@ -463,8 +457,8 @@ module tb_mute_adapt;
     // a period that the simulator's precision cannot make fails at once
     dp_period = 1000.0 * period_ns("dp_period_ns", 1.0);
     if ($timeprecision < $timeunit) $timeformat(-12, 1, "", 0);
-    $display("NOTE clk_dp %0.1f ps", dp_steps * step);
-    if (dp_steps * step - dp_period > 0.01 || dp_period - dp_steps * step > 0.01) begin
+    $display("NOTE clk_dp %0.1f ps", dp_steps * step_ps());
+    if (dp_steps * step_ps() - dp_period > 0.01 || dp_period - dp_steps * step_ps() > 0.01) begin
       $display("FAIL mute_adapt: clk_dp %0.2f ps is not a whole number of simulator steps", dp_period);
       $fatal(1, "mute_adapt simulation clocks");
     end

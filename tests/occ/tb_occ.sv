@@ -7,39 +7,7 @@ module tb_occ #(
 
   localparam realtime SCAN_HALF = 5000;
 
-  // PLL periods in ns from the command line
-  function automatic realtime period_ns(input string name, input realtime default_ns);
-    realtime value;
-    value = default_ns;
-    void'($value$plusargs({name, "=%f"}, value));
-    return value;
-  endfunction
-
-  // Each phase is a whole number of simulator steps, and the high phase is the shorter one where the period
-  // has an odd number of them.
-  function automatic realtime phase_ps(input realtime period, input bit high);
-    realtime step;
-    longint steps;
-    step = 10.0 ** ($timeprecision - $timeunit);
-    steps = longint'(period * 1000.0 / step);
-    return high ? (steps / 2) * step : (steps - steps / 2) * step;
-  endfunction
-
-  realtime dp_high = phase_ps(period_ns("dp_period_ns", 1.0), 1'b1);
-  realtime dp_low = phase_ps(period_ns("dp_period_ns", 1.0), 1'b0);
-  realtime tx_high = phase_ps(period_ns("tx_period_ns", 1.221), 1'b1);
-  realtime tx_low = phase_ps(period_ns("tx_period_ns", 1.221), 1'b0);
-
-  // times are compared to a tenth of the 100 fs step and printed in ps
-  function automatic bit near(input realtime a, input realtime b);
-    return a - b < 0.01 && b - a < 0.01;
-  endfunction
-
-  function automatic string ps(input realtime value);
-    realtime whole;
-    whole = $floor(value + 0.5);
-    return near(value, whole) ? $sformatf("%0d", longint'(whole)) : $sformatf("%0.1f", value);
-  endfunction
+  `include "clock_periods.svh"
 
   logic clk_dp = 1'b0;
   logic clk_tx = 1'b0;
