@@ -1,7 +1,7 @@
 MUTE_SEED ?= 1
 MUTE_FLAGS ?=
 RTL_DIR ?= build/lp/src/rtl
-MUTE_SOURCES = tests/mute/mute_model_pkg.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
+MUTE_SOURCES = +incdir+tests tests/mute/mute_model_pkg.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
 
 # clk_dp period by release, clk_tx following at 1,250/1,024 of it; the 1.1 GHz grade needs 100 fs steps for the
 # 454.5 ps half period of clk_dp

@@ -1,7 +1,7 @@
 OCC_SEED ?= 1
 OCC_FLAGS ?=
 RTL_DIR ?= rtl
-OCC_SOURCES = tests/occ/tb_occ.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
+OCC_SOURCES = +incdir+tests tests/occ/tb_occ.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
 
 # PLL periods by release; the 1.1 GHz grade needs 100 fs steps for the 454.5 ps half period of clk_dp
 OCC_CLOCKS_1.4 := +dp_period_ns=0.909 +tx_period_ns=1.1097 --timescale-override 1ps/100fs

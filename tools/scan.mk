@@ -15,4 +15,4 @@ scan-sim:
 	@test -f $(SCAN_NETLIST) || { echo "FAIL scan: no netlist at $(SCAN_NETLIST)"; exit 1; }
 	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR) $(SCAN_CELLS)
 	poppy sim tests/scan/tb_scan.sv $(SCAN_NETLIST) $(SCAN_DIR)/cells_vt.v $(SCAN_CELLS) $(wildcard rtl/models/*.sv) \
-	  +incdir+$(SCAN_DIR) -nospecify --timescale 1ps/1ps --top tb_scan --threads 2 $(SCAN_CLOCKS) $(SCAN_FLAGS)
+	  +incdir+$(SCAN_DIR) +incdir+tests -nospecify --timescale 1ps/1ps --top tb_scan --threads 2 $(SCAN_CLOCKS) $(SCAN_FLAGS)

@@ -1,7 +1,7 @@
 TAPS_SEED ?= 1
 TAPS_FLAGS ?=
 RTL_DIR ?= rtl
-TAPS_SOURCES = tests/taps/tb_taps.sv tests/taps/taps_bench.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
+TAPS_SOURCES = +incdir+tests tests/taps/tb_taps.sv tests/taps/taps_bench.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
 
 # clock periods by release; the 1.1 GHz grade needs 100 fs steps for the 454.5 ps half period of clk_dp
 TAPS_CLOCKS_1.4 := +dp_period_ns=0.909 +tx_period_ns=1.1097 --timescale-override 1ps/100fs

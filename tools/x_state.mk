@@ -1,7 +1,7 @@
 X_STATE_SEED ?= 1
 X_STATE_FLAGS ?=
 RTL_DIR ?= rtl
-X_STATE_SOURCES = tests/x_state/tb_x_state.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
+X_STATE_SOURCES = +incdir+tests tests/x_state/tb_x_state.sv $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
 
 # version byte of ID after reset, by release; alone, this file simulates rtl/, which is release 1.0
 REVISION_1.0 := 01
