@@ -103,6 +103,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement
+if {$spares} {
+  check_spare_reach
+}
 
 # results
 estimate_parasitics -placement

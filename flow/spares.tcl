@@ -221,16 +221,24 @@ proc insert_spare_pool {} {
   puts "spares: [llength $::spare_clusters] clusters"
 }
 
-# released before legalization; then every standard cell must lie within reach of a cluster
+# released before legalization
 proc release_spare_pool {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set centres {}
   foreach cluster $::spare_clusters {
     lassign $cluster name x y cells
     foreach cell $cells {
       $cell setPlacementStatus PLACED
     }
+  }
+}
+
+# Every standard cell must lie within reach of a cluster. This is judged on legal places, repair buffers
+# included, because global placement leaves a cell near a pin under a macro's edge far from where it lands.
+proc check_spare_reach {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach cluster $::spare_clusters {
+    lassign $cluster name x y cells
     lappend centres [list $x $y]
   }
   set worst 0.0
