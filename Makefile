@@ -104,10 +104,10 @@ paths:
 	python3 scripts/path_record.py $(SIGNOFF_RUN) --def $(FINAL).def --out $(BUILD)/records/paths.rst \
 	  --threads $(THREADS)
 
-# power of the last sign-off run by part
+# power of the last sign-off run by part, with the macro estimates of the release's limits
 .PHONY: power-breakdown
 power-breakdown:
-	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv --limits $(VIEW_LIMITS)
 
 # the spare and revision cells of the release 1.3 base, a generated file that is committed
 .PHONY: spare-table
