@@ -560,11 +560,11 @@ Every ``set_max_delay`` of the grade is 0.9 ns, in place of 1.0 ns. That bounds 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
 
-``RELEASE=1.4`` makes the grade's views from ``build/fast/layout/7_eco`` with the constraints of ``constraints/fast/``, and ``make views-check`` holds them to ``signoff/alic_fast.limits.toml`` and to the grade's sign-off run (``build/signoff/alic_fast``). Every view in the hand-off views table belongs to the grade: ``alic.gds``, ``alic.lef``, ``alic.v``, ``alic.spef``, and ``alic_MODE_CORNER.lib`` and ``alic_MODE_CORNER.sdc`` for the three modes at SS, TT and FF. The LEF has the outline, obstructions and supply straps of release 1.3 and every pin on its release 1.3 edge and layer, but the cells, wiring and parasitics are new, and the SDC files carry the grade's periods and bounds. The pin placer places pins by the netlist within each edge's range, and in the build below 81 signal pins (most of ``rx_*``, ``out_*`` and ``tx_*``, eight ``ring_in_data`` bits and both ``occ_enable`` bits) lie up to 20.3 um along their edge from their release 1.3 places. Until the record run shows the pins at their release 1.3 places, the SoC must take the pin places from the grade's own LEF. The files have the names of release 1.3's views, and the library names inside the Liberty files are the same too (``alic_func_SS`` and so on), so an SoC that keeps both grades must keep their views in separate folders and read one grade's set at a time.
+``RELEASE=1.4`` makes the grade's views from ``build/fast/layout/7_eco`` with the constraints of ``constraints/fast/``, and ``make views-check`` holds them to ``signoff/alic_fast.limits.toml`` and to the grade's sign-off run (``build/signoff/alic_fast``). Every view in the hand-off views table belongs to the grade: ``alic.gds``, ``alic.lef``, ``alic.v``, ``alic.spef``, and ``alic_MODE_CORNER.lib`` and ``alic_MODE_CORNER.sdc`` for the three modes at SS, TT and FF. The LEF has the outline, obstructions and supply straps of release 1.3 and every pin at its release 1.3 place, edge and layer, but the cells, wiring and parasitics are new, and the SDC files carry the grade's periods and bounds. Every signal pin lies at its release 1.3 place, because the grade's floorplan places each pin from a file generated from release 1.3's final DEF (``fast/pins.tcl``), so the SoC can keep release 1.3's pin places and routes to the block. The files have the names of release 1.3's views, and the library names inside the Liberty files are the same too (``alic_func_SS`` and so on), so an SoC that keeps both grades must keep their views in separate folders and read one grade's set at a time.
 
-The figures below are placeholders. They come from a build of release 1.4 outside the record run, in the build folder ``build/h-views``: the flow (``make BUILD=build/h-views THREADS=4 FAST_RTL_PATCHES=fast/rtl_revision.patch fast``), the sign-off groups ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained`` and ``parasitics`` of ``signoff/alic_fast.toml`` on that build, and ``make views-check`` with ``RELEASE=1.4``, which passed 132 of 132 items. That sign-off run gave setup slack +33.7 ps at SS and hold slack +7.3 ps at FF. The final figures will be taken from the release 1.4 record run.
+The figures below come from the release 1.4 record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 423857d, whose sign-off of ``signoff/alic_fast.toml`` passed and whose ``make views-check`` passed 132 of 132 items. That run gave setup slack +27.8 ps at SS and hold slack +8.2 ps at FF.
 
-.. list-table:: Liberty clock-pin latency, placeholder from the ``build/h-views`` run
+.. list-table:: Liberty clock-pin latency of the grade
    :header-rows: 1
 
    * - clock
@@ -573,28 +573,28 @@ The figures below are placeholders. They come from a build of release 1.4 outsid
      - FF
    * - ``clk_dp``
      - ``alic_func_*``, ``alic_capture_*``
-     - 208.8 to 255.0 ps
-     - 133.0 to 162.2 ps
+     - 202.7 to 242.4 ps
+     - 131.1 to 159.9 ps
    * - ``clk_tx``
      - ``alic_func_*``, ``alic_capture_*``
-     - 128.2 to 149.5 ps
-     - 84.5 to 97.3 ps
+     - 128.0 to 142.1 ps
+     - 84.6 to 93.4 ps
    * - ``clk_ring``
      - ``alic_func_*``
-     - 103.1 to 115.0 ps
-     - 67.9 to 76.1 ps
+     - 102.9 to 114.2 ps
+     - 67.0 to 74.9 ps
    * - ``scan_clk``
      - ``alic_shift_*``
-     - 216.7 to 265.0 ps
-     - 141.3 to 169.8 ps
+     - 209.8 to 248.9 ps
+     - 137.5 to 165.7 ps
    * - ``scan_clk``
      - ``alic_capture_*``
-     - 230.9 to 245.1 ps
-     - 149.7 to 159.0 ps
+     - 225.7 to 239.6 ps
+     - 147.3 to 156.6 ps
 
-The latencies are counted as in release 1.3, from the clock port to the registers at zero input transition and without the port driver.
+The latencies are counted as in release 1.3, from the clock port to the registers at zero input transition and without the port driver. The grade's own insertion and skew script gives ``clk_dp`` 278.4 ps insertion and 28.8 ps skew at SS and 178.8 ps and 24.3 ps at FF, and ``clk_tx`` 179.6 ps and 13.5 ps at SS and 110.4 ps and 12.9 ps at FF, identical in ``func`` and ``capture``.
 
-.. list-table:: worst port slack at sign-off, placeholder from the ``build/h-views`` run
+.. list-table:: worst port slack of the grade at sign-off
    :header-rows: 1
 
    * - ports
@@ -605,44 +605,44 @@ The latencies are counted as in release 1.3, from the clock port to the register
      - hold at FF
    * - ``rx_*``
      - ``func``
-     - 262.9 ps
-     - 49.0 ps
-     - 369.6 ps
-     - 14.4 ps
+     - 210.2 ps
+     - 49.5 ps
+     - 347.6 ps
+     - 12.1 ps
    * - ``tx_*``
      - ``func``
-     - 234.0 ps
-     - 50.6 ps
-     - 329.7 ps
-     - 12.9 ps
+     - 241.1 ps
+     - 48.9 ps
+     - 333.6 ps
+     - 11.6 ps
    * - ``out_*``
      - ``func``
-     - 259.5 ps
-     - 111.5 ps
-     - 351.1 ps
-     - 47.7 ps
+     - 250.1 ps
+     - 113.7 ps
+     - 348.2 ps
+     - 51.0 ps
    * - ``ring_*``
      - ``func``
-     - 5,778.3 ps
-     - 38.8 ps
-     - 5,879.0 ps
-     - 7.3 ps
+     - 5,697.8 ps
+     - 38.5 ps
+     - 5,844.9 ps
+     - 8.2 ps
    * - ``scan_in[7:0]``
      - ``shift``
-     - 7,677.3 ps
-     - 53.5 ps
-     - 7,826.2 ps
-     - 16.7 ps
+     - 7,633.4 ps
+     - 75.8 ps
+     - 7,807.0 ps
+     - 25.4 ps
    * - ``scan_out[7:0]``
      - ``shift``
-     - 7,566.3 ps
-     - 130.0 ps
-     - 7,778.8 ps
-     - 56.9 ps
+     - 7,541.4 ps
+     - 133.7 ps
+     - 7,763.2 ps
+     - 59.8 ps
 
 In the same run the Liberty views timed the budgeted ports within the bounds of the view check against sign-off at SS and FF and against the flat read-back at TT.
 
-.. list-table:: Liberty items of ``make views-check``, placeholder from the ``build/h-views`` run
+.. list-table:: Liberty items of ``make views-check`` for the grade
    :header-rows: 1
 
    * - views
@@ -652,19 +652,19 @@ In the same run the Liberty views timed the budgeted ports within the bounds of 
      - model less sign-off at FF
    * - ``alic_func_*``
      - 39 of 39
-     - -23.0 to 4.3 ps
-     - -16.4 to 3.2 ps
-     - -12.9 to 2.5 ps
+     - -21.5 to 4.6 ps
+     - -15.6 to 3.3 ps
+     - -13.0 to 2.7 ps
    * - ``alic_shift_*``
      - 30 of 30
-     - -20.5 to 2.6 ps
-     - -15.3 to 1.5 ps
-     - -11.6 to 1.1 ps
+     - -19.8 to 2.7 ps
+     - -15.0 to 1.5 ps
+     - -11.8 to 1.0 ps
    * - ``alic_capture_*``
      - 33 of 33
-     - -23.0 to 2.4 ps
-     - -16.4 to 1.6 ps
-     - -12.9 to 1.2 ps
+     - -21.5 to 2.6 ps
+     - -15.6 to 1.5 ps
+     - -13.0 to 1.1 ps
 
 The drop analysis of the grade adds 2.2 mW for each ``fakeram_256x64``, 3.3 mW for each ``fakeram7_64x256`` and 1.65 mW for each ``fakeregfile_64x64``, the statement's figures scaled by the clock. Like every figure through the memories, these are estimates (Estimates).
 

@@ -1,7 +1,7 @@
 Release 1.4: the 1.1 GHz speed grade
 ====================================
 
-Release 1.4 is release 1.3's RTL with the patches of the grade (``fast/``), synthesized and laid out anew with the spare pool against the grade's constraints (``constraints/fast/``, generated from the 1.0 GHz ones by ``scripts/fast_constraints.py``). Make builds it in ``build/fast/`` and ``signoff/alic_fast.toml`` signs it off with the locked limits of the grade (Osimo-ALIC specification, 1.1 GHz speed grade). This record is not complete: the release is still in progress, and the figures below come from the runs named with them.
+Release 1.4 is release 1.3's RTL with the patches of the grade (``fast/``), synthesized and laid out anew with the spare pool against the grade's constraints (``constraints/fast/``, generated from the 1.0 GHz ones by ``scripts/fast_constraints.py``). Make builds it in ``build/fast/`` and ``signoff/alic_fast.toml`` signs it off with the locked limits of the grade (Osimo-ALIC specification, 1.1 GHz speed grade). The figures below come from the runs named with them, and the release's own from its record run.
 
 Starting point
 --------------
@@ -192,7 +192,100 @@ Releases 1.0 to 1.3
 
 The floorplan script that the grade changed serves every release. ``make THREADS=4 eco eco1 lp``, and ``make fast-pins``, which builds the 1.3 base and ECO 2, in the build of e8004c3 gave final DEF and GDS files of releases 1.0, 1.1, 1.2, the 1.3 base and 1.3 that are bit-identical to those of the build of fe94bd8.
 
+Record run
+----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 423857d with an empty build folder built release 1.4 from its RTL and gave SIGNOFF PASS on ``signoff/alic_fast.toml`` (29 checks passed, the 19 planted faults of a non-release run among them), passed every own check and 132 of 132 view checks, in 29 minutes. A first record run, from a clean checkout of a908c49, had ended in SIGNOFF FAIL on one planted fault: the flipped weight memory of ``floorplan_weight_orientation`` moved a buffer of ``rst_ring_n`` to 30.0 um from the nearest spare cluster at global placement, and the flow's reach stop ended the fault's build before the floorplan check could catch the orientation. The reach is now judged on legal places (423857d), where the farthest cell of the grade lies 21.2 um from a cluster, and the layouts of every release are unchanged.
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 470 s
+   PASS  power        6 of 6 items passed, 893 s
+   PASS  faults       19 of 19 items passed, 89 s
+   figures: bench_throughput_msps=901.2 bench_latency_cycles=8 synth_cells=43930 ... power_mw=63.445
+     period_ns=0.909 setup_slack_ns=0.0278 hold_slack_ns=0.008163
+   SIGNOFF PASS alic_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+At the ECO stage of that build no endpoint misses, and the flow's timing finds 320 endpoints under +60 ps (``make fast-endpoints ENDPOINT_STAGE=7_eco ENDPOINT_MARGIN=60``), against 441 failing ones in the release 1.3 layout at the new periods.
+
+.. list-table:: path classes before and after, ``func`` at SS
+   :header-rows: 1
+
+   * - class
+     - release 1.3 layout, failing endpoints
+     - release 1.4, failing endpoints
+     - release 1.4, endpoints under +60 ps (worst)
+   * - filter multipliers, first stage
+     - 179
+     - 0
+     - 177 (+23.2 ps)
+   * - filter, other stages
+     - 46
+     - 0
+     - 39 (+35.8 ps)
+   * - engine solver, gradient and multipliers
+     - 173
+     - 0
+     - 99 (+25.1 ps)
+   * - basis generators
+     - 36
+     - 0
+     - 2 (+40.3 ps)
+   * - correlation recursion
+     - 3
+     - 0
+     - 3 (+41.0 ps)
+   * - pairing counters
+     - 4
+     - 0
+     - 0
+
+.. list-table:: release 1.4 against release 1.3, record runs
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (1.0 GHz)
+     - release 1.4 (1.1 GHz)
+   * - worst setup slack, SS
+     - +24.8 ps
+     - +27.8 ps
+   * - worst hold slack, FF
+     - +8.5 ps
+     - +8.2 ps
+   * - power on the workload at SS (estimate)
+     - 57.79 mW, macro estimates 25.0 mW
+     - 63.44 mW, macro estimates 27.5 mW
+   * - static drop at SS, VDD and VSS (estimate)
+     - 1.55% and 1.47%
+     - 1.69% and 1.60%
+   * - LVT and SLVT share of cells
+     - 9.1% SLVT
+     - 22.0% LVT, 11.9% SLVT
+   * - ``clk_dp`` insertion, SS and FF
+     - 291.1 and 183.9 ps
+     - 278.4 and 178.8 ps
+   * - ``clk_dp`` skew, SS and FF
+     - 35.0 and 26.0 ps
+     - 28.8 and 24.3 ps
+   * - ``clk_tx`` insertion, SS and FF
+     - 190.6 and 114.2 ps
+     - 179.6 and 110.4 ps
+   * - ``clk_tx`` skew, SS and FF
+     - 20.5 and 11.8 ps
+     - 13.5 and 12.9 ps
+   * - placed standard cells, spare pool included
+     - 47,019
+     - 47,931
+   * - wire length
+     - 313,222 um
+     - 309,569 um
+
+Power rises by 5.65 mW. Of that, 2.5 mW is the macro estimate, which the grade's limits scale with the clock, and the rest is the faster clocks on the same logic: the FIFO memories from 8.28 to 9.00 mW and the weight memories from 4.61 to 5.02 mW by their Liberty views, and flops, clock tree, gates and other logic from 18.85 to 20.87 mW (``make power-breakdown`` on the record run). No useful skew is used, and the clock trees are those that the tree builder made against the grade's constraints.
+
+The final DEF and GDS of releases 1.0, 1.1, 1.2, the 1.3 base and 1.3, built by ``make THREADS=4 eco eco1 lp spares eco2`` in the record run's checkout after the record run, are bit-identical to those of the build of fe94bd8.
+
 Open
 ----
 
-- No record or release run of ``signoff/alic_fast.toml`` has been made.
+- Every figure through the SRAM macros rests on their abstract, typical-only views and is an estimate.
+- The engine and filter changes stay unused, and neither has been through the bench or a proof.

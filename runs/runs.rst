@@ -186,3 +186,63 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,305
      - spares, eco2
+   * - release 1.3 layout timed at 0.909 ns (``--only slack``)
+     - fe94bd8
+     - sign-off timing
+     - -76.4
+     - 441 endpoints
+     - +8.5
+     -
+     -
+     - 7,305
+     - fast
+   * - release 1.4, RTL unchanged, pin placer
+     - 3651e8f
+     - sign-off, FAIL (record, faults)
+     - +33.7
+     - 0
+     - +7.3
+     -
+     -
+     -
+     - fast
+   * - release 1.4, engine change
+     - e8004c3
+     - sign-off power and slack
+     - +23.7
+     - 0
+     - +7.5
+     -
+     -
+     -
+     - fast
+   * - release 1.4, filter change
+     - e8004c3
+     - sign-off power and slack
+     - +28.0
+     - 0
+     - +8.8
+     -
+     -
+     -
+     - fast
+   * - release 1.4, record, first attempt
+     - a908c49
+     - sign-off, FAIL (one planted fault)
+     - +27.8
+     - 0
+     - +8.2
+     - 3
+     - 0 (0)
+     - 7,384
+     - fast
+   * - release 1.4, record
+     - 423857d
+     - sign-off, PASS
+     - +27.8
+     - 0
+     - +8.2
+     - 3
+     - 0 (0)
+     - 7,384
+     - fast

@@ -44,6 +44,21 @@ alic_eco2,setup_slack_ns,0.024789
 alic_eco2,synth_cells,43300
 alic_eco2,timed_endpoints,65542
 alic_eco2,wire_length_um,313222
+alic_fast,bench_latency_cycles,8
+alic_fast,bench_throughput_msps,901.2
+alic_fast,cell_area_um2,7383.71
+alic_fast,core_area_um2,30948.7
+alic_fast,die_area_um2,32518.6
+alic_fast,excepted_endpoints,27192
+alic_fast,exceptions,43
+alic_fast,hold_slack_ns,0.008163
+alic_fast,max_delays_ns,0.9
+alic_fast,period_ns,0.909
+alic_fast,power_mw,63.4446
+alic_fast,setup_slack_ns,0.0278
+alic_fast,synth_cells,43930
+alic_fast,timed_endpoints,65541
+alic_fast,wire_length_um,309569
 alic_lp,bench_latency_cycles,8
 alic_lp,bench_throughput_msps,819.2
 alic_lp,cell_area_um2,7239.55
