@@ -282,6 +282,17 @@ At the ECO stage of that build no endpoint misses, and the flow's timing finds 3
 
 Power rises by 5.65 mW. Of that, 2.5 mW is the macro estimate, which the grade's limits scale with the clock, and the rest is the faster clocks on the same logic: the FIFO memories from 8.28 to 9.00 mW and the weight memories from 4.61 to 5.02 mW by their Liberty views, and flops, clock tree, gates and other logic from 18.85 to 20.87 mW (``make power-breakdown`` on the record run). No useful skew is used, and the clock trees are those that the tree builder made against the grade's constraints.
 
+Release
+-------
+
+``signoff run signoff/alic_fast.toml --release -j 8`` on f036ffc, the commit that records the figures above, judged the record run's build and gave SIGNOFF PASS with 30 checks passed, the lock, the record comparison (17 of 17) and all 26 planted faults, in 31 minutes.
+
+.. code-block:: text
+
+   PASS  faults       26 of 26 items passed, 631 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS alic_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 The final DEF and GDS of releases 1.0, 1.1, 1.2, the 1.3 base and 1.3, built by ``make THREADS=4 eco eco1 lp spares eco2`` in the record run's checkout after the record run, are bit-identical to those of the build of fe94bd8.
 
 Open

@@ -246,3 +246,13 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,384
      - fast
+   * - release 1.4, release run
+     - f036ffc
+     - sign-off ``--release``, PASS
+     - +27.8
+     - 0
+     - +8.2
+     - 3
+     - 0 (0)
+     - 7,384
+     - fast

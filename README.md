@@ -1,6 +1,6 @@
 # Osimo-ALIC
 
-Osimo-ALIC (`alic`) is the adjacent leakage interference canceller of a DOCSIS 4.0 full-duplex cable modem receiver. It models the distortion that the upstream amplifier leaks into the four downstream OFDM channels beside the FDX band as a memory polynomial of the transmit signal, subtracts it from the received samples, and adapts its weights from captured blocks. It is one flat block in ASAP7 with about 48,000 placed cells and 12 SRAM macros, in two speed grades of the same function, outline, pins and macro places: release 1.3 at 1.0 GHz and release 1.4 at 1.1 GHz. Release 1.4 is the newest release, and the figures below are its own unless a column says otherwise.
+Osimo-ALIC (`alic`) is the adjacent leakage interference canceller of a DOCSIS 4.0 full-duplex cable modem receiver. It models the distortion that the upstream amplifier leaks into the four downstream OFDM channels beside the FDX band as a memory polynomial of the transmit signal, subtracts it from the received samples, and adapts its weights from captured blocks. It is one flat block in ASAP7 with about 48,000 placed cells and 12 SRAM macros, in two speed grades of the same function, outline, pins and macro places: release 1.3 at 1.0 GHz and release 1.4 at 1.1 GHz. Release 1.4 is the newest signed-off release, and the figures below are its own unless a column says otherwise.
 
 ![routed layout of release 1.4](doc/images/alic_fast_routed.png)
 
@@ -61,7 +61,7 @@ Every memory figure is an estimate. The memories' abstract views charge a disabl
 
 ## Status
 
-The record run gave **SIGNOFF PASS** on `signoff/alic_fast.toml` (29 checks passed, and the 19 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with power at most 66.0 mW and throughput at least 901.1 MS/s. Every own check of `make signoff` passed on the release 1.4 database: the model tests and generated cases, the mutant answers on the release's RTL (all eight survivors), the floorplan and scan check with the spare pool and revision cells (version byte 0x14), the OCC acceptance, TAPS 1 and 3 and four-state reset simulations at the grade's periods, the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate and the two mute simulations, and the FIFO level check. The view checks passed 132 of 132. `.ci/run`, which runs `make ci`, passed from a clean checkout of a908c49 with an empty `HOME`, in 15 minutes. No item is pending. The release run of `signoff/alic_fast.toml` has not yet been made.
+The record run gave **SIGNOFF PASS** on `signoff/alic_fast.toml` (29 checks passed, and the 19 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with power at most 66.0 mW and throughput at least 901.1 MS/s. Every own check of `make signoff` passed on the release 1.4 database: the model tests and generated cases, the mutant answers on the release's RTL (all eight survivors), the floorplan and scan check with the spare pool and revision cells (version byte 0x14), the OCC acceptance, TAPS 1 and 3 and four-state reset simulations at the grade's periods, the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate and the two mute simulations, and the FIFO level check. The view checks passed 132 of 132. `.ci/run`, which runs `make ci`, passed from a clean checkout of a908c49 with an empty `HOME`, in 15 minutes. It passed again from a clean checkout of f036ffc, in 15 minutes. No item is pending. The release run on f036ffc gave SIGNOFF PASS with the lock, the record comparison and all 26 planted faults (section Release 1.4).
 
 Releases 1.0 to 1.3 still build as released: their final DEF and GDS, built in the record run's checkout, are bit-identical to those of a build of fe94bd8, the last commit of release 1.3. Their whole sign-off configurations stay runnable (`make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0`) but were not run whole for this release.
 
@@ -98,7 +98,7 @@ Open points, none of them a failing check:
 
 ## Release 1.4
 
-Release 1.4 is signed off by its record run (section Status). Its release run, `signoff run signoff/alic_fast.toml --release`, has not yet been made.
+Release 1.4 is commit f036ffc, release 1.3's RTL with version byte 0x14, laid out anew at 1.1 GHz. `signoff run signoff/alic_fast.toml --release -j 8` gave SIGNOFF PASS on it, with 30 checks passed, the lock, the record comparison (17 of 17) and all 26 planted faults (31 minutes). It judged the build of the record run of 423857d (29 minutes, SIGNOFF PASS and every own check passed). The two commits differ only in the recorded figures, the pictures, the documents and the split of power by part.
 
 Every view is rebuilt from a clean checkout by
 
