@@ -6,15 +6,17 @@ include tools/lp.mk
 include tools/spares.mk
 include tools/eco2.mk
 include tools/fast.mk
+include tools/compact.mk
 include tools/views.mk
 
-# releases 1.0, 1.2, the 1.3 base and 1.4 shift their placed netlist, releases 1.1 and 1.3 their ECO netlist
+# releases 1.0, 1.2, the 1.3 base, 1.4 and 1.5 shift their placed netlist, releases 1.1 and 1.3 their ECO netlist
 SCAN_NETLIST_1.0 := $(LAYOUT)/3_place.v
 SCAN_NETLIST_1.1 := $(FINAL_1.1).v
 SCAN_NETLIST_1.2 := $(LP_LAYOUT)/3_place.v
 SCAN_NETLIST_1.3-base := $(SPARES_LAYOUT)/3_place.v
 SCAN_NETLIST_1.3 := $(FINAL_1.3).v
 SCAN_NETLIST_1.4 := $(FAST_LAYOUT)/3_place.v
+SCAN_NETLIST_1.5 := $(COMPACT_LAYOUT)/3_place.v
 SCAN_NETLIST := $(SCAN_NETLIST_$(RELEASE))
 SCAN_DIR := $(BUILD)/scan
 include tools/occ.mk
@@ -43,9 +45,13 @@ finish: $(FLOW_LAYOUT)/6_final.odb $(FLOW_LAYOUT)/6_final.gds
 # the ECO stage of release 1.0
 eco: $(RELEASED).odb $(RELEASED).gds
 
-# feed points of the SoC bump grid, committed for sign-off
+# feed points of the SoC bump grid, committed for sign-off; the compact outline has a file of its own, so that the
+# drop figures of the earlier releases stay as they were signed off
+POWER_SOURCES_1.5 := signoff/alic_compact.power.toml
+POWER_SOURCES = $(or $(POWER_SOURCES_$(RELEASE)),signoff/alic.power.toml)
+
 power-sources: $(FINAL).def
-	python3 scripts/power_sources.py $< signoff/alic.power.toml
+	python3 scripts/power_sources.py $< $(POWER_SOURCES)
 
 # Python packages that the checks import, with a plain message for each one that is missing
 PYTHON_PACKAGES := pytest numpy klayout
@@ -126,11 +132,16 @@ pictures: $(FINAL).def
 	  || { tail -20 $(PICTURES)/pictures.log; exit 1; }
 	@grep '^wrote ' $(PICTURES)/pictures.log
 
+# the check reads the settings of the release's outline, as its floorplan did
+OUTLINE_1.5 := $(COMPACT_OUTLINE)
+OUTLINE_ARGUMENT = $(if $(OUTLINE_$(RELEASE)),--outline $(OUTLINE_$(RELEASE)))
+
 floorplan-check: $(FINAL).def $(FLOW_LAYOUT)/1_floorplan.def
-	python3 scripts/check_floorplan.py $(FINAL).def --floorplan $(FLOW_LAYOUT)/1_floorplan.def
+	python3 scripts/check_floorplan.py $(FINAL).def --floorplan $(FLOW_LAYOUT)/1_floorplan.def $(OUTLINE_ARGUMENT)
 
 floorplan-check-place: $(FLOW_LAYOUT)/3_place.def
-	python3 scripts/check_floorplan.py $(FLOW_LAYOUT)/3_place.def --floorplan $(FLOW_LAYOUT)/1_floorplan.def
+	python3 scripts/check_floorplan.py $(FLOW_LAYOUT)/3_place.def --floorplan $(FLOW_LAYOUT)/1_floorplan.def \
+	  $(OUTLINE_ARGUMENT)
 
 # Every check runs even after one has failed, and the target fails if any did. The whole sign-off run goes on
 # beside the own checks, and the view checks read it, so they come last, as four timer sessions side by side.
@@ -140,6 +151,7 @@ OWN_CHECKS_1.2 := $(OWN_CHECKS_1.1) gates
 OWN_CHECKS_1.3-base := $(OWN_CHECKS_1.2)
 OWN_CHECKS_1.3 := $(OWN_CHECKS_1.2)
 OWN_CHECKS_1.4 := $(OWN_CHECKS_1.2) fifo-level
+OWN_CHECKS_1.5 := $(OWN_CHECKS_1.2) fifo-level
 OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
 
 # Release 1.3 signs off its base and then ECO 2 on it, one whole run at a time. The hand-off views are made from
@@ -177,7 +189,7 @@ signoff-part: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEED
 	echo "signoff $(RELEASE): every check passed"
 
 # the configurations of the earlier releases on their own databases
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 signoff-1.0:
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff
 
@@ -189,5 +201,8 @@ signoff-1.2:
 
 signoff-1.3:
 	$(MAKE) --no-print-directory RELEASE=1.3 signoff
+
+signoff-1.4:
+	$(MAKE) --no-print-directory RELEASE=1.4 signoff
 
 ci: test signoff-bench gates mute place eqcheck-place signoff-early-place floorplan-check-place

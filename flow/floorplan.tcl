@@ -46,7 +46,7 @@ proc put_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# capture memories: a row along the south edge, flush east, in back-to-back pairs.
+# capture memories: back-to-back pairs along the south edge.
 # each channel between a pair has the A and B memories of one receive channel facing it.
 lassign [macro_size fakeram_256x64] capture_width capture_height
 set capture_insts {}
@@ -57,27 +57,42 @@ foreach channel {0 1 2 3} {
 # back-to-back memories keep four sites apart, since their M4 obstructions reach the edges
 set capture_step [expr {ceil($capture_width / $site_width) * $site_width + 4 * $site_width}]
 set channel_width [expr {max($capture_channel_width, $min_tap_row + 2 * $macro_row_halo)}]
-set row_width [expr {8 * $capture_step + 4 * $channel_width}]
-if {$core_width - $row_width < $min_tap_row + $macro_row_halo} {
-  # no room for rows west of the memories: spread the spare width over the channels
-  set channel_width [expr {($core_width - 8 * $capture_step) / 4.0}]
-}
-set channel_width [expr {floor($channel_width / $site_width) * $site_width}]
-set row_width [expr {8 * $capture_step + 4 * $channel_width}]
-set x [on_sites [expr {$core_x1 - $row_width - $site_width + 1e-6}]]
-set capture_west $x
-set orientation MY
-foreach inst $capture_insts {
-  put_macro $inst $x $core_y0 $orientation
-  if {$orientation eq "MY"} {
-    set x [expr {$x + $capture_step + $channel_width}]
-    set orientation R0
-  } else {
-    set x [expr {$x + $capture_step}]
-    set orientation MY
-  }
-}
 set capture_top [expr {$core_y0 + $capture_height}]
+if {$capture_arrangement eq "stacked"} {
+  # three pairs from the west corner, and the fourth pair stacked at the east edge in R0, both pin edges facing
+  # west into one channel
+  set channel_width [expr {ceil($channel_width / $site_width) * $site_width}]
+  set pairs 3
+  set x [on_sites $core_x0]
+} else {
+  # a row flush east
+  set pairs 4
+  set row_width [expr {8 * $capture_step + 4 * $channel_width}]
+  if {$core_width - $row_width < $min_tap_row + $macro_row_halo} {
+    # no room for rows west of the memories: spread the spare width over the channels
+    set channel_width [expr {($core_width - 8 * $capture_step) / 4.0}]
+  }
+  set channel_width [expr {floor($channel_width / $site_width) * $site_width}]
+  set row_width [expr {8 * $capture_step + 4 * $channel_width}]
+  set x [on_sites [expr {$core_x1 - $row_width - $site_width + 1e-6}]]
+}
+set capture_west $x
+set channels {}
+foreach {a b} [lrange $capture_insts 0 [expr {2 * $pairs - 1}]] {
+  put_macro $a $x $core_y0 MY
+  set x [expr {$x + $capture_step}]
+  lappend channels [list $x $core_y0 [expr {$x + $channel_width}] $capture_top]
+  set x [expr {$x + $channel_width}]
+  put_macro $b $x $core_y0 R0
+  set x [expr {$x + $capture_step}]
+}
+if {$capture_arrangement eq "stacked"} {
+  set stack_x [expr {$core_x0 + floor(($core_x1 - $capture_width - $core_x0) / $site_width + 1e-6) * $site_width}]
+  set stack_y [on_rows [expr {$capture_top + 2 * $macro_row_halo + $macro_pitch_y - 1e-6}]]
+  put_macro [lindex $capture_insts 6] $stack_x $core_y0 R0
+  put_macro [lindex $capture_insts 7] $stack_x $stack_y R0
+  lappend channels [list [expr {$stack_x - $channel_width}] $core_y0 $stack_x [expr {$stack_y + $capture_height}]]
+}
 
 # fifo memories: stacked at the east side of the transmit band, pins facing east
 lassign [macro_size fakeregfile_64x64] fifo_width fifo_height
@@ -95,6 +110,11 @@ set filter_width [expr {$core_x1 - $band_east}]
 set column_width [expr {max(2 * $min_tap_row, $filter_width / 5.0)}]
 set column_x0 [expr {$band_east + ($filter_width - $column_width) / 2.0}]
 set column_x1 [expr {$column_x0 + $column_width}]
+if {$capture_arrangement eq "stacked"} {
+  # the east weight memory keeps clear of the stacked pair's channel
+  set column_x1 [expr {min($column_x1, $stack_x - $channel_width - $weight_width)}]
+  set column_x1 [expr {$core_x0 + floor(($column_x1 - $core_x0) / $site_width + 1e-6) * $site_width}]
+}
 set weight_y [on_rows [expr {$core_y1 - $weight_height}]]
 put_macro [find_macro fakeram7_64x256 *u_wmem/u_ram_re/*] [on_sites [expr {$column_x0 - $weight_width}]] $weight_y MY
 put_macro [find_macro fakeram7_64x256 *u_wmem/u_ram_im/*] [on_sites $column_x1] $weight_y R0
@@ -107,12 +127,11 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # the memory inputs find room there later
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set x [expr {$capture_west + $capture_step}]
-foreach channel {0 1 2 3} {
-  set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-    [expr {round(($x + $channel_width) * $dbu)}] [expr {round($capture_top * $dbu)}]]
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
-  set x [expr {$x + $channel_width + 2 * $capture_step}]
 }
 
 # pins

@@ -60,19 +60,101 @@ foreach inst [$block getInsts] {
     set sum_y [expr {$sum_y + $y}]
   }
 }
+
+# the parts of a box that lie on rows, merged where rows above each other give the same span
+proc row_boxes {x0 y0 x1 y1} {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set left [expr {max($x0, [$box xMin])}]
+    set right [expr {min($x1, [$box xMax])}]
+    set bottom [expr {max($y0, [$box yMin])}]
+    set top [expr {min($y1, [$box yMax])}]
+    if {$left < $right && $bottom < $top} {
+      lappend spans [list $left $bottom $right $top]
+    }
+  }
+  set boxes {}
+  foreach span [lsort -integer -index 1 [lsort -integer -index 0 $spans]] {
+    lassign $span left bottom right top
+    set last [lindex $boxes end]
+    if {$last ne "" && [lindex $last 0] == $left && [lindex $last 2] == $right && [lindex $last 3] == $bottom} {
+      lset boxes end 3 $top
+    } else {
+      lappend boxes $span
+    }
+  }
+  return $boxes
+}
+
+proc boxes_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+  }
+  return $area
+}
+
 if {[llength $members] > 0} {
   set side [expr {round(sqrt($member_area / 0.5) * $dbu)}]
   set core [$block getCoreArea]
   set x0 [expr {min(max(round($sum_x / [llength $members]) - $side / 2, [$core xMin]), [$core xMax] - $side)}]
   set y0 [expr {min(max(round($sum_y / [llength $members]) - $side / 2, [$core yMin]), [$core yMax] - $side)}]
+  set needed [expr {2.0 * $member_area * $dbu * $dbu}]
+  if {$fence_on_rows} {
+    # Where the band between the memories is barely wider than the fence, a square at the centroid can reach
+    # over a memory and its halo. The fence then takes only rows, at the nearest place, in steps of eight rows,
+    # where at least twice the group's area is free.
+    set side [expr {int(ceil(sqrt($member_area / 0.5) * $dbu))}]
+    set step [expr {round(8 * $row_height * $dbu)}]
+    set start_x $x0
+    set start_y $y0
+    set found 0
+    for {set ring 0} {$ring <= 20 && !$found} {incr ring} {
+      set candidates {}
+      for {set i -$ring} {$i <= $ring} {incr i} {
+        for {set j -$ring} {$j <= $ring} {incr j} {
+          if {max(abs($i), abs($j)) == $ring} {
+            lappend candidates [list [expr {$i * $i + $j * $j}] $i $j]
+          }
+        }
+      }
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance i j
+        set x [expr {min(max($start_x + $i * $step, [$core xMin]), [$core xMax] - $side)}]
+        set y [expr {min(max($start_y + $j * $step, [$core yMin]), [$core yMax] - $side)}]
+        set boxes [row_boxes $x $y [expr {$x + $side}] [expr {$y + $side}]]
+        if {[boxes_area $boxes] >= $needed} {
+          set x0 $x
+          set y0 $y
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      set boxes [row_boxes $start_x $start_y [expr {$start_x + $side}] [expr {$start_y + $side}]]
+    }
+  } else {
+    set boxes [list [list $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]]]
+  }
+  set free [expr {[boxes_area [row_boxes $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]]] / ($dbu * $dbu)}]
+  puts [format "correlation fence: %d cells, %.1f um2, %.1f um square at %.1f %.1f um, %.1f um2 of rows free in %d boxes" \
+    [llength $members] $member_area [expr {$side / double($dbu)}] [expr {$x0 / double($dbu)}] \
+    [expr {$y0 / double($dbu)}] $free [llength $boxes]]
+  if {$fence_on_rows && $free < 2.0 * $member_area} {
+    error [format "correlation fence: %.1f um2 of rows free, under twice the group's %.1f um2" $free $member_area]
+  }
   set region [odb::dbRegion_create $block correlation]
-  odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    odb::dbBox_create $region $left $bottom $right $top
+  }
   set group [odb::dbGroup_create $region correlation]
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "correlation fence: %d cells, %.1f um2, %.1f um square at %.1f %.1f um" [llength $members] \
-    $member_area [expr {$side / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
 }
 
 global_placement -timing_driven -routability_driven -density $place_density -incremental

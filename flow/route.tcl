@@ -19,6 +19,10 @@ report_worst_slack -min
 report_tns
 report_design_area
 write_db $::env(ALIC_OUT)_global.odb
+# a floorplan trial is judged on its global routes
+if {[info exists ::env(ALIC_GLOBAL_ONLY)]} {
+  exit
+}
 
 # detailed route
 detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \

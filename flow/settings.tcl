@@ -67,16 +67,15 @@ set macro_row_halo 1.08
 set macro_pitch_y 2.16
 
 # the outline frozen at RTL freeze, as scripts/outline.py gives it for that netlist (core width
-# and height in um); ALIC_CORE overrides it for trials
+# and height in um); ALIC_CORE overrides it for trials, below
 set core_size {215.460 143.640}
-if {[info exists ::env(ALIC_CORE)]} {
-  set core_size $::env(ALIC_CORE)
-}
 
 # rows beside a macro shorter than this get no tap cell
 set min_tap_row 14.0
 set tx_band_width 20.0
 set capture_channel_width 15.12
+# capture memories in one row along the south edge, or three pairs there and the fourth stacked at the east edge
+set capture_arrangement row
 
 # scan: registers kept off the chains are the clock controllers' own control registers, which run on
 # the ungated PLL clock in every mode, and the reset synchronizers
@@ -98,6 +97,8 @@ set fifo_strap_pitch 1.2
 # denser than the platform's 0.60, because with the correlation fence where the unit wants to be this gave
 # shorter wires, more slack and fewer hold buffers, with global routing as clean
 set place_density 0.70
+# the correlation fence clipped to rows, where at least twice its group's area is free
+set fence_on_rows 0
 
 # routing
 set signal_layers M2-M7
@@ -122,6 +123,15 @@ set hold_margin 10
 set fill_cells {}
 foreach flavor $flavors {
   lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# An outline variant (ALIC_OUTLINE) is a settings file of its own that overrides the outline, floorplan and
+# placement settings above. The floorplan and scan check reads the same file.
+if {[info exists ::env(ALIC_OUTLINE)]} {
+  source $::env(ALIC_OUTLINE)
+}
+if {[info exists ::env(ALIC_CORE)]} {
+  set core_size $::env(ALIC_CORE)
 }
 
 # instance names, whatever separator synthesis used between levels

@@ -194,6 +194,19 @@ def pin_edge(master, orient, sizes, pin_edges):
     return edge
 
 
+def in_front(name, box, edge, boxes, wanted):
+    """Macros that stand in front of a pin edge and overlap it in height, with their distance."""
+    found = []
+    for other, other_box in boxes.items():
+        if other == name or not wanted(other) or other_box[1] >= box[3] or other_box[3] <= box[1]:
+            continue
+        if edge == "east" and other_box[0] >= box[2]:
+            found.append((other_box[0] - box[2], other))
+        if edge == "west" and other_box[2] <= box[0]:
+            found.append((box[0] - other_box[2], other))
+    return found
+
+
 def build_index(design):
     loads = {}
     pins_of = {}
@@ -552,11 +565,14 @@ def main():
     parser.add_argument("placed", help="DEF after placement (or later)")
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--outline", help="an outline variant's settings, read over the others as the flow reads them")
     parser.add_argument("--spares", default=os.path.join(ROOT, "flow", "spares.tcl"), help="settings of the spare pool")
     parser.add_argument("--unstitched", action="store_true", help="the DEF comes before the scan stitch")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    if args.outline:
+        settings.update(read_settings(args.outline))
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
             if name.startswith("asap7sc7p5t_28_") or name.startswith("fake")]
@@ -586,9 +602,8 @@ def main():
     height_um = (core[3] - core[1]) / dbu
     report.check(abs(width_um / height_um - float(settings["aspect_ratio"])) < 0.02,
                  f"core {width_um:.2f} x {height_um:.2f} um, aspect {width_um / height_um:.3f}")
-    if "ALIC_CORE" not in os.environ:
-        report.check(abs(width_um - core_size[0]) < 0.06 and abs(height_um - core_size[1]) < 0.28,
-                     f"core matches the frozen outline {core_size[0]} x {core_size[1]} um")
+    report.check(abs(width_um - core_size[0]) < 0.06 and abs(height_um - core_size[1]) < 0.28,
+                 f"core {width_um:.3f} x {height_um:.3f} um matches the frozen outline {core_size[0]} x {core_size[1]} um")
 
     # macros: orientation, pin edges, keep-outs
     halo = float(settings["macro_row_halo"]) * dbu
@@ -613,25 +628,27 @@ def main():
         elif master == "fakeram7_64x256":
             wanted = "east" if name == weights[0][1] else "west"
         else:
-            wanted = edge
-            partners = []
-            for other, other_box in boxes.items():
-                if macros[other][0] != master or other == name:
+            partners = in_front(name, box, edge, boxes, lambda other: macros[other][0] == master)
+            if partners:
+                gap, partner = min(partners)
+                partner_edge = pin_edge(macros[partner][0], macros[partner][2], sizes, pin_edges)
+                facing = partner_edge == ("west" if edge == "east" else "east")
+                channels = {re.search(r"u_ram_[ab](\d)", n).group(1) for n in (name, partner)}
+                if facing and len(channels) == 1:
+                    report.check(gap >= min_tap_row + 2 * halo,
+                                 f"{name}: pins {edge} face {partner} across {gap / dbu:.2f} um, one receive channel")
                     continue
-                if edge == "east" and other_box[0] >= box[2]:
-                    partners.append((other_box[0] - box[2], other))
-                if edge == "west" and other_box[2] <= box[0]:
-                    partners.append((box[0] - other_box[2], other))
-            if not partners:
-                report.check(False, f"{name}: no memory faces its pin edge ({edge})")
+            # a pair stacked with both pin edges the same way faces one channel of the core
+            twin = re.sub(r"u_ram_([ab])", lambda m: "u_ram_" + ("b" if m.group(1) == "a" else "a"), name)
+            if twin in boxes and boxes[twin][0] == box[0] and \
+                    pin_edge(macros[twin][0], macros[twin][2], sizes, pin_edges) == edge:
+                span = (box[0], min(box[1], boxes[twin][1]), box[2], max(box[3], boxes[twin][3]))
+                blocking = in_front(name, span, edge, boxes, lambda other: other not in (name, twin))
+                clear = min(blocking)[0] if blocking else (box[0] - core[0] if edge == "west" else core[2] - box[2])
+                report.check(clear >= min_tap_row + 2 * halo,
+                             f"{name}: pins {edge} face one channel with {twin} stacked, {clear / dbu:.2f} um clear")
                 continue
-            gap, partner = min(partners)
-            partner_edge = pin_edge(macros[partner][0], macros[partner][2], sizes, pin_edges)
-            facing = partner_edge == ("west" if edge == "east" else "east")
-            channels = {re.search(r"u_ram_[ab](\d)", n).group(1) for n in (name, partner)}
-            same_channel = len(channels) == 1
-            report.check(facing and same_channel and gap >= min_tap_row + 2 * halo,
-                         f"{name}: pins {edge} face {partner} across {gap / dbu:.2f} um, one receive channel")
+            report.check(False, f"{name}: no memory of its receive channel faces its pin edge ({edge})")
             continue
         report.check(edge == wanted, f"{name}: pin edge {edge}, wanted {wanted}")
 

@@ -3,7 +3,7 @@
 name = "floorplan_weight_orientation"
 patch = "tests/faults/floorplan_weight_orientation.patch"
 build = "make -o $flow_netlist RELEASE=$release place"
-command = "python3 scripts/check_floorplan.py $flow_layout/3_place.def --floorplan $flow_layout/1_floorplan.def"
+command = "make -o $flow_layout/3_place.def -o $flow_layout/1_floorplan.def RELEASE=$release floorplan-check-place"
 says = "pin edge east, wanted west"
 needs = ["$flow_netlist", "$flow_layout/1_floorplan.def", "$flow_layout/3_place.def"]
 
@@ -12,7 +12,7 @@ needs = ["$flow_netlist", "$flow_layout/1_floorplan.def", "$flow_layout/3_place.
 name = "floorplan_scan_domains"
 patch = "tests/faults/floorplan_scan_domains.patch"
 build = "make -o $flow_netlist RELEASE=$release place"
-command = "python3 scripts/check_floorplan.py $flow_layout/3_place.def --floorplan $flow_layout/1_floorplan.def"
+command = "make -o $flow_layout/3_place.def -o $flow_layout/1_floorplan.def RELEASE=$release floorplan-check-place"
 says = "clock domains dp, tx"
 needs = ["$flow_netlist", "$flow_layout/1_floorplan.def", "$flow_layout/3_place.def"]
 

@@ -1,0 +1,4 @@
+source flow/compact.tcl
+
+# the placement density target of a trial, from the environment
+set place_density $::env(ALIC_TRIAL_DENSITY)
