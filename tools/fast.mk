@@ -32,21 +32,7 @@ $(eval $(call synthesis,$(FAST)/synth,$(FAST_SRC)/alic.f,fast_synth,$(FAST_SRC)/
 
 $(eval $(call flow,$(FAST_LAYOUT),$(NETLIST_1.4),fast_,$(FAST_FLOW_ENV),flow/spares.tcl,$(FAST_SDC) fast/pins.tcl))
 
-# failing setup endpoints by unit and stage at SS in func, at any stage of the grade's flow: ideal clocks at
-# placement, propagated after the tree, extracted wires on the final database
-ENDPOINT_STAGE ?= 3_place
-# count endpoints under this slack, in ps
-ENDPOINT_MARGIN ?= 0
-ENDPOINT_MODE_3_place :=
-ENDPOINT_MODE_7_eco := ALIC_SPEF=$(FAST_LAYOUT)/7_eco.spef
-ENDPOINT_MODE = $(if $(filter 1_% 2_% 3_%,$(ENDPOINT_STAGE)),,$(or $(ENDPOINT_MODE_$(ENDPOINT_STAGE)),ALIC_PROPAGATED=1))
-
+# the grade's failing endpoints by unit and stage, as they were recorded
 .PHONY: fast-endpoints
-fast-endpoints: $(FAST_LAYOUT)/$(ENDPOINT_STAGE).odb
-	@mkdir -p $(FAST_LAYOUT)/reports
-	$(ENDPOINT_MODE) ALIC_MARGIN=$(ENDPOINT_MARGIN) ALIC_IN=$< ALIC_SDC=constraints/fast/alic_func.sdc \
-	  ALIC_OUT=$(FAST_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).txt \
-	  $(LAYPNR) -log $(FAST_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).log scripts/endpoint_slacks.tcl > /dev/null \
-	  || { tail -20 $(FAST_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).log; exit 1; }
-	python3 scripts/endpoint_classes.py $(FAST_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).txt --unit ps \
-	  --margin $(ENDPOINT_MARGIN)
+fast-endpoints:
+	$(MAKE) --no-print-directory RELEASE=1.4 endpoints

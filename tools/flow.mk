@@ -13,11 +13,12 @@ VIEWS ?= $(BUILD)/views
 # layout of release 1.1's RTL with the memory clock gates, by the same flow in a folder of its own. The base of
 # release 1.3 (1.3-base) is release 1.2's RTL with the revision cells, laid out with the spare pool, and release
 # 1.3 is ECO 2 on it. Release 1.4, the 1.1 GHz speed grade, is release 1.3's RTL with the grade's patches, laid
-# out anew with the spare pool against the grade's constraints. RELEASE chooses the database that is signed off and handed over, with its sign-off
-# configuration and its sources.
-RELEASE ?= 1.4
-ifeq ($(filter 1.0 1.1 1.2 1.3-base 1.3 1.4,$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3-base, 1.3 or 1.4)
+# out anew with the spare pool against the grade's constraints. Release 1.5, the compact outline, is release 1.3's
+# RTL with its own revision, laid out anew with the spare pool in a smaller outline. RELEASE chooses the database
+# that is signed off and handed over, with its sign-off configuration and its sources.
+RELEASE ?= 1.5
+ifeq ($(filter 1.0 1.1 1.2 1.3-base 1.3 1.4 1.5,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3-base, 1.3, 1.4 or 1.5)
 endif
 LP := $(BUILD)/lp
 LP_LAYOUT := $(LP)/layout
@@ -25,6 +26,8 @@ SPARES_LAYOUT := $(BUILD)/spares/layout
 ECO2 := $(BUILD)/eco2
 FAST := $(BUILD)/fast
 FAST_LAYOUT := $(FAST)/layout
+COMPACT := $(BUILD)/compact
+COMPACT_LAYOUT := $(COMPACT)/layout
 RELEASED := $(LAYOUT)/7_eco
 FINAL_1.0 := $(RELEASED)
 FINAL_1.1 := $(BUILD)/eco1/layout/8_eco1
@@ -32,6 +35,7 @@ FINAL_1.2 := $(LP_LAYOUT)/7_eco
 FINAL_1.3-base := $(SPARES_LAYOUT)/7_eco
 FINAL_1.3 := $(ECO2)/layout/8_eco2
 FINAL_1.4 := $(FAST_LAYOUT)/7_eco
+FINAL_1.5 := $(COMPACT_LAYOUT)/7_eco
 FINAL = $(FINAL_$(RELEASE))
 SOURCES_1.0 := design.json
 SOURCES_1.1 := $(BUILD)/eco1/src/design.json
@@ -39,6 +43,7 @@ SOURCES_1.2 := $(LP)/src/design.json
 SOURCES_1.3-base := $(BUILD)/spares/src/design.json
 SOURCES_1.3 := $(ECO2)/src/design.json
 SOURCES_1.4 := $(FAST)/src/design.json
+SOURCES_1.5 := $(COMPACT)/src/design.json
 RELEASE_SOURCES = $(SOURCES_$(RELEASE))
 RTL_DIR_1.0 := rtl
 RTL_DIR_1.1 := $(BUILD)/eco1/src/rtl
@@ -46,6 +51,7 @@ RTL_DIR_1.2 := $(LP)/src/rtl
 RTL_DIR_1.3-base := $(BUILD)/spares/src/rtl
 RTL_DIR_1.3 := $(ECO2)/src/rtl
 RTL_DIR_1.4 := $(FAST)/src/rtl
+RTL_DIR_1.5 := $(COMPACT)/src/rtl
 RTL_DIR = $(RTL_DIR_$(RELEASE))
 RELEASE_LIST_1.0 := rtl/alic.f
 RELEASE_LIST_1.1 := $(BUILD)/eco1/src/alic.f
@@ -53,6 +59,7 @@ RELEASE_LIST_1.2 := $(LP)/src/alic.f
 RELEASE_LIST_1.3-base := $(BUILD)/spares/src/alic.f
 RELEASE_LIST_1.3 := $(ECO2)/src/alic.f
 RELEASE_LIST_1.4 := $(FAST)/src/alic.f
+RELEASE_LIST_1.5 := $(COMPACT)/src/alic.f
 RELEASE_LIST = $(RELEASE_LIST_$(RELEASE))
 NETLIST_1.0 := $(SYNTH)/alic.v
 NETLIST_1.1 := $(BUILD)/eco1/synth/alic.v
@@ -60,6 +67,7 @@ NETLIST_1.2 := $(LP)/synth/alic.v
 NETLIST_1.3-base := $(BUILD)/spares/synth/alic.v
 NETLIST_1.3 := $(ECO2)/synth/alic.v
 NETLIST_1.4 := $(FAST)/synth/alic.v
+NETLIST_1.5 := $(COMPACT)/synth/alic.v
 RELEASE_NETLIST = $(NETLIST_$(RELEASE))
 # the layout flow that made each release's database, with the netlist and file list it started from
 FLOW_LAYOUT_1.0 := $(LAYOUT)
@@ -68,6 +76,7 @@ FLOW_LAYOUT_1.2 := $(LP_LAYOUT)
 FLOW_LAYOUT_1.3-base := $(SPARES_LAYOUT)
 FLOW_LAYOUT_1.3 := $(SPARES_LAYOUT)
 FLOW_LAYOUT_1.4 := $(FAST_LAYOUT)
+FLOW_LAYOUT_1.5 := $(COMPACT_LAYOUT)
 FLOW_LAYOUT = $(FLOW_LAYOUT_$(RELEASE))
 FLOW_SYNTH_1.0 := $(SYNTH)
 FLOW_SYNTH_1.1 := $(SYNTH)
@@ -75,6 +84,7 @@ FLOW_SYNTH_1.2 := $(LP)/synth
 FLOW_SYNTH_1.3-base := $(BUILD)/spares/synth
 FLOW_SYNTH_1.3 := $(BUILD)/spares/synth
 FLOW_SYNTH_1.4 := $(FAST)/synth
+FLOW_SYNTH_1.5 := $(COMPACT)/synth
 FLOW_SYNTH = $(FLOW_SYNTH_$(RELEASE))
 FLOW_LIST_1.0 := rtl/alic.f
 FLOW_LIST_1.1 := rtl/alic.f
@@ -82,6 +92,7 @@ FLOW_LIST_1.2 := $(RELEASE_LIST_1.2)
 FLOW_LIST_1.3-base := $(RELEASE_LIST_1.3-base)
 FLOW_LIST_1.3 := $(RELEASE_LIST_1.3-base)
 FLOW_LIST_1.4 := $(RELEASE_LIST_1.4)
+FLOW_LIST_1.5 := $(RELEASE_LIST_1.5)
 FLOW_LIST = $(FLOW_LIST_$(RELEASE))
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG_1.0 := signoff/alic.toml
@@ -90,6 +101,7 @@ SIGNOFF_CONFIG_1.2 := signoff/alic_lp.toml
 SIGNOFF_CONFIG_1.3-base := signoff/alic_spares.toml
 SIGNOFF_CONFIG_1.3 := signoff/alic_eco2.toml
 SIGNOFF_CONFIG_1.4 := signoff/alic_fast.toml
+SIGNOFF_CONFIG_1.5 := signoff/alic_compact.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
 # the constraints of each mode, by grade
 SDC_DIR_1.4 := constraints/fast
@@ -210,12 +222,15 @@ $(eval $(call equivalence,spares-synth,$(NETLIST_1.3-base),$(BUILD)/spares/synth
 $(eval $(call equivalence,spares-place,$(SPARES_LAYOUT)/3_place.v,$(BUILD)/spares/synth,$(RELEASE_LIST_1.3-base)))
 $(eval $(call equivalence,fast-synth,$(NETLIST_1.4),$(FAST)/synth,$(RELEASE_LIST_1.4)))
 $(eval $(call equivalence,fast-place,$(FAST_LAYOUT)/3_place.v,$(FAST)/synth,$(RELEASE_LIST_1.4)))
+$(eval $(call equivalence,compact-synth,$(NETLIST_1.5),$(COMPACT)/synth,$(RELEASE_LIST_1.5)))
+$(eval $(call equivalence,compact-place,$(COMPACT_LAYOUT)/3_place.v,$(COMPACT)/synth,$(RELEASE_LIST_1.5)))
 EQ_JOB_1.0 :=
 EQ_JOB_1.1 :=
 EQ_JOB_1.2 := lp-
 EQ_JOB_1.3-base := spares-
 EQ_JOB_1.3 := spares-
 EQ_JOB_1.4 := fast-
+EQ_JOB_1.5 := compact-
 EQ_JOB = $(EQ_JOB_$(RELEASE))
 
 # sign-off runs
@@ -227,6 +242,7 @@ EARLY_CONFIG_1.2 := $(SIGNOFF_CONFIG_1.2)
 EARLY_CONFIG_1.3-base := $(SIGNOFF_CONFIG_1.3-base)
 EARLY_CONFIG_1.3 := $(SIGNOFF_CONFIG_1.3-base)
 EARLY_CONFIG_1.4 := $(SIGNOFF_CONFIG_1.4)
+EARLY_CONFIG_1.5 := $(SIGNOFF_CONFIG_1.5)
 EARLY = signoff run $(EARLY_CONFIG_$(RELEASE)) -j $(THREADS) --early
 EARLY_NAME = $(basename $(notdir $(EARLY_CONFIG_$(RELEASE))))
 # --release and --record for a release run
@@ -258,3 +274,22 @@ $(CLOCK_CHECKS): clock-%: $(FINAL).odb
 .PHONY: eqcheck-synth eqcheck-place signoff-early-synth signoff-early-place signoff-bench signoff-full
 eqcheck-synth: $(BUILD)/eqcheck/$(EQ_JOB)synth/report.json
 eqcheck-place: $(BUILD)/eqcheck/$(EQ_JOB)place/report.json
+
+# failing setup endpoints by unit and stage at SS in func, at any stage of the release's flow: ideal clocks at
+# placement, propagated after the tree, extracted wires on the final database
+ENDPOINT_STAGE ?= 3_place
+# count endpoints under this slack, in ps
+ENDPOINT_MARGIN ?= 0
+ENDPOINT_MODE_3_place :=
+ENDPOINT_MODE_7_eco := ALIC_SPEF=$(FLOW_LAYOUT)/7_eco.spef
+ENDPOINT_MODE = $(if $(filter 1_% 2_% 3_%,$(ENDPOINT_STAGE)),,$(or $(ENDPOINT_MODE_$(ENDPOINT_STAGE)),ALIC_PROPAGATED=1))
+
+.PHONY: endpoints
+endpoints: $(FLOW_LAYOUT)/$(ENDPOINT_STAGE).odb
+	@mkdir -p $(FLOW_LAYOUT)/reports
+	$(ENDPOINT_MODE) ALIC_MARGIN=$(ENDPOINT_MARGIN) ALIC_IN=$< ALIC_SDC=$(SDC_DIR)/alic_func.sdc \
+	  ALIC_OUT=$(FLOW_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).txt \
+	  $(LAYPNR) -log $(FLOW_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).log scripts/endpoint_slacks.tcl > /dev/null \
+	  || { tail -20 $(FLOW_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).log; exit 1; }
+	python3 scripts/endpoint_classes.py $(FLOW_LAYOUT)/reports/endpoints_$(ENDPOINT_STAGE).txt --unit ps \
+	  --margin $(ENDPOINT_MARGIN)

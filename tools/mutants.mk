@@ -15,6 +15,7 @@ COUNTER_TEST := tests/mutants/tb_fifo_counters.sv
 # revision cells of release 1.3 change no mutant of the draw, which is that of release 1.2.
 MUTANT_DRAW_1.3-base := 1.2
 MUTANT_DRAW_1.3 := 1.2
+MUTANT_DRAW_1.5 := 1.2
 DRAW = $(or $(MUTANT_DRAW_$(RELEASE)),$(RELEASE))
 UNIT_MUTANTS_1.0 := 13 91
 UNIT_MUTANTS_1.1 := 13 91
