@@ -43,7 +43,8 @@ proc clock_domain {inst} {
   return unknown
 }
 
-# a first stage takes its data from a register of another domain, through buffers at most
+# A first stage takes its data from a register of another domain, through buffers and inverters at most. The
+# kit's flops have only an inverted output, so synthesis often puts an inverter after the sending register.
 proc first_stage {inst domain} {
   set iterm [$inst findITerm D]
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -59,7 +60,7 @@ proc first_stage {inst domain} {
     if {[is_register [$source getMaster]]} {
       return [expr {[clock_domain $source] ne $domain}]
     }
-    if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [[$source getMaster] getName]]} {
       return 0
     }
     set iterm [$source findITerm A]

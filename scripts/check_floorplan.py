@@ -267,7 +267,8 @@ def first_stage(inst, domain, design, pins_of, loads, memo):
         master = design["components"][source][0]
         if is_register(master):
             return clock_domain(source, design, pins_of, loads, memo) != domain
-        if not re.match(r"^(BUF|HB)", master):
+        # the kit's flops have only an inverted output, so an inverter often follows the sending register
+        if not re.match(r"^(BUF|HB|INV)", master):
             return False
         net = pins_of.get((source, "A"))
     return False
