@@ -10,3 +10,8 @@ set min_tap_row 14.0
 
 set place_density 0.80
 set fence_on_rows 1
+
+# The ring inputs' buffers drifted about 45 um north of their pins in the channel mouths, and the Liberty views
+# then read up to 5.3 ps optimistic on those inputs' hold at SS, because they leave out the derate of the SoC's
+# driver on that wire.
+set port_buffers_at_pins 1

@@ -175,6 +175,27 @@ foreach iterm [memory_clock_pins] {
   }
 }
 
+# The global placer keeps out of the capture channels, so the buffers of south pins in a channel's mouth drift
+# above the memories and leave the SoC's driver a long wire. An outline that wants them back puts each at its pin,
+# for legalization to take the nearest free site.
+if {$port_buffers_at_pins} {
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {![string match port_buffer_* [$inst getName]]} {
+      continue
+    }
+    set bterms [[[$inst findITerm A] getNet] getBTerms]
+    if {[llength $bterms] != 1} {
+      continue
+    }
+    set box [[lindex $bterms 0] getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+  }
+}
+
 if {$spares} {
   place_revision_cells
   release_spare_pool

@@ -99,6 +99,8 @@ set fifo_strap_pitch 1.2
 set place_density 0.70
 # the correlation fence clipped to rows, where at least twice its group's area is free
 set fence_on_rows 0
+# input port buffers put back at their pins before legalization
+set port_buffers_at_pins 0
 
 # routing
 set signal_layers M2-M7
