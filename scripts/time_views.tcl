@@ -26,8 +26,10 @@ if {[info exists ::env(ALIC_SPEF)]} {
   read_spef $::env(ALIC_SPEF)
 }
 
+# Times in ns to the attosecond: the reference register is the one nearest the mean arrival, and two registers
+# can lie within a femtosecond of it, so a rounded arrival can pick another register than sign-off does.
 proc ns {time} {
-  format %.6f [expr {$time / 1000.0}]
+  format %.9f [expr {$time / 1000.0}]
 }
 
 proc arrival_text {pin} {
