@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1, the memory clock gates of release 1.2, the spare and revision cells of release 1.3 and the 1.1 GHz speed grade of release 1.4 were reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1, the memory clock gates of release 1.2, the spare and revision cells of release 1.3, the 1.1 GHz speed grade of release 1.4 and the compact outline of release 1.5 were reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -230,3 +230,36 @@ Spare cells and revision (release 1.3)
      - minor
      - The plan keeps a missed grade on the pending list with its best figure and cause and releases from the best routed database, saying so in the release notes.
      - none; the release notes and the pending list, if it happens
+
+Compact outline (release 1.5)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - Every sign-off configuration reads the one feed-point file, written from the 219.78 x 147.96 um layout. On the 197.10 x 132.84 um die 89 of its 450 points lie outside the die and 10 more beyond the ends of the M9 straps, so the compact drop check either fails or feeds the mesh where the SoC has no bump. Writing that file again from the compact layout would change the drop figures of releases 1.0 to 1.4.
+     - serious
+     - The compact outline has a feed-point file of its own, written from its final DEF by the same script and included only by its configuration. The integration notes give its bump table, about 15 VDD and 12 VSS bumps at the same pitch.
+     - sign-off's drop check on the compact build, with a feed-point fault planted on it, and on release 1.3 unchanged afterwards
+   * - C-2
+     - The floorplan and scan check reads the settings of release 1.3, so it expects 52% starting utilization against about 65%, channels of 16.16 um between facing capture pin edges, and no stacked pair. A new core given to the flow through the trial override turns the outline item off, so the 193.104 x 128.790 um core that the outline script gives at 65% (26,279 um2 of die) would pass CI and fail only the die area goal of the full sign-off.
+     - serious
+     - A settings variant for the compact outline, read by both the floorplan script and the check, holds the core, the measured starting utilization and the channel rule of the chosen arrangement. The outline item stays on.
+     - floorplan and scan check on the compact floorplan in CI, and the planted fault ``floorplan_compact_core``, which stretches the rows to the 193.104 x 128.790 um core and fails it
+   * - C-3
+     - Counted as release 1.3 counts its rows (placed cells over the rows outside the macros, their halos and the capture channels, about 40%), the compact rows carry about 60%, far more than the utilization of the whole core suggests, and the placement density was chosen at the lower load.
+     - minor
+     - The specification states the row density of about 60%, and the floorplan trials set the placement density again.
+     - run record Release 1.5: the compact outline (density, global-route overflow and congestion map of each floorplan trial)
+   * - C-4
+     - The correlation fence is a square sized for 50% density and clamped only to the core. The compact middle band is 35.8 um between halos, so a centroid a little off the band's middle puts the fence over a macro and crowds the group.
+     - minor
+     - The fence is clipped to the rows and placed where at least twice the group's area is free.
+     - place stage, which reports the fence's free area and stops below twice the group's area

@@ -29,7 +29,7 @@ Signals inside the block route on M1 to M7, and M8 and M9 carry the block's powe
 Hand-off views
 --------------
 
-Every view is built from the database of the release, which is the database that sign-off judged. For release 1.3 that is ECO 2's database, ``build/eco2/layout/8_eco2``, made with ``RELEASE=1.3``. Make's default release is 1.4, whose views are described in Release 1.4: the 1.1 GHz grade. ``RELEASE=1.2`` makes the views of release 1.2 from ``build/lp/layout/7_eco``, ``RELEASE=1.1`` those of release 1.1 from ECO 1's database (``build/eco1/layout/8_eco1``), and ``RELEASE=1.0`` those of release 1.0 from ``build/layout/7_eco``. The make targets write into ``build/views/``.
+Every view is built from the database of the release, which is the database that sign-off judged. For release 1.3 that is ECO 2's database, ``build/eco2/layout/8_eco2``, made with ``RELEASE=1.3``. Make's default release is 1.5, whose views are described in Release 1.5: the compact outline, and ``RELEASE=1.4`` makes those of Release 1.4: the 1.1 GHz grade. ``RELEASE=1.2`` makes the views of release 1.2 from ``build/lp/layout/7_eco``, ``RELEASE=1.1`` those of release 1.1 from ECO 1's database (``build/eco1/layout/8_eco1``), and ``RELEASE=1.0`` those of release 1.0 from ``build/layout/7_eco``. The make targets write into ``build/views/``.
 
 .. list-table:: hand-off views
    :header-rows: 1
@@ -667,6 +667,118 @@ In the same run the Liberty views timed the budgeted ports within the bounds of 
      - -13.0 to 1.1 ps
 
 The drop analysis of the grade adds 2.2 mW for each ``fakeram_256x64``, 3.3 mW for each ``fakeram7_64x256`` and 1.65 mW for each ``fakeregfile_64x64``, the statement's figures scaled by the clock. Like every figure through the memories, these are estimates (Estimates).
+
+Release 1.5: the compact outline
+--------------------------------
+
+Release 1.5 is release 1.3 in a slot a fifth smaller (Osimo-ALIC specification, Compact outline). Function, register map, ports, the 1.0 GHz clocks and their constraints, the edge and layer of every interface, the twelve macros, the spare pool and the revision cells are those of release 1.3, and the sections above hold for it except where this section differs. It is a new layout from RTL, ``build/compact/layout/7_eco``, signed off by ``signoff/alic_compact.toml`` against the locked limits ``signoff/alic_compact.limits.toml``, which are those of release 1.3 with the compact die area and a power goal of at most 60.0 mW. ``ID`` reads 0x0A11_1502 (revision byte 0x15, ``TAPS`` = 2), and every valid receive sample still leaves exactly 8 ``clk_dp`` cycles later.
+
+.. list-table:: outline
+   :header-rows: 1
+
+   * - item
+     - release 1.5
+     - release 1.3
+   * - die
+     - 197.100 x 132.840 um, 26,182.8 um2
+     - 219.780 x 147.960 um, 32,518.6 um2
+   * - core
+     - 192.780 x 128.520 um, 2.16 um from each die edge
+     - 215.460 x 143.640 um
+   * - weight memories (north edge, origins)
+     - x 63.072 (MY) and 128.736 (R0), y 82.080
+     - x 72.144 and 142.830, y 97.200
+   * - FIFO memories (west band, MY, origins)
+     - x 22.194, y 49.680 and 79.920
+     - the same
+   * - capture memories
+     - three pairs along the south edge from the west corner, and ``u_ram_a3`` and ``u_ram_b3`` stacked in R0 at the east edge (x 178.200, y 2.160 and 47.520)
+     - eight in a row along the south edge
+
+Pins
+~~~~
+
+Every pin keeps its edge, its layer and its place in the order of release 1.3 along that edge. Groups of pins keep their pitch of 0.432 um, and the gaps between groups shrink with the regions. The places are generated from release 1.3's final DEF into ``compact/pins.tcl`` (``make compact-pins`` checks the file against its generator).
+
+.. list-table:: pin regions of the compact outline
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - from, to (um along the edge)
+     - order along the edge
+   * - north
+     - 63
+     - M5
+     - 96.492 to 123.276
+     - ``clk_dp``, ``out_valid``, the ``rx_*`` and ``out_*`` buses as in release 1.3, ``rx_valid`` last
+   * - west
+     - 31
+     - M4
+     - 49.980 to 62.940
+     - ``clk_tx``, ``tx_chan``, ``tx_i``, ``tx_occ``, ``tx_q``, ``tx_valid``, from south to north
+   * - south
+     - 92
+     - M5
+     - 2.364 to 85.404
+     - ``scan_in`` first, then ``scan_en``, ``test_mode``, ``scan_out``, ``scan_clk``, the resets, the ring ports with ``occ_*`` and ``clk_ring`` among them as in release 1.3
+
+The west pins stand exactly where release 1.3 has them. The north pins sit in the 32.45 um column between the weight memories, 9.2 um further west than in release 1.3, and the south pins end at the second B capture memory, 85.4 um from the west die edge against 100.5 um.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The grid has the layers, widths and pitches of release 1.3, the separate grid of each FIFO register file and the M8 and M9 mesh, with 18 M9 straps of each net across the compact die. The SoC's bumps keep their 43.2 um pitch per rail, VDD and VSS in a checkerboard, one VDD column over the first VDD strap and the rows centred on the die. The drop analysis of release 1.5 is fed under these bumps alone, from ``signoff/alic_compact.power.toml``, which ``make RELEASE=1.5 power-sources`` writes from the compact final DEF. Releases 1.0 to 1.4 keep ``signoff/alic.power.toml``.
+
+.. list-table:: bumps over the compact die (centres, um)
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - x
+     - y
+   * - VDD
+     - 15
+     - 10.76, 53.96, 97.16, 140.36, 183.56
+     - 12.42, 55.62, 98.82
+   * - VSS
+     - 12
+     - 32.36, 75.56, 118.76, 161.96
+     - 34.02, 77.22, 120.42
+
+Views of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RELEASE=1.5``, make's default, makes the views from ``build/compact/layout/7_eco`` with the 1.0 GHz constraints, and ``make views-check`` holds them to ``signoff/alic_compact.limits.toml`` and to the release's sign-off run (``build/signoff/alic_compact``). The LEF abstract is 197.1 x 132.84 um, obstructs M1 to M9 over the whole die, gives every signal pin at its compact place and layer, and ``VDD`` and ``VSS`` as the 18 M9 straps of each net. The files and library names are those of the other releases' views, so an SoC that keeps several releases must keep their views in separate folders.
+
+The figures below come from the release 1.5 record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 57f8503, whose sign-off of ``signoff/alic_compact.toml`` passed and whose ``make views-check`` passed 132 of 132 items. That run gave setup slack +33.6 ps at SS and hold slack +8.7 ps at FF. Every SDC view read back sign-off's worst setup and hold slack at SS and FF with a gap of 0.000 ps. The Liberty views timed the budgeted ports within the bounds of the view check; the ring ports, whose input buffers stand at their pins in this outline, read at most 2.2 ps above sign-off in hold at SS.
+
+.. list-table:: Liberty items of ``make views-check`` for release 1.5
+   :header-rows: 1
+
+   * - views
+     - items passed
+     - model less sign-off at SS
+     - model less flat read-back at TT
+     - model less sign-off at FF
+   * - ``alic_func_*``
+     - 39 of 39
+     - -19.9 to 2.2 ps
+     - -14.8 to 1.4 ps
+     - -12.3 to 0.9 ps
+   * - ``alic_shift_*``
+     - 30 of 30
+     - -16.5 to 3.1 ps
+     - -11.7 to 2.0 ps
+     - -11.9 to 1.6 ps
+   * - ``alic_capture_*``
+     - 33 of 33
+     - -19.9 to 2.2 ps
+     - -14.8 to 1.4 ps
+     - -12.3 to 0.9 ps
+
+The SDC views count each clock's port delays from the register that sign-off takes as its reference at that corner, the one whose mean of early and late arrival lies nearest the mean over the clock's registers. In this layout two ``scan_clk`` registers lie within a femtosecond of the mean at FF, so the view timer compares arrivals to the attosecond; the register named in each file's header is the one to keep if the SoC re-derives the budgets.
 
 Estimates
 ---------

@@ -448,7 +448,7 @@ Scan replaces flops one for one, and tap cells, port buffers, the clock trees an
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle, wider than tall, fixed at RTL freeze from the scan-inserted netlist's cell area and the macro area at 52% utilization. Signals route on M1 to M7, and M8 and M9 carry power.
+The outline is a 1.5:1 rectangle, wider than tall, fixed at RTL freeze from the scan-inserted netlist's cell area and the macro area at 52% utilization. Signals route on M1 to M7, and M8 and M9 carry power. This outline and the floorplan below are those of releases 1.0 to 1.4. Release 1.5 has a smaller outline and a different floorplan (Compact outline).
 
 .. list-table:: macros
    :header-rows: 1
@@ -679,3 +679,80 @@ Closure goes in this order, each step judged at placement. First the RTL, within
 The bench and its vectors, with the ECO 1 and ECO 2 bench patches, are those of release 1.3. Release 1.4 adds a bench patch that changes only the expected ``ID``, and runs every bench run at ``+period_ns=0.909``, which also sets the bench's ``clk_tx`` to 1.2207 times that period. The bench's time precision is 100 fs in release 1.4. At 1 ps the simulator rounds the 454.5 ps half period of ``clk_dp`` to 455 ps while ``clk_tx`` keeps its exact mean, and the FIFO gains a word every microsecond and overflows in the workload run. The project's own simulations use the same precision and run at the new periods where they have clocks of their own. The four-state reset simulation expects version byte 0x14.
 
 Release 1.4 is a new layout from RTL, with the spare pool and the revision cells, against constraints of its own at the grade's periods. Its RTL is release 1.3's with the grade's patches. Releases 1.0 to 1.3 keep their constraints, build bit for bit and stay signed off by their own configurations. If the grade is missed after three different, well-founded attempts, the miss stays on the pending list with its best figure and cause, the release goes on from the best routed database, and the release notes say that it is not signed off at 1.1 GHz.
+
+Compact outline
+---------------
+
+Release 1.5 is release 1.3 in a smaller outline, for an SoC floorplan that leaves the block a slot about a fifth smaller. Function, register map, ports and the edge of each interface, the twelve macros, the 1.0 GHz clocks and their constraints, the spare pool and the revision cells are those of release 1.3. So is every limit other than the die area, the power goal included (at most 60.0 mW on the workload run at SS, as for releases 1.2 and 1.3). Latency stays exactly 8 ``clk_dp`` cycles. ``ID`` reads 0x0A11_15nn.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5
+     - release 1.3
+   * - die
+     - 197.100 x 132.840 um (26,182.8 um2)
+     - 219.780 x 147.960 um (32,518.6 um2)
+   * - core
+     - 192.780 x 128.520 um
+     - 215.460 x 143.640 um
+   * - sites x rows
+     - 3,570 x 476
+     - 3,990 x 532
+   * - die area goal
+     - 26,182 to 26,183 um2
+     - 32,518 to 32,519 um2
+   * - starting utilization
+     - 65.4% measured on the floorplan (about 65% estimated)
+     - 52%
+   * - standard cells over the free rows
+     - about 60%
+     - about 40%
+   * - placement density target
+     - 0.80
+     - 0.70
+
+The core keeps the margin of 2.16 um on each side, so the die is 192.780 + 4.320 = 197.100 um wide and 128.520 + 4.320 = 132.840 um tall. The core is exactly 3,570 sites of 0.054 um by 476 rows of 0.270 um, and 192.780 / 128.520 = 1.5. The die is 19.5% smaller than that of release 1.3.
+
+The outline is set by the slot, not by a utilization. The scan-inserted cells of release 1.3 and the macros take about 16,100 um2, which is 52% of the release 1.3 core (30,948.7 um2) and 16,100 / 24,776.1 = 65% of the compact core. The figure measured on the compact floorplan is the one that the settings hold and the floorplan check compares.
+
+The utilization of the whole core understates the load on the rows where standard cells can go. Release 1.3 places about 7,400 um2 of standard cells. Outside the macros, their halos and the soft-blocked capture channels the compact core keeps about 12,400 um2 of rows, so the same cells fill about 60% of them, against about 40% in release 1.3. The placement density of 0.70 was chosen at the lower load (run record Placement density and the correlation group), so it was set again in the floorplan trials of the chosen arrangement, with the density and the global-route overflow of each trial recorded. The first global route overflowed on 1,322 edges at 0.62, 210 at 0.70, 67 at 0.80 and 459 at 0.90, and 0.80 also gave the shortest wires, so release 1.5 places at 0.80.
+
+Floorplan
+~~~~~~~~~
+
+The data flow and the edge of each interface are those of release 1.3, and the floorplan is laid out again for the smaller core rather than scaled. The transmit band and the FIFO stack stay at the west edge, the weight memories at the north edge either side of the receive and output column, and the filter halves under their weight memories. The floorplan script and the floorplan and scan check both read a settings variant for the compact outline, which holds the core, the measured starting utilization and the channel rule of the chosen capture arrangement. The check keeps its outline item, so a core of any other size fails it, for example the 193.104 x 128.790 um that the outline script gives at 65%. Releases 1.0 to 1.4 keep their settings.
+
+The capture row of release 1.3 no longer fits. Eight memories at a step of 16.956 um take 135.6 um, and four channels of 16.16 um (a tapped row of 14 um and two halos of 1.08 um) take 64.6 um more, 200.3 um in all against a core 192.78 um wide. Two arrangements keep the A and B pin edges of each receive channel facing one channel:
+
+- Four narrow channels. The 192.78 - 135.65 = 57.13 um left beside the memories gives four channels of 14.26 um on whole sites, with rows of about 12.1 um between the halos. Such rows are shorter than the 14 um below which a row beside a macro gets no tap cell, so the channel rule is derived again from the reach of the taps. The end taps of a 12.1 um row leave no cell more than about 6 um from a tap, half of the 12.5 um that the 25 um tap distance allows elsewhere.
+- A stacked fourth pair. Three pairs keep the release 1.3 channels along the south edge, 6 x 16.956 + 3 x 16.16 = 150.2 um. The fourth pair is stacked at the east edge, 2 x 42.0 + 2.16 = 86.2 um tall, with both memories in R0 and their pin edges facing west into the core. The check must then accept the core west of the stack as the channel of that pair.
+
+The arrangement was chosen by trial, each judged at placement and on its global routes before any detailed routing: the congestion map, the global-route overflow, the hold buffers at the memory inputs (about 740 a channel at five a pin were allowed for), the endpoints under +60 ps by class and the wire length. Release 1.5 uses the stacked fourth pair. Its first global route overflowed on a twelfth of the narrow channels' tracks with 7% less wire, and the channels keep the 14 um tap row of release 1.3. Every channel is 16.20 um wide (300 sites), at least 16.16 um between a pin edge and the macro that it faces. The east weight memory stands 0.43 um further west than the column rule puts it, so that it clears the stacked pair's channel by 16.21 um, and the receive column is 32.45 um wide. The trials are recorded in the run record Compact outline.
+
+The core is 15.12 um shorter than that of release 1.3, and the whole difference falls on the middle band between the capture and the weight memories. The band shrinks from 53.0 um to 37.9 um, or 35.8 um between halos. The filter, the engine and the correlation group are placed as groups where the placed picture shows room, and their worst paths are compared with the path classes of release 1.3. The correlation fence is a square sized for 50% density, 31.2 um for the 486 um2 of the group in release 1.3. In a band of 35.8 um between halos that leaves 2.3 um on either side, so a fence clamped only to the core covers part of a macro once its centroid lies more than 2.3 um off the middle of the band. The fence is therefore clipped to the rows and placed where at least twice the group's area is free. The place stage reports the free area of the fence and stops when it is less than twice the group's area.
+
+Each interface keeps its edge and its region. ``rx_*``, ``out_*`` and ``clk_dp`` (63 pins) lie on the north edge in the column between the weight memories, ``tx_*`` and ``clk_tx`` (31 pins) on the west edge beside the FIFO, and the ring, scan, reset, test and OCC pins with ``clk_ring`` (92 pins) at the west end of the south edge. Along each edge the pins keep the order of release 1.3. Their places come from a file generated for the compact outline, and the integration notes give the new pin table.
+
+Power
+~~~~~
+
+The power grid keeps the layers, widths and pitches of release 1.3, the separate grid over each FIFO register file and the M8 and M9 mesh. The SoC's bumps keep their pitch of 43.2 um on each rail. Over a die of 197.1 x 132.84 um that gives about 15 VDD bumps (five columns in three rows) and 12 VSS bumps (four columns in three rows), against 20 and 15 over release 1.3.
+
+The drop analysis is fed at the bumps of the compact die and nowhere else. The feed points of release 1.3 do not serve, because 89 of their 450 points lie outside the compact die and 10 more lie beyond the ends of the M9 straps. The compact outline therefore has a feed-point file of its own, written from its final DEF by the same feed-point script and included by the compact configuration alone. The feed points of releases 1.0 to 1.4 are not written again, so their drop figures stand as recorded. The integration notes give the compact bump table. The static drop stays limited to 3% per rail at SS. It is expected to rise a little, with the same current in less area.
+
+Spare pool
+~~~~~~~~~~
+
+The clusters keep their contents and the 30 um reach, on a grid of 8 x 5 clusters set for the compact core. The pitches are 192.78 / 8 = 24.1 um and 128.52 / 5 = 25.7 um, so no point of a grid cell lies further than 17.6 um from the grid point at its centre. With the grid points that are dropped around the memories, the farthest standard cell is expected about 28 um from a cluster.
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 47,000 placed cells are expected, as in release 1.3. Wire length should fall by about 10%, as the sides of the core do (192.78 / 215.46 = 0.89). Power should be at or a little under the 57.8 mW of release 1.3 and setup near its +24.8 ps. The capture channels and the middle band are where the layout is most likely to fall short.
+
+Release 1.5 is a new layout from RTL, with the spare pool and the revision cells. Its RTL is release 1.3's with one more patch, which sets the revision byte to 0x15 (revision bit 1 back to its ``TIELO`` and bit 2 to its ``TIEHI``). It is synthesized against the constraints of release 1.3 and signed off by the compact configuration with the locked limits, in all three modes at SS, TT and FF, and by the project's checks. The bench and its vectors, with the ECO 1 and ECO 2 bench patches, are those of release 1.3. Release 1.5 adds a bench patch that changes only the expected ``ID``, and the four-state reset simulation expects version byte 0x15. Releases 1.0 to 1.4 keep building bit for bit and stay signed off by their own configurations. If the outline is still missed after three different, well-founded floorplans, the miss stays on the pending list with its best figure and cause, the release goes on from the best routed database in the compact outline, and the release notes say that it is not signed off.

@@ -256,3 +256,93 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,384
      - fast
+   * - release 1.5 trial, narrow channels, density 0.80
+     - d7c01ab
+     - global route
+     - +16.4
+     - 0
+     - +10.3
+     - 342
+     -
+     -
+     - compact
+   * - release 1.5 trial, stacked pair, density 0.62
+     - d7c01ab
+     - global route
+     - -107.4
+     - -196.8
+     - +10.1
+     - 543
+     -
+     -
+     - compact
+   * - release 1.5 trial, stacked pair, density 0.70
+     - d7c01ab
+     - global route
+     - +11.2
+     - 0
+     - +11.0
+     - 99
+     -
+     -
+     - compact
+   * - release 1.5 trial, stacked pair, density 0.80
+     - d7c01ab
+     - global route
+     - +16.7
+     - 0
+     - +10.4
+     - 49
+     -
+     -
+     - compact
+   * - release 1.5 trial, stacked pair, density 0.90
+     - d7c01ab
+     - global route
+     - +17.9
+     - 0
+     - +10.3
+     - 243
+     -
+     -
+     - compact
+   * - release 1.5, record, first attempt
+     - 9515bcf
+     - sign-off, FAIL (crossings: a chain ends on a synchronizer)
+     - +31.1
+     - 0
+     - +10.4
+     -
+     - 0 (0)
+     - 7,356
+     - compact
+   * - release 1.5, record, second attempt
+     - 603d5c4
+     - sign-off PASS, view checks FAIL (one Liberty hold item)
+     - +30.0
+     - 0
+     - +6.9
+     -
+     - 0 (0)
+     - 7,317
+     - compact
+   * - release 1.5, record, third attempt
+     - ee61121
+     - sign-off PASS, view checks FAIL (one SDC hold item)
+     - +33.6
+     - 0
+     - +8.7
+     -
+     - 0 (0)
+     - 7,331
+     - compact
+   * - release 1.5, record
+     - 57f8503
+     - sign-off, PASS
+     - +33.6
+     - 0
+     - +8.7
+     -
+     - 0 (0)
+     - 7,331
+     - compact

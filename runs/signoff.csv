@@ -14,6 +14,21 @@ alic,setup_slack_ns,0.029037
 alic,synth_cells,42688
 alic,timed_endpoints,65012
 alic,wire_length_um,307015
+alic_compact,bench_latency_cycles,8
+alic_compact,bench_throughput_msps,819.2
+alic_compact,cell_area_um2,7330.59
+alic_compact,core_area_um2,24776.1
+alic_compact,die_area_um2,26182.8
+alic_compact,excepted_endpoints,27194
+alic_compact,exceptions,43
+alic_compact,hold_slack_ns,0.008711
+alic_compact,max_delays_ns,1
+alic_compact,period_ns,1
+alic_compact,power_mw,57.813
+alic_compact,setup_slack_ns,0.033604
+alic_compact,synth_cells,43380
+alic_compact,timed_endpoints,65542
+alic_compact,wire_length_um,326716
 alic_eco1,bench_latency_cycles,8
 alic_eco1,bench_throughput_msps,819.2
 alic_eco1,cell_area_um2,7200.03
