@@ -786,6 +786,6 @@ Estimates
 The three memories have abstract, typical-only views, which serve at every corner. The following figures rest on them and are estimates:
 
 - Timing of every path that starts or ends at a memory. The constraints derate the memories' cell delays by 10% early and late, against 5% for the standard cells. The weight read takes 218 ps in the abstract view (Osimo-ALIC specification, Latency).
-- The clock arrival at the memory clock pins, whose load comes from the same views. The latest sink of each fast clock is a memory pin, so the insertion and skew figures of both depend on them.
+- The clock arrival at the memory clock pins, whose load comes from the same views. The latest sink of each fast clock is a memory pin, but for release 1.5's ``clk_tx``, whose earliest sink is one (``u_fifo.u_ram_lo`` write clock, 167.4 ps at SS in ``func``), so the insertion and skew figures of both depend on them.
 - The memory power, 38.9 mW of the 57.8 mW of the workload at SS in the record run, and the saving of the memory clock gates of release 1.2 against the 82.6 mW of release 1.1. A real memory saves less from its gate than its abstract view shows (Power).
 - The static drop, and most of all the drop at the FIFO macros, which is the worst on both rails. The analysis takes each memory's workload power from its Liberty view and adds 2.0 mW for each ``fakeram_256x64``, 3.0 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeregfile_64x64`` (Osimo-ALIC specification, Power).

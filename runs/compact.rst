@@ -128,6 +128,12 @@ The third record run, from a clean checkout of ee61121, gave SIGNOFF PASS on ``s
 
 Each SDC view counts its port delays from the register whose mean of early and late arrival lies nearest the mean over its clock's registers, as sign-off does at each corner. At FF in ``shift`` two ``scan_clk`` registers lay within a femtosecond of that mean, ``u_eng.u_wide_multiplier.product_tag[4]`` 0.46 fs below it and ``u_filter.u_half_re.sum_b[2]`` 0.63 fs above it, and the view timer wrote its arrivals rounded to 1 fs, which made the second one the nearer. Sign-off took the first, whose early arrival stands 1.06 ps earlier, and the worst hold path of the mode is a scan input path counted from that reference. The view timer now writes its times to the attosecond (57f8503), the views take sign-off's register, and ``make views-check`` on the same database passed 132 of 132, with a gap of 0.000 ps on every SDC item. The database and the sign-off figures are unchanged by it, since only the views are made again.
 
+The first release run, ``signoff run signoff/alic_compact.toml --release -j 8`` on 0ad7364 with the record run's build, passed 29 checks and the record comparison (17 of 17) and ended SIGNOFF FAIL on the planted faults, 26 of 27::
+
+    error floorplan_compact_core: the command prints 'matches the frozen outline 192.78 x 128.52 um' without the fault too
+
+The fault planted the 193.104 x 128.790 um core, and the floorplan and scan check failed it (``FAIL core 193.104 x 128.521 um matches the frozen outline 192.78 x 128.52 um``), but the text that the fault named is also in the line that the check prints when the core is right, so the fault proved nothing. Its text is now ``FAIL core 193.104 x``, which the check prints only for the planted core. The fault is planted only at a release, so the record runs had not run it.
+
 Earlier releases
 ----------------
 

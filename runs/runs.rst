@@ -346,3 +346,13 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,331
      - compact
+   * - release 1.5, release run, first attempt
+     - 0ad7364
+     - sign-off ``--release``, FAIL (one planted fault's text)
+     - +33.6
+     - 0
+     - +8.7
+     -
+     - 0 (0)
+     - 7,331
+     - compact

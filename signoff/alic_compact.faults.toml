@@ -5,6 +5,6 @@
 name = "floorplan_compact_core"
 build = "python3 tests/faults/outline_core.py $flow_layout/1_floorplan.def 193.104 128.790"
 command = "make -o $flow_layout/3_place.def -o $flow_layout/1_floorplan.def RELEASE=$release floorplan-check-place"
-says = "matches the frozen outline 192.78 x 128.52 um"
+says = "FAIL core 193.104 x"
 needs = ["$flow_layout/1_floorplan.def", "$flow_layout/3_place.def"]
 release = true

@@ -64,7 +64,7 @@ Every memory figure is an estimate. The memories' abstract views charge a disabl
 
 ## Status
 
-The record run gave **SIGNOFF PASS** on `signoff/alic_compact.toml` (29 checks passed, and the 19 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with the compact die area, power at most 60.0 mW, throughput at least 819.2 MS/s and latency 8. Every own check of `make signoff` passed on the release 1.5 database: the model tests and generated cases, the mutant answers on the release's RTL (all seven survivors), the floorplan and scan check with its outline item, the spare pool and the revision cells (version byte 0x15), the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate and the two mute simulations, and the FIFO level check. The view checks passed 132 of 132. Three earlier record runs failed, on a scan chain that ended on a synchronizer, on a Liberty hold item of the ring inputs and on an SDC hold item of `shift` at FF, and each cause was fixed before this run (`runs/compact.rst`). No item is pending.
+The record run gave **SIGNOFF PASS** on `signoff/alic_compact.toml` (29 checks passed, and the 19 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with the compact die area, power at most 60.0 mW, throughput at least 819.2 MS/s and latency 8. Every own check of `make signoff` passed on the release 1.5 database: the model tests and generated cases, the mutant answers on the release's RTL (all seven survivors), the floorplan and scan check with its outline item, the spare pool and the revision cells (version byte 0x15), the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate and the two mute simulations, and the FIFO level check. The view checks passed 132 of 132. Three earlier record runs failed, on a scan chain that ended on a synchronizer, on a Liberty hold item of the ring inputs and on an SDC hold item of `shift` at FF, and each cause was fixed before this run (`runs/compact.rst`). The first release run failed on the text of one planted fault, which the check printed without the fault too; the text was corrected (`runs/compact.rst`). No item is pending.
 
 Releases 1.0 to 1.4 still build as released: their final DEF and GDS are bit-identical to those of a build of 98c03df, the last commit of release 1.4, all 12 files (`runs/compact.rst`, Earlier releases). Their whole sign-off configurations stay runnable (`make signoff-1.4` down to `make signoff-1.0`) but were not run whole for this release.
 
