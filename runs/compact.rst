@@ -11,7 +11,7 @@ Each trial is a build through placement, the clock tree with its repair, and glo
     make BUILD=build/trials/narrow COMPACT_OUTLINE=compact/trials/narrow.tcl COMPACT_PINS= THREADS=4 compact-trial
     ALIC_TRIAL_DENSITY=0.80 make BUILD=build/trials/d80 COMPACT_OUTLINE=compact/trials/density.tcl COMPACT_PINS= THREADS=4 compact-trial
 
-The first two trials compare the capture arrangements at the release's density target of 0.80. The narrow arrangement puts the eight capture memories in one row with four channels of 14.256 um (rows of 12.096 um, tapped at both ends). The stacked arrangement keeps three pairs along the south edge with the channels of release 1.3 (16.20 um) and stacks the fourth pair at the east edge in R0, both pin edges facing west into one channel of 16.20 um. To keep that channel clear, the east weight memory stands 0.43 um west of the column rule's place.
+The first two trials compare the capture arrangements at the release's density target of 0.80. The narrow arrangement puts the eight capture memories in one row with four channels of 14.256 um, whose rows are tapped at both ends. Its placement, built again from a clean checkout of ee61121 with the same trial settings (``make BUILD=... COMPACT_OUTLINE=compact/trials/narrow.tcl COMPACT_PINS= THREADS=4`` up to ``compact/layout/3_place.def``), has 640 such rows of 12.312 um, and ``scripts/tap_reach.py`` on it finds no site more than 6.10 um from a tap in them, against 12.47 um in the other 908 rows, with every row tapped. The stacked arrangement keeps three pairs along the south edge with the channels of release 1.3 (16.20 um) and stacks the fourth pair at the east edge in R0, both pin edges facing west into one channel of 16.20 um. To keep that channel clear, the east weight memory stands 0.43 um west of the column rule's place.
 
 .. list-table:: capture arrangements, placement density 0.80
    :header-rows: 1
