@@ -134,6 +134,8 @@ The first release run, ``signoff run signoff/alic_compact.toml --release -j 8`` 
 
 The fault planted the 193.104 x 128.790 um core, and the floorplan and scan check failed it (``FAIL core 193.104 x 128.521 um matches the frozen outline 192.78 x 128.52 um``), but the text that the fault named is also in the line that the check prints when the core is right, so the fault proved nothing. Its text is now ``FAIL core 193.104 x``, which the check prints only for the planted core. The fault is planted only at a release, so the record runs had not run it.
 
+The release run on 4a54dd5, which adds to 0ad7364 only that text and documents, gave SIGNOFF PASS: 30 checks passed, with the lock, the record comparison (17 of 17) and all 27 planted faults, ``floorplan_compact_core`` among them.
+
 Earlier releases
 ----------------
 

@@ -356,3 +356,13 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,331
      - compact
+   * - release 1.5, release run
+     - 4a54dd5
+     - sign-off ``--release``, PASS
+     - +33.6
+     - 0
+     - +8.7
+     -
+     - 0 (0)
+     - 7,331
+     - compact

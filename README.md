@@ -64,7 +64,7 @@ Every memory figure is an estimate. The memories' abstract views charge a disabl
 
 ## Status
 
-The record run gave **SIGNOFF PASS** on `signoff/alic_compact.toml` (29 checks passed, and the 19 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with the compact die area, power at most 60.0 mW, throughput at least 819.2 MS/s and latency 8. Every own check of `make signoff` passed on the release 1.5 database: the model tests and generated cases, the mutant answers on the release's RTL (all seven survivors), the floorplan and scan check with its outline item, the spare pool and the revision cells (version byte 0x15), the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate and the two mute simulations, and the FIFO level check. The view checks passed 132 of 132. Three earlier record runs failed, on a scan chain that ended on a synchronizer, on a Liberty hold item of the ring inputs and on an SDC hold item of `shift` at FF, and each cause was fixed before this run (`runs/compact.rst`). The first release run failed on the text of one planted fault, which the check printed without the fault too; the text was corrected (`runs/compact.rst`). No item is pending.
+The record run gave **SIGNOFF PASS** on `signoff/alic_compact.toml` (29 checks passed, and the 19 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with the compact die area, power at most 60.0 mW, throughput at least 819.2 MS/s and latency 8. Every own check of `make signoff` passed on the release 1.5 database: the model tests and generated cases, the mutant answers on the release's RTL (all seven survivors), the floorplan and scan check with its outline item, the spare pool and the revision cells (version byte 0x15), the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate and the two mute simulations, and the FIFO level check. The view checks passed 132 of 132. Three earlier record runs failed, on a scan chain that ended on a synchronizer, on a Liberty hold item of the ring inputs and on an SDC hold item of `shift` at FF, and each cause was fixed before this run (`runs/compact.rst`). The first release run failed on the text of one planted fault, which the check printed without the fault too; the text was corrected (`runs/compact.rst`). The release run on 4a54dd5 then gave SIGNOFF PASS with the lock, the record comparison and all 27 planted faults (section Release 1.5). No item is pending.
 
 Releases 1.0 to 1.4 still build as released: their final DEF and GDS are bit-identical to those of a build of 98c03df, the last commit of release 1.4, all 12 files (`runs/compact.rst`, Earlier releases). Their whole sign-off configurations stay runnable (`make signoff-1.4` down to `make signoff-1.0`) but were not run whole for this release.
 
@@ -101,6 +101,17 @@ Open points, none of them a failing check:
 | 1.5 | release 1.3's patches and `compact/rtl_revision.patch` | `make compact-src`, into `build/compact/src/rtl/` |
 
 `rtl/` stays the frozen RTL of release 1.0, so that every release rebuilds from the same files. Each target applies the patches in order to a copy and leaves that release's RTL there as plain SystemVerilog files, with its file list (`build/compact/src/alic.f` for release 1.5).
+
+## Release 1.5
+
+Release 1.5 is commit 4a54dd5, release 1.3's RTL with version byte 0x15, laid out anew at 1.0 GHz in the compact outline. `signoff run signoff/alic_compact.toml --release -j 8` gave SIGNOFF PASS on it, with 30 checks passed, the lock, the record comparison (17 of 17) and all 27 planted faults (22 minutes). It judged the build of the record run of 57f8503 (SIGNOFF PASS, every own check and the view checks passed). 4a54dd5 adds to 57f8503 only the recorded figures, the pictures, the documents and the corrected text of the compact outline fault; the release run before it, on 0ad7364, failed on that text alone (`runs/compact.rst`). `.ci/run` passed with an empty `HOME` from a clean checkout of 0ad7364, in 12 minutes. Later commits add only documents and the tap reach script.
+
+Every view is rebuilt from a clean checkout by
+
+    make signoff THREADS=8
+    make gds lef lib netlist spef sdc
+
+which leave the views of the release 1.5 database in `build/views/` (GDS, LEF abstract, Liberty and SDC of each mode at SS, TT and FF, netlist and SPEF). `doc/integration.rst` is the reference for chip integration, and its section Release 1.5 gives the compact outline, its pin regions, its bumps and its views.
 
 ## Release 1.4
 
@@ -184,7 +195,7 @@ The build needs the tools listed in [tools/README.rst](tools/README.rst), the AS
 | `tests/` | model tests, generated vectors, OCC, TAPS, four-state, scan, memory clock gate and mute simulations, mutant answers and planted faults |
 | `constraints/` | SDC of the `func`, `shift` and `capture` modes and the flow's own, at 1.0 GHz and, in `constraints/fast/`, at 1.1 GHz |
 | `flow/` | layout scripts, one per stage, the compact outline's settings, the spare pool, the ECO 1 and ECO 2 stages, and the placement stops |
-| `scripts/` | own checks and small scripts (outline, floorplan check, clock tree, Vt share, GDS merge, views, paths, pictures, drop map) |
+| `scripts/` | own checks and small scripts (outline, floorplan check, clock tree, Vt share, tap reach, GDS merge, views, paths, pictures, drop map) |
 | `signoff/` | sign-off configuration, the locked limits, the feed points and the planted faults |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, the records of ECO 1, release 1.2, the release 1.3 base, ECO 2, release 1.4 and release 1.5, and the generated table of spare and revision cells |
