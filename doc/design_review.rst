@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1, the memory clock gates of release 1.2, the spare and revision cells of release 1.3, the 1.1 GHz speed grade of release 1.4 and the compact outline of release 1.5 were reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed against the statement of work before design work started, by reviewers who had no part in it, and a second time later by reading the plan and the requirements. The per-channel mute of release 1.1, the memory clock gates of release 1.2, the spare and revision cells of release 1.3, the 1.1 GHz speed grade of release 1.4, the compact outline of release 1.5 and the one weight memory of release 1.6 were reviewed the same way. Each finding below is a failing case that was shown, the fix taken, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -263,3 +263,41 @@ Compact outline (release 1.5)
      - minor
      - The fence is clipped to the rows and placed where at least twice the group's area is free.
      - place stage, which reports the fence's free area and stops below twice the group's area
+
+One weight memory (release 1.6)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W-1
+     - The floorplan script looks up the weight memories as ``u_wmem/u_ram_re`` and ``u_wmem/u_ram_im`` and stops with "no fakeram7_64x256 instance matches \*u_wmem/u_ram_im/\*". The congestion map of a trial exits unless 12 macros are placed. The floorplan and scan check wants the west weight memory's pins facing east and the east one's facing west, so it fails one merged memory at the east place. The gate mutant patch (mutant 9) edits ``u_ram_re`` and no longer applies, and the planted orientation fault mirrors ``u_ram_im``, so a release run of release 1.6 with release 1.5's fault files fails.
+     - serious
+     - Each of these has a release 1.6 variant beside the old one, keyed on the weight arrangement or the release: the weight placement, the macro count and edge rule of the check, the congestion map (11 macros), the trial target, a gate mutant patch for the merged instance, and an orientation fault on the merged memory in release 1.6's fault file. The pair's orientation fault moves to a fault file of its own that releases 1.0 to 1.5 include.
+     - a floorplan trial with its congestion map at each weight place (``make wmem-trial``), the planted faults of the release run, among them ``floorplan_merged_orientation``, and ``make mutants`` on release 1.6
+   * - W-2
+     - Laid out with release 1.5's settings, the check expects 65% starting utilization against about 59%, more than its tolerance of two points, and 12 macros. Setting the density and the fence rule again in that file would move release 1.5's placement and break its bit-for-bit build. The freed place also adds about 1,700 um2 of rows, so the rows carry about 52% standard cells, not the 59% that the utilization suggests.
+     - serious
+     - Release 1.6 has a settings file of its own, read by the floorplan script and the check, with release 1.5's core and channel rule, about 59% starting utilization, its own density target and fence rule, and the weight arrangement. The specification states the row load of about 52%.
+     - the floorplan and scan check on release 1.6, seen to fail with release 1.5's settings by the planted fault ``floorplan_wmem_settings``, and release 1.5's final DEF and GDS unchanged
+   * - W-3
+     - The weight memory unit instantiates the wrapper twice, once on the real and once on the imaginary half of the word, so no change inside the wrapper can put both halves in one macro.
+     - serious
+     - The patch also changes the unit's instantiation to one instance (``u_ram``) on the 192-bit word while the word fits one macro, and keeps two instances at ``TAPS`` = 3. Ports, arbitration, valid bits and gate enable stay. The mutants are drawn from the release 1.6 RTL.
+     - the locked bench with release 1.6's bench patches on its RTL and netlists, the ``TAPS`` 1 and 3 simulations, and the mutant answers
+   * - W-4
+     - The weight read ends at the weight copies with several hundred ps to spare, while the worst first-stage class (+28 ps) runs from ``basis_copy`` into the multipliers. A read path 100 ps longer changes no worst figure, and the array's new placement is what moves it, so a setup expectation tied to the read path judges the wrong paths.
+     - minor
+     - Setup is expected by path class against release 1.5's classes, and the weight read paths are judged as a criterion of their own, reported by the trial target.
+     - the path classes of each trial and of the final database against release 1.5's
+   * - W-5
+     - Release 1.5's chosen trial gave 407,295 um of wire on its global routes and its final database 326,716 um, so a trial set beside the final figure looks 25% longer. A table of release 1.6 against release 1.5 alone also cannot tell where release 1.5's 4.3% over release 1.3 came from.
+     - minor
+     - Trials are compared with release 1.5's trial at the same density, and final databases with final databases. The final wire is given by net class for releases 1.3, 1.5 and 1.6.
+     - the wire table of the run record One weight memory

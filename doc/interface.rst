@@ -308,10 +308,14 @@ Identification
      - 0x0A11_14nn
    * - 1.5
      - 0x0A11_15nn
+   * - 1.6
+     - 0x0A11_16nn
 
 Release 1.4 is the 1.1 GHz speed grade of release 1.3, with the same register map. Firmware tells it by the revision byte alone.
 
 Release 1.5 is release 1.3 in a smaller outline, with the same ports and register map. Firmware tells it by the revision byte alone as well.
+
+Release 1.6 is release 1.5 with one weight memory in place of two, with the same ports, register map and weight word. Its revision byte is 0x16.
 
 From release 1.3 the revision byte is driven by metal-programmable cells, a tie-high and a tie-low cell per bit with the bit connected to one of them, so a later change of metal alone can set it.
 

@@ -144,7 +144,7 @@ The earlier basis terms come from a delay line per channel and branch with TAPS 
 Weight memory
 -------------
 
-The 32 weight words (4 channels x 8 occupancy states) sit in two ``fakeram7_64x256`` macros at address {0, channel, occupancy}. Weight k = b*TAPS + t occupies bits 16k+15:16k, the real part in ``u_ram_re`` and the imaginary part in ``u_ram_im``. Unused bits are written as zero.
+The 32 weight words (4 channels x 8 occupancy states) sit in two ``fakeram7_64x256`` macros at address {0, channel, occupancy}. Weight k = b*TAPS + t occupies bits 16k+15:16k, the real part in ``u_ram_re`` and the imaginary part in ``u_ram_im``. Unused bits are written as zero. From release 1.6 one macro holds both parts (One weight memory).
 
 The filter reads the word in the cycle after the pop. A cycle without a filter read is an idle slot. Idle slots carry, in this order of priority, a ring write commit, a ring read, an engine read and an engine write. A write is seen by every filter read issued after it at the macro port and by none before. With receive samples on 82% of cycles, 18% of cycles are idle.
 
@@ -448,7 +448,7 @@ Scan replaces flops one for one, and tap cells, port buffers, the clock trees an
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle, wider than tall, fixed at RTL freeze from the scan-inserted netlist's cell area and the macro area at 52% utilization. Signals route on M1 to M7, and M8 and M9 carry power. This outline and the floorplan below are those of releases 1.0 to 1.4. Release 1.5 has a smaller outline and a different floorplan (Compact outline).
+The outline is a 1.5:1 rectangle, wider than tall, fixed at RTL freeze from the scan-inserted netlist's cell area and the macro area at 52% utilization. Signals route on M1 to M7, and M8 and M9 carry power. This outline and the floorplan below are those of releases 1.0 to 1.4. Release 1.5 has a smaller outline and a different floorplan (Compact outline), which release 1.6 keeps with one weight memory in place of two (One weight memory).
 
 .. list-table:: macros
    :header-rows: 1
@@ -756,3 +756,164 @@ Verification and sign-off
 About 47,000 placed cells are expected, as in release 1.3. Wire length should fall by about 10%, as the sides of the core do (192.78 / 215.46 = 0.89). Power should be at or a little under the 57.8 mW of release 1.3 and setup near its +24.8 ps. The capture channels and the middle band are where the layout is most likely to fall short.
 
 Release 1.5 is a new layout from RTL, with the spare pool and the revision cells. Its RTL is release 1.3's with one more patch, which sets the revision byte to 0x15 (revision bit 1 back to its ``TIELO`` and bit 2 to its ``TIEHI``). It is synthesized against the constraints of release 1.3 and signed off by the compact configuration with the locked limits, in all three modes at SS, TT and FF, and by the project's checks. The bench and its vectors, with the ECO 1 and ECO 2 bench patches, are those of release 1.3. Release 1.5 adds a bench patch that changes only the expected ``ID``, and the four-state reset simulation expects version byte 0x15. Releases 1.0 to 1.4 keep building bit for bit and stay signed off by their own configurations. If the outline is still missed after three different, well-founded floorplans, the miss stays on the pending list with its best figure and cause, the release goes on from the best routed database in the compact outline, and the release notes say that it is not signed off.
+
+One weight memory
+-----------------
+
+Release 1.6 is release 1.5 with its two weight memories merged into one, for an SoC that keeps the compact slot and wants less power from it. Function, register map, ports, pins, die and core, bumps, the 1.0 GHz clocks and their constraints, the capture and FIFO memories and their places, the spare pool and the revision cells are those of release 1.5. Latency stays exactly 8 ``clk_dp`` cycles, and every sample, weight read and weight write keeps the cycle that it has in release 1.5. ``ID`` reads 0x0A11_16nn.
+
+Weight memory
+~~~~~~~~~~~~~
+
+At ``TAPS`` = 2 each ``fakeram7_64x256`` of release 1.5 holds 32 words of 96 bits, 19% of its 64 x 256 bits, and both memories are read on every paired cycle. Release 1.6 keeps the whole 192-bit word in one memory, so the block has 11 macros.
+
+The weight memory unit (``alic_weight_mem``) keeps its ports, its slot arbitration, the valid bits, the gate enable and its read, ring and engine paths. Only its instantiation of the memory wrapper (``alic_ram_weight``) changes. The word fits one macro while 96 x ``TAPS`` is at most 256, so ``TAPS`` 1 and 2 use one wrapper instance on the whole word, and ``TAPS`` = 3 (288 bits) keeps the two instances of release 1.3 under new names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - generate block
+     - wrapper instances
+     - macros
+     - memory clock gates
+   * - 1, 2
+     - ``g_merged``
+     - ``u_wmem.g_merged.u_ram``
+     - ``u_wmem.g_merged.u_ram.u_macro``
+     - ``u_wmem.g_merged.u_ram.u_clock_gate``
+   * - 3
+     - ``g_halves``
+     - ``u_wmem.g_halves.u_ram_re``, ``u_wmem.g_halves.u_ram_im``
+     - ``u_macro`` in each
+     - ``u_clock_gate`` in each
+
+The merged instance has one memory clock gate with the enable of release 1.2 (the macro's ``ce_in``), so 13 memory clock pins are gated in place of 14. The one macro takes both halves of a word in one write and gives both in one read. Both halves were already written together in release 1.3, so no write mask is needed.
+
+The bit map is the wrapper's own (parameter ``HALVES`` = 2). Bit j of half h lies in column h x W + j, where W = 48 x ``TAPS`` is the width of a half. At ``TAPS`` = 2 the real half therefore lies in columns 0 to 95 and the imaginary half in columns 96 to 191, with weight k in columns 16k+15:16k and 96+16k+15:96+16k. Columns 192 to 255 are written with zeros and never read. The read pins lie along the macro's pin edge in column order at a pitch of 0.048 um, so the 16 bits of one weight, which are the operand of one multiplier group, leave the edge within 0.77 um, and each half within 4.6 um. The ring and the engine see the word of release 1.3 (Weight memory).
+
+Limits and power
+~~~~~~~~~~~~~~~~
+
+Release 1.6 has a locked limits file of its own, which holds the limits of release 1.5 with a lower power goal. Power on the workload run at SS must be at most 54.0 mW. That is release 1.5's 57.8 mW less the statement's 3.0 mW estimate for one ``fakeram7_64x256`` and about 2.3 mW of that memory's Liberty power, with about 1.5 mW allowed for longer read wires and more buffering. The die area goal stays at 26,182 to 26,183 um2. The per-macro estimates stay the statement's, which for 8 capture, 1 weight and 2 FIFO memories come to 8 x 2.0 + 3.0 + 2 x 1.5 = 22.0 mW, against 25.0 mW for the 12 macros of release 1.5.
+
+The expected figures below start from release 1.5's sign-off power report on the workload run at SS (run record Compact outline). They are expectations, and every figure through the memories is an estimate. The saving is the least certain of them, because the abstract view charges the merged macro's read like the read of one of the two, while a real macro that reads 192 columns draws more than one that reads 96.
+
+.. list-table:: power by part, workload run at SS
+   :header-rows: 1
+
+   * - part
+     - release 1.5, measured
+     - release 1.6, expected
+   * - capture memories (8)
+     - 1.03 mW
+     - 1.03 mW
+   * - weight memories
+     - 4.61 mW (2)
+     - about 2.3 mW (1)
+   * - FIFO memories (2)
+     - 8.28 mW
+     - 8.28 mW
+   * - flops, clock tree and gates, other logic
+     - 18.87 mW
+     - about 18.9 mW
+   * - spare pool
+     - 0.02 mW
+     - 0.02 mW
+   * - per-macro estimate
+     - 25.00 mW
+     - 22.00 mW
+   * - total
+     - 57.81 mW
+     - about 52.5 mW
+
+Insertion (at most 350 ps), skew (at most 80 ps) and SLVT (at most 25% of cells) stay with the project's scripts.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the pin file, the bumps, the capture row with its stacked pair, the transmit band and the FIFO stack are those of release 1.5. The merged memory stands at one of release 1.5's two weight places on the north edge, with its pin edge facing the receive and output column, and the other place is left to standard cells.
+
+The floorplan script and the floorplan and scan check both read a settings file of release 1.6 (``flow/wmem.tcl``). It holds release 1.5's core and channel rule, the measured starting utilization, the placement density target and correlation fence rule of release 1.6, and the weight arrangement. The settings of release 1.5 stay as they are, so release 1.5 keeps building bit for bit. The starting utilization is release 1.5's 65.4% less one memory of 1,556 um2 in the core of 24,776 um2, or 59%. The load on the rows falls more, because they are a smaller area than the core. The freed weight place, with the memory's halo, adds about 1,700 um2 of rows, so the rows outside the macros, their halos and the channels grow to about 14,100 um2 and carry about 52% standard cells, against about 60% in release 1.5. The placement density target of 0.80 and the fence rule were chosen at the higher load and are set again in the trials.
+
+Two arrangements are tried:
+
+- West place. The merged memory stands at the west place in MY, its pins facing east into the receive column. The correlation group moves into the freed east place, where release 1.5's imaginary weight memory stood (33.250 x 46.800 um at 128.736, 82.080 um), and its fence is centred there. In release 1.5 the only congestion of every trial lay along the top edge of the correlation fence, in the north-east corner beside that memory.
+- East place. The merged memory stands at the east place in R0, its pins facing west. The freed west place takes the filter and pairing logic nearest the FIFO's read side.
+
+Each trial is built through placement, the clock tree and global routing, and is judged before any detailed routing on the following, each against release 1.5's chosen trial at the same stage and density:
+
+- the filter's first-stage class (``basis_copy`` to the partial products), which moves with the placement of the array,
+- the weight read paths from the macro to the weight copies, a criterion of their own that the trial target reports, because the read has several hundred ps to spare after the macro's 218 ps and seldom sets a worst figure,
+- the congestion map and the global-route overflow,
+- the hold buffers at the macro's inputs,
+- the wire length and the placed picture.
+
+Wire is compared at one stage at a time. A trial is set against release 1.5's trial at the same density (407,295 um on the first global route at 0.80), and a final database against release 1.5's final database (326,716 um). The record also gives the final wire by net class for releases 1.3, 1.5 and 1.6. The arrangement is chosen by trial and recorded in the run record One weight memory.
+
+Every script or file that names the two weight memories or counts twelve macros has a release 1.6 variant beside the old one, keyed on the weight arrangement of the settings or on the release. Releases 1.0 to 1.5 keep the old ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - two weight memories
+     - release 1.6
+   * - weight placement in the floorplan script
+     - ``u_ram_re`` in MY at the west place, ``u_ram_im`` in R0 at the east place
+     - the merged memory at the place that the weight arrangement names, in MY at the west place and in R0 at the east place
+   * - macro count in the floorplan and scan check
+     - 12
+     - 11
+   * - weight edge rule in the check
+     - each pin edge faces the column
+     - the pin edge faces the column (east at the west place, west at the east place), and the memory stands on that side of the north pins
+   * - congestion map
+     - 12 macros
+     - ``--macros 11``
+   * - trial target
+     - ``make compact-trial`` (release 1.5)
+     - ``make wmem-trial``, which also reports the weight read paths and the hold buffers at the macro's inputs
+   * - pins
+     - release 1.5's pin file
+     - the same file, and ``make wmem-pins`` shows every pin of release 1.6's floorplan where that file puts it
+   * - memory clock gate simulation
+     - 14 pins, ``u_wmem.u_ram_re`` and ``u_ram_im``
+     - 13 pins, ``u_wmem.g_merged.u_ram``
+   * - mutant table
+     - the gate mutant patch on ``u_ram_re``
+     - a gate mutant patch on the merged instance
+   * - planted weight orientation fault
+     - the imaginary memory mirrored, in a fault file for the pair that releases 1.0 to 1.5 include
+     - the merged memory mirrored, in release 1.6's fault file
+
+Power grid
+~~~~~~~~~~
+
+The power grid, the separate grid over each FIFO register file and the M8 and M9 mesh are those of release 1.5, so the feed points are release 1.5's as well. ``make wmem-feed-points`` writes them again from release 1.6's final DEF by the same feed-point script and compares them with release 1.5's file, and the drop analysis of release 1.6 is fed from that file. The static drop stays limited to 3% per rail at SS.
+
+Spare pool
+~~~~~~~~~~
+
+The clusters keep their contents and the 30 um reach, on a grid set for the free area of release 1.6, which the freed weight place enlarges. Every standard cell must lie within 30 um of a cluster on legal places.
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 47,000 placed cells are expected, as in release 1.5. Setup is expected by path class against release 1.5's classes, not as one worst figure. The first-stage class of the filter (+28.0 ps on release 1.5's final database by the flow's timer) moves with the new placement of the array, and the weight read paths are judged apart from it. Timing through the memory is an estimate.
+
+Release 1.6 is a new layout from RTL, with the spare pool and the revision cells, in the compact outline. Its RTL is release 1.3's with its patches, then a weight memory patch and a revision patch that sets the revision byte to 0x16 (from release 1.3, revision bit 0 back to its ``TIELO`` and bit 2 to its ``TIEHI``). It is synthesized against the constraints of release 1.3 and signed off by a configuration of its own with the locked limits, in all three modes at SS, TT and FF. The bench and its vectors, with the ECO 1 and ECO 2 bench patches, are those of release 1.3. Release 1.6 adds a bench patch that changes only the expected ``ID``, and must pass the patched bench on RTL and netlists. The mutants come from sign-off's draw on the release 1.6 RTL, and each survivor is answered by a test, as the gate mutant of release 1.2 was.
+
+The project's checks of release 1.6 are:
+
+- the scan shift simulation through all eight chains and the OCC simulation,
+- the ``TAPS`` 1 and 3 simulations, which exercise the merged and the split memory,
+- the four-state reset simulation, expecting version byte 0x16,
+- insertion and skew, and the SLVT count,
+- the memory clock gate simulation on 13 pins and the mute simulations,
+- the FIFO level check,
+- the floorplan and scan check with the spare pool and the revision cells,
+- the pin and feed-point comparisons against release 1.5's files,
+- the mutant answers.
+
+Releases 1.0 to 1.5 keep building bit for bit and stay signed off by their own configurations. If 54.0 mW or timing is still missed after three different, well-founded attempts, the miss stays on the pending list with its best figure and cause, the release goes on from the best routed database, and the release notes say that release 1.6 is not signed off.
