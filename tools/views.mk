@@ -7,6 +7,7 @@ VIEWS ?= $(BUILD)/views
 # the limits of the release's speed grade, which set every period, uncertainty, budget and bound that is checked
 VIEW_LIMITS_1.4 := signoff/alic_fast.limits.toml
 VIEW_LIMITS_1.5 := signoff/alic_compact.limits.toml
+VIEW_LIMITS_1.6 := signoff/alic_wmem.limits.toml
 VIEW_LIMITS = $(or $(VIEW_LIMITS_$(RELEASE)),signoff/alic.limits.toml)
 # the grade's mode files source the shared environment, so both folders are copied
 VIEW_CONSTRAINTS = $(sort $(CONSTRAINTS) $(wildcard $(SDC_DIR)/*.sdc))
