@@ -7,9 +7,10 @@ include tools/spares.mk
 include tools/eco2.mk
 include tools/fast.mk
 include tools/compact.mk
+include tools/wmem.mk
 include tools/views.mk
 
-# releases 1.0, 1.2, the 1.3 base, 1.4 and 1.5 shift their placed netlist, releases 1.1 and 1.3 their ECO netlist
+# releases 1.0, 1.2, the 1.3 base, 1.4, 1.5 and 1.6 shift their placed netlist, releases 1.1 and 1.3 their ECO netlist
 SCAN_NETLIST_1.0 := $(LAYOUT)/3_place.v
 SCAN_NETLIST_1.1 := $(FINAL_1.1).v
 SCAN_NETLIST_1.2 := $(LP_LAYOUT)/3_place.v
@@ -17,6 +18,7 @@ SCAN_NETLIST_1.3-base := $(SPARES_LAYOUT)/3_place.v
 SCAN_NETLIST_1.3 := $(FINAL_1.3).v
 SCAN_NETLIST_1.4 := $(FAST_LAYOUT)/3_place.v
 SCAN_NETLIST_1.5 := $(COMPACT_LAYOUT)/3_place.v
+SCAN_NETLIST_1.6 := $(WMEM_LAYOUT)/3_place.v
 SCAN_NETLIST := $(SCAN_NETLIST_$(RELEASE))
 SCAN_DIR := $(BUILD)/scan
 include tools/occ.mk
@@ -29,6 +31,7 @@ include tools/faults.mk
 include tools/size.mk
 include tools/mutants.mk
 include tools/fast_bench.mk
+include tools/wire.mk
 
 .PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
 .PHONY: power-sources
@@ -46,8 +49,9 @@ finish: $(FLOW_LAYOUT)/6_final.odb $(FLOW_LAYOUT)/6_final.gds
 eco: $(RELEASED).odb $(RELEASED).gds
 
 # feed points of the SoC bump grid, committed for sign-off; the compact outline has a file of its own, so that the
-# drop figures of the earlier releases stay as they were signed off
+# drop figures of the earlier releases stay as they were signed off, and release 1.6 keeps release 1.5's grid
 POWER_SOURCES_1.5 := signoff/alic_compact.power.toml
+POWER_SOURCES_1.6 := signoff/alic_compact.power.toml
 POWER_SOURCES = $(or $(POWER_SOURCES_$(RELEASE)),signoff/alic.power.toml)
 
 power-sources: $(FINAL).def
@@ -134,6 +138,7 @@ pictures: $(FINAL).def
 
 # the check reads the settings of the release's outline, as its floorplan did
 OUTLINE_1.5 := $(COMPACT_OUTLINE)
+OUTLINE_1.6 := $(WMEM_OUTLINE)
 OUTLINE_ARGUMENT = $(if $(OUTLINE_$(RELEASE)),--outline $(OUTLINE_$(RELEASE)))
 
 floorplan-check: $(FINAL).def $(FLOW_LAYOUT)/1_floorplan.def
@@ -152,6 +157,7 @@ OWN_CHECKS_1.3-base := $(OWN_CHECKS_1.2)
 OWN_CHECKS_1.3 := $(OWN_CHECKS_1.2)
 OWN_CHECKS_1.4 := $(OWN_CHECKS_1.2) fifo-level
 OWN_CHECKS_1.5 := $(OWN_CHECKS_1.2) fifo-level
+OWN_CHECKS_1.6 := $(OWN_CHECKS_1.5) wmem-pins wmem-feed-points
 OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
 
 # Release 1.3 signs off its base and then ECO 2 on it, one whole run at a time. The hand-off views are made from
@@ -189,7 +195,7 @@ signoff-part: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEED
 	echo "signoff $(RELEASE): every check passed"
 
 # the configurations of the earlier releases on their own databases
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
 signoff-1.0:
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff
 
@@ -204,5 +210,8 @@ signoff-1.3:
 
 signoff-1.4:
 	$(MAKE) --no-print-directory RELEASE=1.4 signoff
+
+signoff-1.5:
+	$(MAKE) --no-print-directory RELEASE=1.5 signoff
 
 ci: test signoff-bench gates mute place eqcheck-place signoff-early-place floorplan-check-place

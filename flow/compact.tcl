@@ -4,7 +4,7 @@ set utilization 0.65
 
 # Three capture pairs along the south edge keep channels of the 14 um tap row, and the fourth pair stands at the
 # east edge, stacked, with both pin edges facing west into one channel of the core. Four narrow channels in one
-# row gave seven times the global-route overflow.
+# row gave twelve times the first global route's overflow at the placement density below.
 set capture_arrangement stacked
 set min_tap_row 14.0
 

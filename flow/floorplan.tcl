@@ -116,8 +116,28 @@ if {$capture_arrangement eq "stacked"} {
   set column_x1 [expr {$core_x0 + floor(($column_x1 - $core_x0) / $site_width + 1e-6) * $site_width}]
 }
 set weight_y [on_rows [expr {$core_y1 - $weight_height}]]
-put_macro [find_macro fakeram7_64x256 *u_wmem/u_ram_re/*] [on_sites [expr {$column_x0 - $weight_width}]] $weight_y MY
-put_macro [find_macro fakeram7_64x256 *u_wmem/u_ram_im/*] [on_sites $column_x1] $weight_y R0
+set weight_west [on_sites [expr {$column_x0 - $weight_width}]]
+set weight_east [on_sites $column_x1]
+if {$weight_arrangement eq "pair"} {
+  put_macro [find_macro fakeram7_64x256 *u_wmem/u_ram_re/*] $weight_west $weight_y MY
+  put_macro [find_macro fakeram7_64x256 *u_wmem/u_ram_im/*] $weight_east $weight_y R0
+} else {
+  # one macro on the whole word at one of the two places, its pin edge facing the column; the other place is
+  # left to standard cells
+  set merged [find_macro fakeram7_64x256 *u_wmem/*u_ram/*]
+  if {$weight_arrangement eq "merged_west"} {
+    put_macro $merged $weight_west $weight_y MY
+    set freed [list $weight_east $weight_y]
+  } elseif {$weight_arrangement eq "merged_east"} {
+    put_macro $merged $weight_east $weight_y R0
+    set freed [list $weight_west $weight_y]
+  } else {
+    error "weight_arrangement is pair, merged_west or merged_east, not $weight_arrangement"
+  }
+  lassign [$merged getLocation] merged_x merged_y
+  puts [format "weight memory %s at %.3f %.3f um, the other weight place at %.3f %.3f um left to standard cells" \
+    $weight_arrangement [ord::dbu_to_microns $merged_x] [ord::dbu_to_microns $merged_y] {*}$freed]
+}
 
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

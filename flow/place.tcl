@@ -99,8 +99,17 @@ proc boxes_area {boxes} {
 if {[llength $members] > 0} {
   set side [expr {round(sqrt($member_area / 0.5) * $dbu)}]
   set core [$block getCoreArea]
-  set x0 [expr {min(max(round($sum_x / [llength $members]) - $side / 2, [$core xMin]), [$core xMax] - $side)}]
-  set y0 [expr {min(max(round($sum_y / [llength $members]) - $side / 2, [$core yMin]), [$core yMax] - $side)}]
+  if {[llength $fence_centre] == 2} {
+    # an outline that moves the group gives the fence's centre
+    lassign $fence_centre centre_x centre_y
+    set centre_x [expr {round($centre_x * $dbu)}]
+    set centre_y [expr {round($centre_y * $dbu)}]
+  } else {
+    set centre_x [expr {round($sum_x / [llength $members])}]
+    set centre_y [expr {round($sum_y / [llength $members])}]
+  }
+  set x0 [expr {min(max($centre_x - $side / 2, [$core xMin]), [$core xMax] - $side)}]
+  set y0 [expr {min(max($centre_y - $side / 2, [$core yMin]), [$core yMax] - $side)}]
   set needed [expr {2.0 * $member_area * $dbu * $dbu}]
   if {$fence_on_rows} {
     # Where the band between the memories is barely wider than the fence, a square at the centroid can reach

@@ -76,6 +76,9 @@ set tx_band_width 20.0
 set capture_channel_width 15.12
 # capture memories in one row along the south edge, or three pairs there and the fourth stacked at the east edge
 set capture_arrangement row
+# weight memories: a pair either side of the receive column, or one macro on the whole word at the west
+# (merged_west) or east (merged_east) place
+set weight_arrangement pair
 
 # scan: registers kept off the chains are the clock controllers' own control registers, which run on
 # the ungated PLL clock in every mode, and the reset synchronizers
@@ -99,6 +102,8 @@ set fifo_strap_pitch 1.2
 set place_density 0.70
 # the correlation fence clipped to rows, where at least twice its group's area is free
 set fence_on_rows 0
+# the fence's search starts at the group's centroid after the first placement, or at this centre in um
+set fence_centre {}
 # input port buffers put back at their pins before legalization
 set port_buffers_at_pins 0
 

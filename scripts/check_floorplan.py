@@ -26,13 +26,23 @@ POOL_SETTINGS = ("spare_columns", "spare_rows", "spare_reach", "spare_min_free",
 
 
 def read_settings(path):
+    """The settings of a Tcl file, the first of each name; a trial's file that sources another takes that file's
+    settings first and sets its own over them."""
     settings = {}
+    sourced = {}
     with open(path) as tcl:
         for line in tcl:
+            match = re.match(r"^source (\S+)$", line.rstrip())
+            if match:
+                if "$" in match.group(1):
+                    sys.exit(f"check_floorplan: {path} sources {match.group(1)}, which the check can't follow")
+                sourced.update(read_settings(os.path.join(ROOT, match.group(1))))
+                continue
             match = re.match(r"^set (\w+) (.+)$", line.strip())
             if match and match.group(1) not in settings:
                 settings[match.group(1)] = match.group(2).strip("{}\"")
-    return settings
+    sourced.update(settings)
+    return sourced
 
 
 def read_lef(paths):
@@ -612,7 +622,11 @@ def main():
     row_height = int(round(float(settings["row_height"]) * dbu))
     min_tap_row = float(settings["min_tap_row"]) * dbu
     macros = {name: value for name, value in placed["components"].items() if value[0].startswith("fake")}
-    report.check(len(macros) == 12, f"macros: {len(macros)} placed, 12 expected")
+    # a pair of weight memories either side of the receive column, or one on the whole word at one of their places
+    arrangement = settings.get("weight_arrangement", "pair")
+    expected = {"pair": 12, "merged_west": 11, "merged_east": 11}.get(arrangement)
+    report.check(expected is not None, f"settings: weight arrangement {arrangement}")
+    report.check(len(macros) == expected, f"macros: {len(macros)} placed, {expected} expected ({arrangement})")
     boxes = {}
     for name, (master, location, orient) in macros.items():
         width, height = (int(round(v * dbu)) for v in sizes[master])
@@ -626,8 +640,15 @@ def main():
         box = boxes[name]
         if master == "fakeregfile_64x64":
             wanted = "east"
-        elif master == "fakeram7_64x256":
+        elif master == "fakeram7_64x256" and arrangement == "pair":
             wanted = "east" if name == weights[0][1] else "west"
+        elif master == "fakeram7_64x256":
+            # the merged macro faces the column: pins east at the west place, west at the east place
+            wanted = "east" if arrangement == "merged_west" else "west"
+            north = [location[0] for port, (layer, location) in placed["pins"].items()
+                     if location is not None and expected_side(port) == "north"]
+            beside = bool(north) and (box[2] <= min(north) if wanted == "east" else box[0] >= max(north))
+            report.check(beside, f"{name}: {'west' if wanted == 'east' else 'east'} of the receive and output pins")
         else:
             partners = in_front(name, box, edge, boxes, lambda other: macros[other][0] == master)
             if partners:

@@ -16,7 +16,7 @@ COMMENT = re.compile(r"congestion:(\d+)")
 BBOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
 
 
-def read_def(path):
+def read_def(path, expected):
     units = die = None
     macros = []
     with open(path) as handle:
@@ -32,8 +32,8 @@ def read_def(path):
                     macros.append((int(match.group(3)), int(match.group(4)), width, height))
             if line.startswith("END COMPONENTS"):
                 break
-    if units is None or die is None or len(macros) != 12:
-        sys.exit(f"congestion_map: {path} wants units, a die area and 12 placed macros")
+    if units is None or die is None or len(macros) != expected:
+        sys.exit(f"congestion_map: {path} wants units, a die area and {expected} placed macros, found {len(macros)}")
     return units, die, macros
 
 
@@ -61,9 +61,10 @@ def main():
     parser.add_argument("report")
     parser.add_argument("picture")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--macros", type=int, default=12, help="placed macros expected: 12, or 11 with one weight memory")
     args = parser.parse_args()
 
-    units, die, macros = read_def(args.def_file)
+    units, die, macros = read_def(args.def_file, args.macros)
     boxes = read_report(args.report)
     layout = db.Layout()
     layout.dbu = 1.0 / units
