@@ -3,7 +3,14 @@
 module tb_gates;
   import alic_tb_pkg::*;
 
-  localparam int PINS = 14;
+  // one weight macro from release 1.6
+`ifdef MERGED_WEIGHT_MEMORY
+  localparam int WEIGHT_PINS = 1;
+`else
+  localparam int WEIGHT_PINS = 2;
+`endif
+  localparam int FIFO_PIN = 8 + WEIGHT_PINS;
+  localparam int PINS = FIFO_PIN + 4;
   localparam int SHOWN = 3;
   localparam int BLOCKS = 4;
 
@@ -29,12 +36,16 @@ module tb_gates;
   `GATE_PIN(5, u_cap.u_ram_b1, clk, ce_in, clk)
   `GATE_PIN(6, u_cap.u_ram_b2, clk, ce_in, clk)
   `GATE_PIN(7, u_cap.u_ram_b3, clk, ce_in, clk)
+`ifdef MERGED_WEIGHT_MEMORY
+  `GATE_PIN(8, u_wmem.g_merged.u_ram, clk, ce_in, clk)
+`else
   `GATE_PIN(8, u_wmem.u_ram_re, clk, ce_in, clk)
   `GATE_PIN(9, u_wmem.u_ram_im, clk, ce_in, clk)
-  `GATE_PIN(10, u_fifo.u_ram_lo, read_clk, ren_in, rclk)
-  `GATE_PIN(11, u_fifo.u_ram_lo, write_clk, wen_in, wclk)
-  `GATE_PIN(12, u_fifo.u_ram_hi, read_clk, ren_in, rclk)
-  `GATE_PIN(13, u_fifo.u_ram_hi, write_clk, wen_in, wclk)
+`endif
+  `GATE_PIN(FIFO_PIN, u_fifo.u_ram_lo, read_clk, ren_in, rclk)
+  `GATE_PIN(FIFO_PIN + 1, u_fifo.u_ram_lo, write_clk, wen_in, wclk)
+  `GATE_PIN(FIFO_PIN + 2, u_fifo.u_ram_hi, read_clk, ren_in, rclk)
+  `GATE_PIN(FIFO_PIN + 3, u_fifo.u_ram_hi, write_clk, wen_in, wclk)
 
 `undef GATE_PIN
 

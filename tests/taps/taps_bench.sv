@@ -189,7 +189,7 @@ module taps_bench #(
     if (rst_n && out_valid) begin
       if (outputs >= SAMPLES) begin
         fail("more outputs than receive samples");
-      end else if ({out_q, out_i, out_chan} != expected[outputs][29:0]) begin
+      end else if ({out_q, out_i, out_chan} !== expected[outputs][29:0]) begin
         fail($sformatf("sample %0d: out chan %0d (%0d, %0d), model chan %0d (%0d, %0d)", outputs,
                        out_chan, $signed(out_i), $signed(out_q), expected[outputs][1:0],
                        $signed(expected[outputs][15:2]), $signed(expected[outputs][29:16])));

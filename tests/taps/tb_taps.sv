@@ -40,6 +40,43 @@ module tb_taps;
     .errors  (errors_three)
   );
 
+  // From release 1.6 the weight word sits in one macro while it fits, so TAPS=1 must run on the merged instance
+  // and TAPS=3 on the two halves. Each macro must be written and read, or the run proves nothing about it.
+`ifdef MERGED_WEIGHT_MEMORY
+  localparam int MACROS = 3;
+  int macro_writes[MACROS] = '{default: 0};
+  int macro_reads[MACROS] = '{default: 0};
+  string macro_name[MACROS] = '{"TAPS=1 u_wmem.g_merged.u_ram", "TAPS=3 u_wmem.g_halves.u_ram_re",
+                                "TAPS=3 u_wmem.g_halves.u_ram_im"};
+
+  // enables are stable at the falling edge and act at the next rising one
+`define COUNT_ACCESSES(INDEX, MACRO) \
+  always @(negedge clk_dp) begin \
+    if (MACRO.ce_in === 1'b1 && MACRO.we_in === 1'b1) macro_writes[INDEX]++; \
+    if (MACRO.ce_in === 1'b1 && MACRO.we_in === 1'b0) macro_reads[INDEX]++; \
+  end
+
+  `COUNT_ACCESSES(0, u_taps1.dut.u_wmem.g_merged.u_ram.u_macro)
+  `COUNT_ACCESSES(1, u_taps3.dut.u_wmem.g_halves.u_ram_re.u_macro)
+  `COUNT_ACCESSES(2, u_taps3.dut.u_wmem.g_halves.u_ram_im.u_macro)
+
+`undef COUNT_ACCESSES
+`endif
+
+  function automatic int unused_macros();
+    int unused = 0;
+`ifdef MERGED_WEIGHT_MEMORY
+    for (int n = 0; n < MACROS; n++) begin
+      $display("%s: %0d writes, %0d reads", macro_name[n], macro_writes[n], macro_reads[n]);
+      if (macro_writes[n] == 0 || macro_reads[n] == 0) begin
+        $display("FAIL taps: %s not both written and read", macro_name[n]);
+        unused++;
+      end
+    end
+`endif
+    return unused;
+  endfunction
+
   initial begin
     check_periods("taps");
 
@@ -50,6 +87,8 @@ module tb_taps;
     if (!(done_one && done_three)) begin
       $display("FAIL taps: timed out");
       $fatal(1, "taps simulation timed out");
+    end else if (unused_macros() != 0) begin
+      $fatal(1, "taps simulation left a weight macro unused");
     end else if (errors_one + errors_three != 0) begin
       $display("FAIL taps: %0d errors at TAPS=1, %0d at TAPS=3", errors_one, errors_three);
       $fatal(1, "taps simulation failed");
