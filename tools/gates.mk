@@ -11,8 +11,12 @@ GATE_SOURCES = tests/gates/tb_gates.sv $(GATE_TB_DIR)/alic_tb_pkg.sv $(GATE_TB_D
 GATE_CLOCKS_1.4 := +period_ns=0.909 --timescale-override 1ns/100fs
 GATE_CLOCKS ?= $(GATE_CLOCKS_$(RELEASE))
 
+# the weight macros by release, two gated halves up to release 1.5 and one gated word in release 1.6
+GATE_DEFINES_1.6 := +define+MERGED_WEIGHT_MEMORY
+GATE_DEFINES ?= $(GATE_DEFINES_$(RELEASE))
+
 # the bench's delays are in ns and its files set no timescale
 .PHONY: gate-sim
 gate-sim:
 	poppy sim $(GATE_SOURCES) --top tb_gates --timescale 1ns/1ps --seed $(GATE_SEED) +seed=$(GATE_SEED) \
-	  +test=workload --threads $(GATE_THREADS) $(GATE_CLOCKS) $(GATE_FLAGS)
+	  +test=workload --threads $(GATE_THREADS) $(GATE_CLOCKS) $(GATE_DEFINES) $(GATE_FLAGS)

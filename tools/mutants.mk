@@ -40,6 +40,16 @@ PROVED_MUTANTS_1.4 := 15
 GATE_MUTANTS_1.4 := 9
 MUTANT_PATCH_1.4_14 := tests/mutants/mutant_13.patch
 MUTANT_PATCH_1.4_15 := tests/mutants/mutant_14.patch
+
+# Release 1.6's draw, on the merged weight memory, leaves the survivors of release 1.2's draw under the same numbers
+# but for 9: its 9 is an OCC gate enable, which the occ run catches, and no mutant of the merged gate is drawn. The
+# merged gate held open is still killed by the gate simulation, so that the simulation is seen to reach that pin.
+UNIT_MUTANTS_1.6 := 14 91
+PROVED_MUTANTS_1.6 := 15
+GATE_MUTANTS_1.6 := merged_gate
+MUTANT_PATCH_1.6_14 := tests/mutants/mutant_13.patch
+MUTANT_PATCH_1.6_15 := tests/mutants/mutant_14.patch
+
 mutant_patch = $(or $(MUTANT_PATCH_$(DRAW)_$(1)),tests/mutants/mutant_$(1).patch)
 
 .PHONY: mutants mutant-units mutant-counters mutant-gates mutant-proofs
@@ -140,6 +150,7 @@ MODEL_101_FILES = $(RTL_DIR)/alic_sync.sv $(RTL_DIR)/alic_reset_sync.sv $(RTL_DI
   tb/cells/ICGx2_ASAP7_75t_SL.sv
 MODEL_101_DEFINES_1.2 := -DMEMORY_CLOCK_GATES
 MODEL_101_DEFINES_1.4 := -DMEMORY_CLOCK_GATES
+MODEL_101_DEFINES_1.6 := -DMEMORY_CLOCK_GATES
 MODEL_101_DEFINES = $(MODEL_101_DEFINES_$(DRAW))
 
 # abc pdr proves 94 in under a minute. On a failure the witness converter stops with an error, so the run

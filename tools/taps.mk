@@ -7,6 +7,10 @@ TAPS_SOURCES = +incdir+tests tests/taps/tb_taps.sv tests/taps/taps_bench.sv $(wi
 TAPS_CLOCKS_1.4 := +dp_period_ns=0.909 +tx_period_ns=1.1097 --timescale-override 1ps/100fs
 TAPS_CLOCKS ?= $(TAPS_CLOCKS_$(or $(RELEASE),1.0))
 
+# the weight macro branches that release 1.6 elaborates, merged at TAPS=1 and two halves at TAPS=3
+TAPS_DEFINES_1.6 := +define+MERGED_WEIGHT_MEMORY
+TAPS_DEFINES ?= $(TAPS_DEFINES_$(RELEASE))
+
 .PHONY: taps-sim
 taps-sim:
-	poppy sim $(TAPS_SOURCES) --top tb_taps --seed $(TAPS_SEED) $(TAPS_CLOCKS) $(TAPS_FLAGS)
+	poppy sim $(TAPS_SOURCES) --top tb_taps --seed $(TAPS_SEED) $(TAPS_CLOCKS) $(TAPS_DEFINES) $(TAPS_FLAGS)
