@@ -9,6 +9,9 @@ VIEW_LIMITS_1.4 := signoff/alic_fast.limits.toml
 VIEW_LIMITS_1.5 := signoff/alic_compact.limits.toml
 VIEW_LIMITS_1.6 := signoff/alic_wmem.limits.toml
 VIEW_LIMITS = $(or $(VIEW_LIMITS_$(RELEASE)),signoff/alic.limits.toml)
+# the macros in the netlist view, 11 with release 1.6's one weight memory
+VIEW_MEMORY_COUNT_1.6 := 11
+VIEW_MEMORY_COUNT = $(or $(VIEW_MEMORY_COUNT_$(RELEASE)),12)
 # the grade's mode files source the shared environment, so both folders are copied
 VIEW_CONSTRAINTS = $(sort $(CONSTRAINTS) $(wildcard $(SDC_DIR)/*.sdc))
 MODES := func shift capture
@@ -140,7 +143,7 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call model_report,$
 
 CHECK_VIEWS = python3 scripts/check_views.py check --limits $(VIEW_LIMITS) --signoff $(VIEW_SIGNOFF) \
   --signoff-report $(VIEW_SIGNOFF)/report.json --def $(VIEW_DB).def --lef $(VIEWS)/alic.lef --netlist $(VIEWS)/alic.v \
-  --spef $(VIEWS)/alic.spef --macro-dir $(PLATFORM) --memories $(MEMORIES) --memory-count 12 \
+  --spef $(VIEWS)/alic.spef --macro-dir $(PLATFORM) --memories $(MEMORIES) --memory-count $(VIEW_MEMORY_COUNT) \
   --liberty $(foreach model,$(MODELS),$(model)=$(VIEWS)/alic_$(model).lib) \
   --model $(foreach model,$(MODELS),$(model)=$(VIEW_CHECKS)/model_$(model).txt) \
   --sdc $(foreach model,$(MODELS),$(model)=$(VIEWS)/alic_$(model).sdc) \

@@ -28,7 +28,7 @@ $(eval $(call flow,$(WMEM_LAYOUT),$(NETLIST_1.6),wmem_,$(WMEM_FLOW_ENV),flow/spa
 wmem-pins: $(WMEM_LAYOUT)/1_floorplan.def
 	python3 scripts/pin_places.py $< $(WMEM)/pins.tcl --source "the floorplan DEF of release 1.6"
 	grep -v '^#' compact/pins.tcl | sort > $(WMEM)/pins.release-1.5
-	grep -v '^#' $(WMEM)/pins.tcl | sort | diff -q $(WMEM)/pins.release-1.5 - > /dev/null \
+	@grep -v '^#' $(WMEM)/pins.tcl | sort | diff -q $(WMEM)/pins.release-1.5 - > /dev/null \
 	  || { echo "wmem-pins: release 1.6's pins differ from compact/pins.tcl"; exit 1; }
 	@echo "wmem-pins: the $$(grep -c '^place_pin' $(WMEM)/pins.tcl) signal pins of release 1.6 are those of compact/pins.tcl"
 
@@ -53,6 +53,6 @@ wmem-trial: $(WMEM_LAYOUT)/4_cts.odb
 .PHONY: wmem-feed-points
 wmem-feed-points: $(FINAL_1.6).def
 	python3 scripts/power_sources.py $< $(WMEM)/power.toml
-	cmp -s $(WMEM)/power.toml signoff/alic_compact.power.toml \
+	@cmp -s $(WMEM)/power.toml signoff/alic_compact.power.toml \
 	  || { echo "wmem-feed-points: the feed points of release 1.6 differ from signoff/alic_compact.power.toml"; exit 1; }
 	@echo "wmem-feed-points: the feed points of release 1.6 are those of signoff/alic_compact.power.toml"
