@@ -1,7 +1,8 @@
 # final wire length by net class
 WIRE_RELEASES ?= 1.3 1.5 1.6
 WIRE_DEFS = $(foreach release,$(WIRE_RELEASES),$(FINAL_$(release)).def)
-WIRE_RECORD ?= $(BUILD)/records/wire_classes.rst
+# a generated file that is committed
+WIRE_RECORD ?= runs/wire_classes.rst
 
 .PHONY: wire-classes
 wire-classes: $(WIRE_RECORD)
