@@ -29,7 +29,7 @@ Signals inside the block route on M1 to M7, and M8 and M9 carry the block's powe
 Hand-off views
 --------------
 
-Every view is built from the database of the release, which is the database that sign-off judged. For release 1.3 that is ECO 2's database, ``build/eco2/layout/8_eco2``, made with ``RELEASE=1.3``. Make's default release is 1.5, whose views are described in Release 1.5: the compact outline, and ``RELEASE=1.4`` makes those of Release 1.4: the 1.1 GHz grade. ``RELEASE=1.2`` makes the views of release 1.2 from ``build/lp/layout/7_eco``, ``RELEASE=1.1`` those of release 1.1 from ECO 1's database (``build/eco1/layout/8_eco1``), and ``RELEASE=1.0`` those of release 1.0 from ``build/layout/7_eco``. The make targets write into ``build/views/``.
+Every view is built from the database of the release, which is the database that sign-off judged. For release 1.3 that is ECO 2's database, ``build/eco2/layout/8_eco2``, made with ``RELEASE=1.3``. Make's default release is 1.6, whose views are described in Release 1.6: one weight memory, ``RELEASE=1.5`` makes those of Release 1.5: the compact outline, and ``RELEASE=1.4`` makes those of Release 1.4: the 1.1 GHz grade. ``RELEASE=1.2`` makes the views of release 1.2 from ``build/lp/layout/7_eco``, ``RELEASE=1.1`` those of release 1.1 from ECO 1's database (``build/eco1/layout/8_eco1``), and ``RELEASE=1.0`` those of release 1.0 from ``build/layout/7_eco``. The make targets write into ``build/views/``.
 
 .. list-table:: hand-off views
    :header-rows: 1
@@ -779,6 +779,88 @@ The figures below come from the release 1.5 record run, ``make signoff THREADS=8
      - -12.3 to 0.9 ps
 
 The SDC views count each clock's port delays from the register that sign-off takes as its reference at that corner, the one whose mean of early and late arrival lies nearest the mean over the clock's registers. In this layout two ``scan_clk`` registers lie within a femtosecond of the mean at FF, so the view timer compares arrivals to the attosecond; the register named in each file's header is the one to keep if the SoC re-derives the budgets.
+
+Release 1.6: one weight memory
+------------------------------
+
+Release 1.6 is release 1.5 with its two weight memories merged into one ``fakeram7_64x256`` on the whole 192-bit weight word, for an SoC that carries the compact slot and wants less power from it (Osimo-ALIC specification, One weight memory). Function, register map, ports, pins, die and core, bumps, the 1.0 GHz clocks and their constraints, the capture and FIFO memories and their places, the spare pool and the revision cells are those of release 1.5, and the section on release 1.5 holds for it except where this section differs. It is a new layout from RTL, ``build/wmem/layout/7_eco``, signed off by ``signoff/alic_wmem.toml`` against the locked limits ``signoff/alic_wmem.limits.toml``, which are release 1.5's with a power goal of at most 54.0 mW. ``ID`` reads 0x0A11_1602 (revision byte 0x16, ``TAPS`` = 2), and every valid receive sample still leaves exactly 8 ``clk_dp`` cycles later.
+
+.. list-table:: macros of release 1.6 (origins in um, orientation)
+   :header-rows: 1
+
+   * - macros
+     - place
+     - release 1.5
+   * - ``u_wmem.g_merged.u_ram.u_macro`` (``fakeram7_64x256``)
+     - x 63.072, y 82.080, MY (pins east, into the receive column)
+     - ``u_wmem.u_ram_re.u_macro`` there, and ``u_wmem.u_ram_im.u_macro`` at x 128.736, y 82.080 in R0
+   * - ``u_fifo.u_ram_lo``, ``u_fifo.u_ram_hi`` (``fakeregfile_64x64``)
+     - x 22.194, y 49.680 and 79.920, MY
+     - the same
+   * - ``u_cap.u_ram_a0`` to ``u_ram_b2`` (``fakeram_256x64``)
+     - three pairs along the south edge from the west corner
+     - the same
+   * - ``u_cap.u_ram_a3``, ``u_ram_b3``
+     - stacked in R0 at x 178.200, y 2.160 and 47.520
+     - the same
+
+The place of release 1.5's imaginary weight memory holds standard cells, the correlation group among them. The SoC sees no change at the block's edge: the pins are release 1.5's file, ``compact/pins.tcl``, and ``make wmem-pins`` shows every pin of release 1.6's floorplan at its place in that file. The grid, the mesh and the bumps are release 1.5's, and so are the drop analysis's feed points (``make wmem-feed-points`` writes them from release 1.6's final DEF and compares them with ``signoff/alic_compact.power.toml``). The LEF abstract, which obstructs the whole die, is line for line that of release 1.5 (compared with the abstract of a release 1.5 build), so an SoC floorplan made for release 1.5 takes release 1.6 unchanged.
+
+.. list-table:: power by part, workload at SS, release 1.6 record run (estimates through the memories)
+   :header-rows: 1
+
+   * - part
+     - release 1.6
+     - release 1.5
+   * - capture memories (8)
+     - 1.03 mW
+     - 1.03 mW
+   * - weight memories
+     - 2.49 mW (1)
+     - 4.61 mW (2)
+   * - FIFO memories (2)
+     - 8.30 mW
+     - 8.28 mW
+   * - clock gates, flops, clock tree, other logic
+     - 18.66 mW
+     - 18.87 mW
+   * - spare pool
+     - 0.02 mW
+     - 0.02 mW
+   * - per-macro estimate
+     - 22.00 mW
+     - 25.00 mW
+   * - total
+     - 52.50 mW
+     - 57.81 mW
+
+The static drop at SS is 1.50% on VDD and 1.46% on VSS, worst at ``u_fifo.u_ram_hi`` on both rails as in release 1.5. The insertion delay of ``clk_dp`` is 264.7 ps at SS and 161.1 ps at FF with a skew of 25.8 and 18.8 ps, and of ``clk_tx`` 182.4 and 112.4 ps with 18.1 and 16.3 ps. The Liberty views carry ``clk_dp`` at 180.3 to 215.9 ps, ``clk_tx`` at 125.5 to 142.6 ps and ``clk_ring`` at 104.3 to 115.9 ps at SS, from the clock port to the registers at zero input transition.
+
+``RELEASE=1.6``, make's default, makes the views from ``build/wmem/layout/7_eco``. The figures below come from the release 1.6 record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 815a1ce, whose sign-off of ``signoff/alic_wmem.toml`` passed and whose ``make views-check`` passed 132 of 132 items. That run gave setup slack +32.9 ps at SS and hold slack +7.7 ps at FF, and every SDC view read back sign-off's worst setup and hold slack at SS and FF with a gap of 0.000 ps.
+
+.. list-table:: Liberty items of ``make views-check`` for release 1.6
+   :header-rows: 1
+
+   * - views
+     - items passed
+     - model less sign-off at SS
+     - model less flat read-back at TT
+     - model less sign-off at FF
+   * - ``alic_func_*``
+     - 39 of 39
+     - -18.7 to 2.5 ps
+     - -15.5 to 1.5 ps
+     - -10.6 to 1.2 ps
+   * - ``alic_shift_*``
+     - 30 of 30
+     - -18.5 to 3.1 ps
+     - -16.3 to 2.1 ps
+     - -11.0 to 1.4 ps
+   * - ``alic_capture_*``
+     - 33 of 33
+     - -18.7 to 2.5 ps
+     - -15.5 to 1.5 ps
+     - -10.6 to 1.2 ps
 
 Estimates
 ---------

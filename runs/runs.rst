@@ -366,3 +366,113 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,331
      - compact
+   * - release 1.6 trial, west place, density 0.70
+     - d777e41
+     - global route
+     - +18.5
+     - 0
+     - +10.2
+     - 15
+     -
+     -
+     - wmem
+   * - release 1.6 trial, west place, density 0.80
+     - d777e41
+     - global route
+     - +25.2
+     - 0
+     - +10.7
+     - 6
+     -
+     -
+     - wmem
+   * - release 1.6 trial, west place, density 0.90
+     - d777e41
+     - global route
+     - +20.3
+     - 0
+     - +10.1
+     - 9
+     -
+     -
+     - wmem
+   * - release 1.6 trial, east place, density 0.80
+     - d777e41
+     - global route
+     - +10.4
+     - 0
+     - +10.8
+     - 223
+     -
+     -
+     - wmem
+   * - release 1.6 trial, east place, density 0.90
+     - d777e41
+     - global route
+     - +16.7
+     - 0
+     - +10.7
+     - 194
+     -
+     -
+     - wmem
+   * - release 1.5 flow to global routes, for comparison
+     - d777e41
+     - global route
+     - +20.3
+     - 0
+     - +10.6
+     - 92
+     -
+     -
+     - wmem
+   * - release 1.6, west place, density 0.80, sign-off timing and power
+     - d777e41
+     - sign-off ``--only``, timing and power passed
+     - +38.7
+     - 0
+     - +9.3
+     -
+     -
+     -
+     - wmem
+   * - release 1.6, west place, density 0.90, sign-off timing and power
+     - d777e41
+     - sign-off ``--only``, timing and power passed
+     - +32.9
+     - 0
+     - +7.7
+     -
+     -
+     - 7,279
+     - wmem
+   * - release 1.6, whole sign-off before the record
+     - d777e41
+     - sign-off, FAIL (record only: no row yet); 29 checks and 19 planted faults passed
+     - +32.9
+     - 0
+     - +7.7
+     -
+     - 0 (0)
+     - 7,279
+     - wmem
+   * - release 1.6, view checks of that run
+     - d777e41
+     - views, FAIL (131 of 132: the netlist's memory count)
+     - +32.9
+     - 0
+     - +7.7
+     -
+     - 0 (0)
+     - 7,279
+     - wmem
+   * - release 1.6, record
+     - 815a1ce
+     - sign-off, PASS; views 132 of 132
+     - +32.9
+     - 0
+     - +7.7
+     -
+     - 0 (0)
+     - 7,279
+     - wmem

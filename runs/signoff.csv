@@ -104,3 +104,18 @@ alic_spares,setup_slack_ns,0.024789
 alic_spares,synth_cells,43194
 alic_spares,timed_endpoints,65542
 alic_spares,wire_length_um,313221
+alic_wmem,bench_latency_cycles,8
+alic_wmem,bench_throughput_msps,819.2
+alic_wmem,cell_area_um2,7279.09
+alic_wmem,core_area_um2,24776.1
+alic_wmem,die_area_um2,26182.8
+alic_wmem,excepted_endpoints,27134
+alic_wmem,exceptions,43
+alic_wmem,hold_slack_ns,0.007684
+alic_wmem,max_delays_ns,1
+alic_wmem,period_ns,1
+alic_wmem,power_mw,52.4975
+alic_wmem,setup_slack_ns,0.0329
+alic_wmem,synth_cells,43393
+alic_wmem,timed_endpoints,65516
+alic_wmem,wire_length_um,296833
