@@ -476,3 +476,13 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,279
      - wmem
+   * - release 1.6, release run, first attempt
+     - b3998fa
+     - sign-off ``--release``, FAIL (one planted fault failed without the fault)
+     - +32.9
+     - 0
+     - +7.7
+     -
+     - 0 (0)
+     - 7,279
+     - wmem

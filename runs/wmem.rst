@@ -69,7 +69,7 @@ The west arrangement puts the merged macro at release 1.5's west weight place in
 .. image:: ../doc/images/wmem_trial_east_congestion.png
    :width: 45%
 
-The west arrangement was chosen. Its first global route overflows on 6 tracks, against 461 for the east arrangement and 144 for release 1.5, with 4.7% less wire than release 1.5, and the correlation recursion, whose group now sits in the freed east place with room on every side, leaves the worst classes (2 endpoints under +60 ps, worst +51.5 ps). The east arrangement's map shows one line of congestion along the west edge of the macro and down the column to the correlation fence, which its first placement puts in the middle band below the macro (at 145.6, 48.9 um). The filter's first stage, which the specification expected to move with the array, stays within a few picoseconds in every trial, and the weight read paths keep more than 400 ps in both arrangements, against 397.2 ps on release 1.5's imaginary half.
+The west arrangement was chosen. Its first global route overflows on 6 tracks, against 461 for the east arrangement and 144 for release 1.5, with 4.7% less wire than release 1.5, and the correlation recursion, whose group now sits in the freed east place with room on every side, leaves the worst classes (2 endpoints under +60 ps, worst +51.5 ps). The east arrangement's congestion lies along the west and south edges of the correlation fence, which its first placement puts in the middle band below the macro (a square of 31.2 um at 145.6, 48.9 um), where the group's nets leave it, as they left release 1.5's fence at its top edge. The filter's first stage, which the specification expected to move with the array, stays within a few picoseconds in every trial, and the weight read paths keep more than 400 ps in both arrangements, against 397.2 ps on release 1.5's imaginary half.
 
 .. image:: ../doc/images/wmem_trial_west_placed.png
    :width: 45%
@@ -115,6 +115,26 @@ With one macro less the rows outside the macros, their halos and the channels ca
      - +20.3 ps, +10.1 ps
      - 726
      - 141
+
+.. image:: ../doc/images/wmem_trial_west70_placed.png
+   :width: 45%
+
+.. image:: ../doc/images/wmem_trial_west90_placed.png
+   :width: 45%
+
+.. image:: ../doc/images/wmem_trial_west70_congestion.png
+   :width: 45%
+
+.. image:: ../doc/images/wmem_trial_west90_congestion.png
+   :width: 45%
+
+The placed pictures and congestion maps of the west arrangement at 0.70 (left) and 0.90 (right) show the same arrangement, with the rows filled more tightly at 0.90. The east arrangement at 0.90 keeps its congestion along the fence's west and south edges:
+
+.. image:: ../doc/images/wmem_trial_east90_placed.png
+   :width: 45%
+
+.. image:: ../doc/images/wmem_trial_east90_congestion.png
+   :width: 45%
 
 The overflow is negligible at every target, so the choice between 0.80 and 0.90 was made on the routed block, since power is the release's aim. Both were carried through the whole flow and timed and powered by sign-off (``signoff run signoff/alic_wmem.toml --only parasitics,slack,power,goals``, the 0.90 build with ``-D build=build/trials/west90``). The goals group failed in both runs only because such a run measures no throughput, latency or die area.
 
@@ -361,3 +381,12 @@ The record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean c
     SIGNOFF PASS alic_wmem: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     views-check: 132 passed, 0 failed
     signoff 1.6: every check passed
+
+Release runs
+------------
+
+The first release run, ``signoff run signoff/alic_wmem.toml --release -j 8`` on b3998fa with the record run's build (21 minutes), passed 29 checks and the record comparison (17 of 17) and ended SIGNOFF FAIL on the planted faults, 28 of 29::
+
+    error floorplan_wmem_settings: the command fails without the fault: make: *** [Makefile:148: floorplan-check-place] Error 1
+
+The fault planted nothing (``build = "true"``) and named release 1.5's settings in its command (``OUTLINE_1.6=flow/compact.tcl``), so the command failed on the clean project too, and sign-off rightly refused it. The fault now plants release 1.5's settings in place of release 1.6's in the copy (``cp flow/compact.tcl flow/wmem.tcl``) and runs the floorplan and scan check as the orientation fault does. By hand on the record build, the check passes on the clean checkout and fails with the planted settings (``FAIL macros: 11 placed, 12 expected (pair)``). The fault is planted only at a release, so the record run had not run it.

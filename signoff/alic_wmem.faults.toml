@@ -13,8 +13,8 @@ needs = ["$flow_netlist", "$flow_layout/1_floorplan.def", "$flow_layout/3_place.
 # 65% starting utilization
 [[fault]]
 name = "floorplan_wmem_settings"
-build = "true"
-command = "make -o $flow_layout/3_place.def -o $flow_layout/1_floorplan.def RELEASE=$release OUTLINE_1.6=flow/compact.tcl floorplan-check-place"
+build = "cp flow/compact.tcl flow/wmem.tcl"
+command = "make -o $flow_layout/3_place.def -o $flow_layout/1_floorplan.def RELEASE=$release floorplan-check-place"
 says = "FAIL macros: 11 placed, 12 expected (pair)"
 needs = ["$flow_layout/1_floorplan.def", "$flow_layout/3_place.def"]
 release = true
