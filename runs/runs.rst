@@ -486,3 +486,13 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,279
      - wmem
+   * - release 1.6, release run
+     - 5c42cbc
+     - sign-off ``--release``, PASS
+     - +32.9
+     - 0
+     - +7.7
+     -
+     - 0 (0)
+     - 7,279
+     - wmem

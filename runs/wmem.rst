@@ -390,3 +390,9 @@ The first release run, ``signoff run signoff/alic_wmem.toml --release -j 8`` on 
     error floorplan_wmem_settings: the command fails without the fault: make: *** [Makefile:148: floorplan-check-place] Error 1
 
 The fault planted nothing (``build = "true"``) and named release 1.5's settings in its command (``OUTLINE_1.6=flow/compact.tcl``), so the command failed on the clean project too, and sign-off rightly refused it. The fault now plants release 1.5's settings in place of release 1.6's in the copy (``cp flow/compact.tcl flow/wmem.tcl``) and runs the floorplan and scan check as the orientation fault does. By hand on the record build, the check passes on the clean checkout and fails with the planted settings (``FAIL macros: 11 placed, 12 expected (pair)``). The fault is planted only at a release, so the record run had not run it.
+
+The release run on 5c42cbc, which adds to b3998fa only that fault, its record and pictures, gave SIGNOFF PASS: 30 checks passed, with the lock, the record comparison (17 of 17) and all 29 planted faults, ``floorplan_merged_orientation``, ``floorplan_wmem_settings`` and ``feed_points_changed`` among them::
+
+    PASS  faults       29 of 29 items passed, 119 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS alic_wmem: 30 passed; not applicable: frozen, antenna, rebuilt, levels

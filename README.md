@@ -61,7 +61,7 @@ Every memory figure is an estimate. The memories' abstract views charge a disabl
 
 ## Status
 
-The record run gave **SIGNOFF PASS** on `signoff/alic_wmem.toml` (29 checks passed, and the 19 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with the compact die area, power at most 54.0 mW, throughput at least 819.2 MS/s and latency 8. Every own check of `make signoff` passed on the release 1.6 database: the model tests and generated cases, the mutant answers on the release's RTL (the six survivors of its draw and the merged gate mutant), the floorplan and scan check with its outline item, 11 macros, the spare pool and the revision cells (version byte 0x16), the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate (13 pins) and the two mute simulations, the FIFO level check, and the pin and feed-point comparisons with release 1.5's files. The view checks passed 132 of 132. No item is pending.
+The record run gave **SIGNOFF PASS** on `signoff/alic_wmem.toml` (29 checks passed, and the 19 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with the compact die area, power at most 54.0 mW, throughput at least 819.2 MS/s and latency 8. Every own check of `make signoff` passed on the release 1.6 database: the model tests and generated cases, the mutant answers on the release's RTL (the six survivors of its draw and the merged gate mutant), the floorplan and scan check with its outline item, 11 macros, the spare pool and the revision cells (version byte 0x16), the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate (13 pins) and the two mute simulations, the FIFO level check, and the pin and feed-point comparisons with release 1.5's files. The view checks passed 132 of 132. The first release run failed on one planted fault, whose command failed without the fault too; the fault was corrected (`runs/wmem.rst`). The release run on 5c42cbc then gave SIGNOFF PASS with the lock, the record comparison and all 29 planted faults (section Release 1.6). No item is pending.
 
 Releases 1.0 to 1.5 still build as released: their final DEF and GDS, built from a clean checkout of 815a1ce, are bit-identical to those of the builds of 98c03df and of release 1.5's record run, all 14 files (`runs/wmem.rst`, Earlier releases). Their whole sign-off configurations stay runnable (`make signoff-1.5` down to `make signoff-1.0`) but were not run whole for this release.
 
@@ -101,6 +101,17 @@ Open points, none of them a failing check:
 
 `rtl/` stays the frozen RTL of release 1.0, so that every release rebuilds from the same files. Each target applies the patches in order to a copy and leaves that release's RTL there as plain SystemVerilog files, with its file list (`build/wmem/src/alic.f` for release 1.6).
 
+## Release 1.6
+
+Release 1.6 is commit 5c42cbc, release 1.5 with its two weight memories merged into one, laid out anew at 1.0 GHz in the compact outline. `signoff run signoff/alic_wmem.toml --release -j 8` gave SIGNOFF PASS on it, with 30 checks passed, the lock, the record comparison (17 of 17) and all 29 planted faults (21 minutes). It judged the build of the record run of 815a1ce (SIGNOFF PASS, every own check and the view checks passed). 5c42cbc adds to 815a1ce only the recorded figures, the pictures, the documents, the wire table and the corrected planted fault `floorplan_wmem_settings`; the release run before it, on b3998fa, failed on that fault alone (`runs/wmem.rst`). `.ci/run` passed with an empty `HOME` from a clean checkout of b3998fa, in 14 minutes.
+
+Every view is rebuilt from a clean checkout by
+
+    make signoff THREADS=8
+    make gds lef lib netlist spef sdc
+
+which leave the views of the release 1.6 database in `build/views/` (GDS, LEF abstract, Liberty and SDC of each mode at SS, TT and FF, netlist and SPEF). `doc/integration.rst` is the reference for chip integration, and its section Release 1.6 gives the macros, the power by part and the views; pins, bumps and outline are those of its section Release 1.5.
+
 ## Release 1.5
 
 Release 1.5 is commit 4a54dd5, release 1.3's RTL with version byte 0x15, laid out anew at 1.0 GHz in the compact outline. `signoff run signoff/alic_compact.toml --release -j 8` gave SIGNOFF PASS on it, with 30 checks passed, the lock, the record comparison (17 of 17) and all 27 planted faults (22 minutes). It judged the build of the record run of 57f8503 (SIGNOFF PASS, every own check and the view checks passed). 4a54dd5 adds to 57f8503 only the recorded figures, the pictures, the documents and the corrected text of the compact outline fault; the release run before it, on 0ad7364, failed on that text alone (`runs/compact.rst`). `.ci/run` passed with an empty `HOME` from a clean checkout of 0ad7364, in 12 minutes. Later commits add only documents and the tap reach script.
@@ -109,8 +120,8 @@ Its record run gave setup slack +33.6 ps at SS, hold slack +8.7 ps at FF, 57.81 
 
 Every view is rebuilt from a clean checkout by
 
-    make signoff THREADS=8
-    make gds lef lib netlist spef sdc
+    make signoff-1.5 THREADS=8
+    make RELEASE=1.5 gds lef lib netlist spef sdc
 
 which leave the views of the release 1.5 database in `build/views/` (GDS, LEF abstract, Liberty and SDC of each mode at SS, TT and FF, netlist and SPEF). `doc/integration.rst` is the reference for chip integration, and its section Release 1.5 gives the compact outline, its pin regions, its bumps and its views.
 
