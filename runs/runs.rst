@@ -496,3 +496,13 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,279
      - wmem
+   * - release 1.5, whole sign-off again
+     - 0cd2a52
+     - sign-off, PASS; views 132 of 132
+     - +33.6
+     - 0
+     - +8.7
+     -
+     - 0 (0)
+     - 7,331
+     - wmem

@@ -359,7 +359,7 @@ This answers release 1.5's open point on its longer wire. Release 1.5's correlat
 Earlier releases
 ----------------
 
-Releases 1.0 to 1.5 keep their settings, floorplans, pins and feed points. The floorplan script, the placement script and release 1.5's settings file changed for release 1.6 (a weight arrangement that defaults to the pair, a fence centre that defaults to the centroid, and a corrected comment). Their final DEF and GDS, built from a clean checkout of 815a1ce with an empty build at 4 threads, are bit-identical to those of the builds of 98c03df (releases 1.0 to 1.4, table in the run record Compact outline) and of release 1.5's record run of 57f8503, all 14 files.
+Releases 1.0 to 1.5 keep their settings, floorplans, pins and feed points. The floorplan script, the placement script and release 1.5's settings file changed for release 1.6 (a weight arrangement that defaults to the pair, a fence centre that defaults to the centroid, and a corrected comment). Their final DEF and GDS, built from a clean checkout of 815a1ce with an empty build at 4 threads, are bit-identical to those of the builds of 98c03df (releases 1.0 to 1.4, table in the run record Compact outline) and of release 1.5's record run of 57f8503, all 14 files. In the same build, updated to 0cd2a52, ``make signoff-1.5 THREADS=8`` gave SIGNOFF PASS on ``signoff/alic_compact.toml`` (30 checks, the record comparison 17 of 17, 19 planted faults with ``floorplan_weight_orientation`` from ``signoff/alic_pair.faults.toml``), every own check and 132 of 132 view checks.
 
 .. list-table:: final DEF and GDS of release 1.5, SHA-256, equal in both builds
    :header-rows: 1

@@ -63,7 +63,7 @@ Every memory figure is an estimate. The memories' abstract views charge a disabl
 
 The record run gave **SIGNOFF PASS** on `signoff/alic_wmem.toml` (29 checks passed, and the 19 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with the compact die area, power at most 54.0 mW, throughput at least 819.2 MS/s and latency 8. Every own check of `make signoff` passed on the release 1.6 database: the model tests and generated cases, the mutant answers on the release's RTL (the six survivors of its draw and the merged gate mutant), the floorplan and scan check with its outline item, 11 macros, the spare pool and the revision cells (version byte 0x16), the OCC acceptance, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains, the insertion and skew script, the SLVT count, the memory clock gate (13 pins) and the two mute simulations, the FIFO level check, and the pin and feed-point comparisons with release 1.5's files. The view checks passed 132 of 132. The first release run failed on one planted fault, whose command failed without the fault too; the fault was corrected (`runs/wmem.rst`). The release run on 5c42cbc then gave SIGNOFF PASS with the lock, the record comparison and all 29 planted faults (section Release 1.6). No item is pending.
 
-Releases 1.0 to 1.5 still build as released: their final DEF and GDS, built from a clean checkout of 815a1ce, are bit-identical to those of the builds of 98c03df and of release 1.5's record run, all 14 files (`runs/wmem.rst`, Earlier releases). Their whole sign-off configurations stay runnable (`make signoff-1.5` down to `make signoff-1.0`) but were not run whole for this release.
+Releases 1.0 to 1.5 still build as released: their final DEF and GDS, built from a clean checkout of 815a1ce, are bit-identical to those of the builds of 98c03df and of release 1.5's record run, all 14 files (`runs/wmem.rst`, Earlier releases). `make signoff-1.5` was run whole on 0cd2a52 in that build (22 minutes): SIGNOFF PASS on `signoff/alic_compact.toml` with the record comparison (17 of 17) and its 19 planted faults, the pair's orientation fault from its new file among them, every own check and 132 of 132 view checks. `make signoff-1.4` down to `make signoff-1.0` stay runnable but were not run whole for this release.
 
 Open points, none of them a failing check:
 
