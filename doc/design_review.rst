@@ -279,7 +279,7 @@ One weight memory (release 1.6)
    * - W-1
      - The floorplan script looks up the weight memories as ``u_wmem/u_ram_re`` and ``u_wmem/u_ram_im`` and stops with "no fakeram7_64x256 instance matches \*u_wmem/u_ram_im/\*". The congestion map of a trial exits unless 12 macros are placed. The floorplan and scan check wants the west weight memory's pins facing east and the east one's facing west, so it fails one merged memory at the east place. The gate mutant patch (mutant 9) edits ``u_ram_re`` and no longer applies, and the planted orientation fault mirrors ``u_ram_im``, so a release run of release 1.6 with release 1.5's fault files fails.
      - serious
-     - Each of these has a release 1.6 variant beside the old one, keyed on the weight arrangement or the release: the weight placement, the macro count and edge rule of the check, the congestion map (11 macros), the trial target, a gate mutant patch for the merged instance, and an orientation fault on the merged memory in release 1.6's fault file. The pair's orientation fault moves to a fault file of its own that releases 1.0 to 1.5 include.
+     - Each of these has a release 1.6 variant beside the old one, keyed on the weight arrangement or the release: the weight placement, the macro count and edge rule of the check, the congestion map (11 macros), the trial target, a gate mutant patch for the merged instance, and an orientation fault on the merged memory in release 1.6's fault file. The view check's memory count (12) was found by the first view check of release 1.6 and has its variant too. The pair's orientation fault moves to a fault file of its own that releases 1.0 to 1.5 include.
      - a floorplan trial with its congestion map at each weight place (``make wmem-trial``), the planted faults of the release run, among them ``floorplan_merged_orientation``, and ``make mutants`` on release 1.6
    * - W-2
      - Laid out with release 1.5's settings, the check expects 65% starting utilization against about 59%, more than its tolerance of two points, and 12 macros. Setting the density and the fence rule again in that file would move release 1.5's placement and break its bit-for-bit build. The freed place also adds about 1,700 um2 of rows, so the rows carry about 52% standard cells, not the 59% that the utilization suggests.

@@ -871,6 +871,9 @@ Every script or file that names the two weight memories or counts twelve macros 
    * - congestion map
      - 12 macros
      - ``--macros 11``
+   * - memory count of the view check
+     - 12
+     - 11
    * - trial target
      - ``make compact-trial`` (release 1.5)
      - ``make wmem-trial``, which also reports the weight read paths and the hold buffers at the macro's inputs
