@@ -8,9 +8,10 @@ include tools/eco2.mk
 include tools/fast.mk
 include tools/compact.mk
 include tools/wmem.mk
+include tools/repair.mk
 include tools/views.mk
 
-# releases 1.0, 1.2, the 1.3 base, 1.4, 1.5 and 1.6 shift their placed netlist, releases 1.1 and 1.3 their ECO netlist
+# releases 1.0, 1.2, the 1.3 base and 1.4 to 1.7 shift their placed netlist, releases 1.1 and 1.3 their ECO netlist
 SCAN_NETLIST_1.0 := $(LAYOUT)/3_place.v
 SCAN_NETLIST_1.1 := $(FINAL_1.1).v
 SCAN_NETLIST_1.2 := $(LP_LAYOUT)/3_place.v
@@ -19,6 +20,7 @@ SCAN_NETLIST_1.3 := $(FINAL_1.3).v
 SCAN_NETLIST_1.4 := $(FAST_LAYOUT)/3_place.v
 SCAN_NETLIST_1.5 := $(COMPACT_LAYOUT)/3_place.v
 SCAN_NETLIST_1.6 := $(WMEM_LAYOUT)/3_place.v
+SCAN_NETLIST_1.7 := $(REPAIR_LAYOUT)/3_place.v
 SCAN_NETLIST := $(SCAN_NETLIST_$(RELEASE))
 SCAN_DIR := $(BUILD)/scan
 include tools/occ.mk
@@ -49,9 +51,10 @@ finish: $(FLOW_LAYOUT)/6_final.odb $(FLOW_LAYOUT)/6_final.gds
 eco: $(RELEASED).odb $(RELEASED).gds
 
 # feed points of the SoC bump grid, committed for sign-off; the compact outline has a file of its own, so that the
-# drop figures of the earlier releases stay as they were signed off, and release 1.6 keeps release 1.5's grid
+# drop figures of the earlier releases stay as they were signed off, and releases 1.6 and 1.7 keep release 1.5's grid
 POWER_SOURCES_1.5 := signoff/alic_compact.power.toml
 POWER_SOURCES_1.6 := signoff/alic_compact.power.toml
+POWER_SOURCES_1.7 := signoff/alic_compact.power.toml
 POWER_SOURCES = $(or $(POWER_SOURCES_$(RELEASE)),signoff/alic.power.toml)
 
 power-sources: $(FINAL).def
@@ -139,6 +142,7 @@ pictures: $(FINAL).def
 # the check reads the settings of the release's outline, as its floorplan did
 OUTLINE_1.5 := $(COMPACT_OUTLINE)
 OUTLINE_1.6 := $(WMEM_OUTLINE)
+OUTLINE_1.7 := $(WMEM_OUTLINE)
 OUTLINE_ARGUMENT = $(if $(OUTLINE_$(RELEASE)),--outline $(OUTLINE_$(RELEASE)))
 
 floorplan-check: $(FINAL).def $(FLOW_LAYOUT)/1_floorplan.def
@@ -158,6 +162,7 @@ OWN_CHECKS_1.3 := $(OWN_CHECKS_1.2)
 OWN_CHECKS_1.4 := $(OWN_CHECKS_1.2) fifo-level
 OWN_CHECKS_1.5 := $(OWN_CHECKS_1.2) fifo-level
 OWN_CHECKS_1.6 := $(OWN_CHECKS_1.5) wmem-pins wmem-feed-points
+OWN_CHECKS_1.7 := $(OWN_CHECKS_1.6)
 OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
 
 # Release 1.3 signs off its base and then ECO 2 on it, one whole run at a time. The hand-off views are made from
@@ -195,7 +200,7 @@ signoff-part: python-packages $(RELEASE_SOURCES) $(RELEASE_NETLIST) $(FAULT_NEED
 	echo "signoff $(RELEASE): every check passed"
 
 # the configurations of the earlier releases on their own databases
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
 signoff-1.0:
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff
 
@@ -213,5 +218,8 @@ signoff-1.4:
 
 signoff-1.5:
 	$(MAKE) --no-print-directory RELEASE=1.5 signoff
+
+signoff-1.6:
+	$(MAKE) --no-print-directory RELEASE=1.6 signoff
 
 ci: test signoff-bench gates mute place eqcheck-place signoff-early-place floorplan-check-place

@@ -44,13 +44,6 @@ patch = "tests/faults/occ_other_domain.patch"
 command = "make RELEASE=$release occ"
 says = "clk_tx got 1 capture pulses, expected 0"
 
-# the ring framing register left out of reset
-[[fault]]
-name = "xstate_ring_framing"
-patch = "tests/faults/xstate_ring_framing.patch"
-command = "make RELEASE=$release xstate"
-says = "FAIL x_state"
-
 # the transmit enable left out of reset, so TX_CTRL reads back unknown
 [[fault]]
 name = "xstate_tx_enable"

@@ -1,4 +1,4 @@
-include = ["signoff/alic.limits.toml", "signoff/alic.common.toml", "signoff/alic.power.toml", "signoff/alic.faults.toml", "signoff/alic_pair.faults.toml", "signoff/alic.stop_faults.toml", "signoff/alic.views_faults.toml"]
+include = ["signoff/alic.limits.toml", "signoff/alic.common.toml", "signoff/alic.power.toml", "signoff/alic.faults.toml", "signoff/alic_framing.faults.toml", "signoff/alic_pair.faults.toml", "signoff/alic.stop_faults.toml", "signoff/alic.views_faults.toml"]
 design = "$build/eco1/src/design.json"
 
 # release 1.1: ECO 1 on the release 1.0 database, with the patched RTL and testbench

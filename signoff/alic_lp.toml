@@ -1,4 +1,4 @@
-include = ["signoff/alic_lp.limits.toml", "signoff/alic.common.toml", "signoff/alic.power.toml", "signoff/alic.faults.toml", "signoff/alic_pair.faults.toml", "signoff/alic.stop_faults.toml", "signoff/alic.views_faults.toml", "signoff/alic_lp.faults.toml"]
+include = ["signoff/alic_lp.limits.toml", "signoff/alic.common.toml", "signoff/alic.power.toml", "signoff/alic.faults.toml", "signoff/alic_framing.faults.toml", "signoff/alic_pair.faults.toml", "signoff/alic.stop_faults.toml", "signoff/alic.views_faults.toml", "signoff/alic_lp.faults.toml"]
 design = "$build/lp/src/design.json"
 
 # release 1.2: release 1.1's RTL with a clock gate at each memory clock pin, laid out anew by the release flow

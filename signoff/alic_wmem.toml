@@ -1,4 +1,4 @@
-include = ["signoff/alic_wmem.limits.toml", "signoff/alic.common.toml", "signoff/alic_compact.power.toml", "signoff/alic.faults.toml", "signoff/alic.stop_faults.toml", "signoff/alic.views_faults.toml", "signoff/alic_lp.faults.toml", "signoff/alic_spares.faults.toml", "signoff/alic_compact.faults.toml", "signoff/alic_wmem.faults.toml"]
+include = ["signoff/alic_wmem.limits.toml", "signoff/alic.common.toml", "signoff/alic_compact.power.toml", "signoff/alic.faults.toml", "signoff/alic_framing.faults.toml", "signoff/alic.stop_faults.toml", "signoff/alic.views_faults.toml", "signoff/alic_lp.faults.toml", "signoff/alic_spares.faults.toml", "signoff/alic_compact.faults.toml", "signoff/alic_wmem.faults.toml"]
 design = "$build/wmem/src/design.json"
 
 # release 1.6: release 1.3's RTL with the two weight memories merged into one and its own revision, laid out anew
