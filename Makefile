@@ -37,7 +37,7 @@ include tools/wire.mk
 
 .PHONY: synth floorplan pdn place cts route finish eco signoff ci test model
 .PHONY: power-sources
-.PHONY: occ taps xstate gates mute scan clocks vt outline floorplan-check floorplan-check-place
+.PHONY: occ occ-power-up taps xstate gates mute scan scan-power-up clocks vt outline floorplan-check floorplan-check-place
 
 # flow stages of the release's own flow
 synth: $(FLOW_SYNTH)/alic.v
@@ -83,6 +83,8 @@ model:
 
 occ: $(RELEASE_SOURCES) occ-sim
 
+occ-power-up: $(RELEASE_SOURCES) occ-power-up-sim
+
 taps: $(RELEASE_SOURCES) taps-sim
 
 xstate: $(RELEASE_SOURCES) x-state-sim
@@ -98,6 +100,8 @@ fifo-level: $(RELEASE_SOURCES) fast-bench-sim
 
 scan-sim: $(SCAN_NETLIST)
 scan: scan-sim
+
+scan-power-up: $(SCAN_NETLIST) scan-power-up-sim
 
 clocks:
 	$(MAKE) --no-print-directory -k $(CLOCK_CHECKS)
@@ -162,7 +166,7 @@ OWN_CHECKS_1.3 := $(OWN_CHECKS_1.2)
 OWN_CHECKS_1.4 := $(OWN_CHECKS_1.2) fifo-level
 OWN_CHECKS_1.5 := $(OWN_CHECKS_1.2) fifo-level
 OWN_CHECKS_1.6 := $(OWN_CHECKS_1.5) wmem-pins wmem-feed-points
-OWN_CHECKS_1.7 := $(OWN_CHECKS_1.6)
+OWN_CHECKS_1.7 := $(OWN_CHECKS_1.6) occ-power-up scan-power-up
 OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
 
 # Release 1.3 signs off its base and then ECO 2 on it, one whole run at a time. The hand-off views are made from

@@ -167,9 +167,18 @@ module tb_gates;
     for (int chan = 0; chan < BLOCKS; chan++) begin
       state = $urandom_range(7);
       address = 5'(chan * 8 + state);
-      bench.engine_block(chan, state, first_rx, delta);
-      bench.rx_budget = -1;
-      bench.tx_budget = -1;
+
+      // Both streams run on through the block. The budgets of engine_block would stop the transmit stream a few
+      // samples ahead of the receive stream, and from release 1.7 the block keeps the lag in time across such a
+      // gap, not the pairing by sample count that the scoreboard holds.
+      fork
+        bench.engine_block(chan, state, first_rx, delta);
+        begin
+          wait (bench.tx_budget > 0);
+          bench.tx_budget = -1;
+          bench.rx_budget = -1;
+        end
+      join
       bench.traffic(1'b1);
       expected_word = bench.engine.updated ? add_weights(bench.sb_weight[address], delta, bench.taps) :
                                              bench.sb_weight[address];

@@ -27,6 +27,7 @@ module tb_scan;
 
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
+  logic rst_n = 1'b1;
   logic [7:0] scan_in = '0;
 
   logic out_valid;
@@ -42,9 +43,9 @@ module tb_scan;
     .clk_tx        (clk_tx),
     .clk_ring      (clk_ring),
     .scan_clk      (scan_clk),
-    .rst_dp_n      (1'b1),
-    .rst_tx_n      (1'b1),
-    .rst_ring_n    (1'b1),
+    .rst_dp_n      (rst_n),
+    .rst_tx_n      (rst_n),
+    .rst_ring_n    (rst_n),
     .rx_valid      (1'b0),
     .rx_chan       (2'd0),
     .rx_i          (14'd0),
@@ -85,6 +86,7 @@ module tb_scan;
   // zeros flush whatever the functional clocks left in the chains before the pattern goes in
   int flush;
   int cycles;
+  bit power_up;
   logic [7:0] observed [];
 
   function automatic logic stream_bit(input int index);
@@ -106,11 +108,23 @@ module tb_scan;
     cycles = 2 * flush + PATTERN;
     observed = new[cycles + 1];
 
-    // the clock controllers take their select registers from functional mode, then settle on scan_clk
-    #50000;
-    test_mode = 1'b1;
-    scan_en = !$test$plusargs("scan_en_low");
-    #50000;
+    // from power-up the controllers start in an unknown state with test_mode already high, and only a
+    // 120 ns reset with the PLLs running comes before the first shift
+    power_up = $test$plusargs("power_up");
+    if (power_up) begin
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      rst_n = 1'b0;
+      #120000;
+      rst_n = 1'b1;
+      #10000;
+    end else begin
+      // the clock controllers take their select registers from functional mode, then settle on scan_clk
+      #50000;
+      test_mode = 1'b1;
+      scan_en = !$test$plusargs("scan_en_low");
+      #50000;
+    end
 
     scan_in = {CHAINS{stream_bit(0)}};
     for (int edge_index = 1; edge_index <= cycles; edge_index++) begin
@@ -124,12 +138,15 @@ module tb_scan;
     lengths = "";
     for (int chain = 0; chain < CHAINS; chain++) begin
       int chain_errors;
+      int first;
       measured = -1;
       for (int edge_index = flush; edge_index <= cycles && measured < 0; edge_index++) begin
         if ((observed[edge_index][chain] ^ CHAIN_INVERTS[chain]) === 1'b1) measured = edge_index - flush;
       end
       chain_errors = 0;
-      for (int edge_index = CHAIN_LENGTH[chain] + 1; edge_index <= flush + CHAIN_LENGTH[chain] + PATTERN; edge_index++) begin
+      // from power-up the first bit shifted in is checked as well
+      first = power_up ? CHAIN_LENGTH[chain] : CHAIN_LENGTH[chain] + 1;
+      for (int edge_index = first; edge_index <= flush + CHAIN_LENGTH[chain] + PATTERN; edge_index++) begin
         expected = stream_bit(edge_index - CHAIN_LENGTH[chain]) ^ CHAIN_INVERTS[chain];
         if (observed[edge_index][chain] !== expected) begin
           if (chain_errors < 4) begin
@@ -152,7 +169,8 @@ module tb_scan;
     end
 
     if (errors == 0) begin
-      $display("PASS scan: %0d chains shifted at 100 MHz, lengths%s", CHAINS, lengths);
+      $display("PASS scan: %0d chains shifted at 100 MHz%s, lengths%s", CHAINS,
+               power_up ? " from power-up in test mode" : "", lengths);
     end else begin
       $display("FAIL scan: %0d errors, lengths%s", errors, lengths);
       $fatal(1, "scan shift simulation failed");
