@@ -14,11 +14,12 @@ VIEWS ?= $(BUILD)/views
 # release 1.3 (1.3-base) is release 1.2's RTL with the revision cells, laid out with the spare pool, and release
 # 1.3 is ECO 2 on it. Release 1.4, the 1.1 GHz speed grade, is release 1.3's RTL with the grade's patches, laid
 # out anew with the spare pool against the grade's constraints. Release 1.5, the compact outline, is release 1.3's
-# RTL with its own revision, laid out anew with the spare pool in a smaller outline. RELEASE chooses the database
+# RTL with its own revision, laid out anew with the spare pool in a smaller outline. Release 1.6 merges the two
+# weight memories, and release 1.7 is release 1.6 with the port repairs, laid out anew. RELEASE chooses the database
 # that is signed off and handed over, with its sign-off configuration and its sources.
-RELEASE ?= 1.6
-ifeq ($(filter 1.0 1.1 1.2 1.3-base 1.3 1.4 1.5 1.6,$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3-base, 1.3, 1.4, 1.5 or 1.6)
+RELEASE ?= 1.7
+ifeq ($(filter 1.0 1.1 1.2 1.3-base 1.3 1.4 1.5 1.6 1.7,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3-base, 1.3, 1.4, 1.5, 1.6 or 1.7)
 endif
 LP := $(BUILD)/lp
 LP_LAYOUT := $(LP)/layout
@@ -30,6 +31,8 @@ COMPACT := $(BUILD)/compact
 COMPACT_LAYOUT := $(COMPACT)/layout
 WMEM := $(BUILD)/wmem
 WMEM_LAYOUT := $(WMEM)/layout
+REPAIR := $(BUILD)/repair
+REPAIR_LAYOUT := $(REPAIR)/layout
 RELEASED := $(LAYOUT)/7_eco
 FINAL_1.0 := $(RELEASED)
 FINAL_1.1 := $(BUILD)/eco1/layout/8_eco1
@@ -39,6 +42,7 @@ FINAL_1.3 := $(ECO2)/layout/8_eco2
 FINAL_1.4 := $(FAST_LAYOUT)/7_eco
 FINAL_1.5 := $(COMPACT_LAYOUT)/7_eco
 FINAL_1.6 := $(WMEM_LAYOUT)/7_eco
+FINAL_1.7 := $(REPAIR_LAYOUT)/7_eco
 FINAL = $(FINAL_$(RELEASE))
 SOURCES_1.0 := design.json
 SOURCES_1.1 := $(BUILD)/eco1/src/design.json
@@ -48,6 +52,7 @@ SOURCES_1.3 := $(ECO2)/src/design.json
 SOURCES_1.4 := $(FAST)/src/design.json
 SOURCES_1.5 := $(COMPACT)/src/design.json
 SOURCES_1.6 := $(WMEM)/src/design.json
+SOURCES_1.7 := $(REPAIR)/src/design.json
 RELEASE_SOURCES = $(SOURCES_$(RELEASE))
 RTL_DIR_1.0 := rtl
 RTL_DIR_1.1 := $(BUILD)/eco1/src/rtl
@@ -57,6 +62,7 @@ RTL_DIR_1.3 := $(ECO2)/src/rtl
 RTL_DIR_1.4 := $(FAST)/src/rtl
 RTL_DIR_1.5 := $(COMPACT)/src/rtl
 RTL_DIR_1.6 := $(WMEM)/src/rtl
+RTL_DIR_1.7 := $(REPAIR)/src/rtl
 RTL_DIR = $(RTL_DIR_$(RELEASE))
 RELEASE_LIST_1.0 := rtl/alic.f
 RELEASE_LIST_1.1 := $(BUILD)/eco1/src/alic.f
@@ -66,6 +72,7 @@ RELEASE_LIST_1.3 := $(ECO2)/src/alic.f
 RELEASE_LIST_1.4 := $(FAST)/src/alic.f
 RELEASE_LIST_1.5 := $(COMPACT)/src/alic.f
 RELEASE_LIST_1.6 := $(WMEM)/src/alic.f
+RELEASE_LIST_1.7 := $(REPAIR)/src/alic.f
 RELEASE_LIST = $(RELEASE_LIST_$(RELEASE))
 NETLIST_1.0 := $(SYNTH)/alic.v
 NETLIST_1.1 := $(BUILD)/eco1/synth/alic.v
@@ -75,6 +82,7 @@ NETLIST_1.3 := $(ECO2)/synth/alic.v
 NETLIST_1.4 := $(FAST)/synth/alic.v
 NETLIST_1.5 := $(COMPACT)/synth/alic.v
 NETLIST_1.6 := $(WMEM)/synth/alic.v
+NETLIST_1.7 := $(REPAIR)/synth/alic.v
 RELEASE_NETLIST = $(NETLIST_$(RELEASE))
 # the layout flow that made each release's database, with the netlist and file list it started from
 FLOW_LAYOUT_1.0 := $(LAYOUT)
@@ -85,6 +93,7 @@ FLOW_LAYOUT_1.3 := $(SPARES_LAYOUT)
 FLOW_LAYOUT_1.4 := $(FAST_LAYOUT)
 FLOW_LAYOUT_1.5 := $(COMPACT_LAYOUT)
 FLOW_LAYOUT_1.6 := $(WMEM_LAYOUT)
+FLOW_LAYOUT_1.7 := $(REPAIR_LAYOUT)
 FLOW_LAYOUT = $(FLOW_LAYOUT_$(RELEASE))
 FLOW_SYNTH_1.0 := $(SYNTH)
 FLOW_SYNTH_1.1 := $(SYNTH)
@@ -94,6 +103,7 @@ FLOW_SYNTH_1.3 := $(BUILD)/spares/synth
 FLOW_SYNTH_1.4 := $(FAST)/synth
 FLOW_SYNTH_1.5 := $(COMPACT)/synth
 FLOW_SYNTH_1.6 := $(WMEM)/synth
+FLOW_SYNTH_1.7 := $(REPAIR)/synth
 FLOW_SYNTH = $(FLOW_SYNTH_$(RELEASE))
 FLOW_LIST_1.0 := rtl/alic.f
 FLOW_LIST_1.1 := rtl/alic.f
@@ -103,6 +113,7 @@ FLOW_LIST_1.3 := $(RELEASE_LIST_1.3-base)
 FLOW_LIST_1.4 := $(RELEASE_LIST_1.4)
 FLOW_LIST_1.5 := $(RELEASE_LIST_1.5)
 FLOW_LIST_1.6 := $(RELEASE_LIST_1.6)
+FLOW_LIST_1.7 := $(RELEASE_LIST_1.7)
 FLOW_LIST = $(FLOW_LIST_$(RELEASE))
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG_1.0 := signoff/alic.toml
@@ -113,6 +124,7 @@ SIGNOFF_CONFIG_1.3 := signoff/alic_eco2.toml
 SIGNOFF_CONFIG_1.4 := signoff/alic_fast.toml
 SIGNOFF_CONFIG_1.5 := signoff/alic_compact.toml
 SIGNOFF_CONFIG_1.6 := signoff/alic_wmem.toml
+SIGNOFF_CONFIG_1.7 := signoff/alic_repair.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
 # the constraints of each mode, by grade
 SDC_DIR_1.4 := constraints/fast
@@ -237,6 +249,8 @@ $(eval $(call equivalence,compact-synth,$(NETLIST_1.5),$(COMPACT)/synth,$(RELEAS
 $(eval $(call equivalence,compact-place,$(COMPACT_LAYOUT)/3_place.v,$(COMPACT)/synth,$(RELEASE_LIST_1.5)))
 $(eval $(call equivalence,wmem-synth,$(NETLIST_1.6),$(WMEM)/synth,$(RELEASE_LIST_1.6)))
 $(eval $(call equivalence,wmem-place,$(WMEM_LAYOUT)/3_place.v,$(WMEM)/synth,$(RELEASE_LIST_1.6)))
+$(eval $(call equivalence,repair-synth,$(NETLIST_1.7),$(REPAIR)/synth,$(RELEASE_LIST_1.7)))
+$(eval $(call equivalence,repair-place,$(REPAIR_LAYOUT)/3_place.v,$(REPAIR)/synth,$(RELEASE_LIST_1.7)))
 EQ_JOB_1.0 :=
 EQ_JOB_1.1 :=
 EQ_JOB_1.2 := lp-
@@ -245,6 +259,7 @@ EQ_JOB_1.3 := spares-
 EQ_JOB_1.4 := fast-
 EQ_JOB_1.5 := compact-
 EQ_JOB_1.6 := wmem-
+EQ_JOB_1.7 := repair-
 EQ_JOB = $(EQ_JOB_$(RELEASE))
 
 # sign-off runs
@@ -258,6 +273,7 @@ EARLY_CONFIG_1.3 := $(SIGNOFF_CONFIG_1.3-base)
 EARLY_CONFIG_1.4 := $(SIGNOFF_CONFIG_1.4)
 EARLY_CONFIG_1.5 := $(SIGNOFF_CONFIG_1.5)
 EARLY_CONFIG_1.6 := $(SIGNOFF_CONFIG_1.6)
+EARLY_CONFIG_1.7 := $(SIGNOFF_CONFIG_1.7)
 EARLY = signoff run $(EARLY_CONFIG_$(RELEASE)) -j $(THREADS) --early
 EARLY_NAME = $(basename $(notdir $(EARLY_CONFIG_$(RELEASE))))
 # --release and --record for a release run

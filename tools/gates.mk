@@ -11,8 +11,9 @@ GATE_SOURCES = tests/gates/tb_gates.sv $(GATE_TB_DIR)/alic_tb_pkg.sv $(GATE_TB_D
 GATE_CLOCKS_1.4 := +period_ns=0.909 --timescale-override 1ns/100fs
 GATE_CLOCKS ?= $(GATE_CLOCKS_$(RELEASE))
 
-# the weight macros by release, two gated halves up to release 1.5 and one gated word in release 1.6
+# the weight macros by release, two gated halves up to release 1.5 and one gated word from release 1.6
 GATE_DEFINES_1.6 := +define+MERGED_WEIGHT_MEMORY
+GATE_DEFINES_1.7 := $(GATE_DEFINES_1.6)
 GATE_DEFINES ?= $(GATE_DEFINES_$(RELEASE))
 
 # the bench's delays are in ns and its files set no timescale

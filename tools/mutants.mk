@@ -50,6 +50,13 @@ GATE_MUTANTS_1.6 := merged_gate
 MUTANT_PATCH_1.6_14 := tests/mutants/mutant_13.patch
 MUTANT_PATCH_1.6_15 := tests/mutants/mutant_14.patch
 
+# Release 1.7's draw, on the repaired RTL, leaves the six survivors of release 1.6's draw. Its OCC changes bring
+# no mutant of the gate enable into the draw, so the engine and filter survivors come as 13 and 14, as in release
+# 1.0's, with the same patches.
+UNIT_MUTANTS_1.7 := 13 91
+PROVED_MUTANTS_1.7 := 14
+GATE_MUTANTS_1.7 := merged_gate
+
 mutant_patch = $(or $(MUTANT_PATCH_$(DRAW)_$(1)),tests/mutants/mutant_$(1).patch)
 
 .PHONY: mutants mutant-units mutant-counters mutant-gates mutant-proofs
@@ -138,7 +145,8 @@ MODEL_SECONDS ?= 600
 
 MODEL_97_MODULE := alic_occ
 MODEL_97_MITER := occ_miter
-MODEL_97_FILES := rtl/alic_sync.sv rtl/alic_clock_gate.sv rtl/alic_clock_mux.sv rtl/alic_occ.sv \
+# the release's own OCC, which release 1.7 holds at rest while scan_en is seen high
+MODEL_97_FILES = $(RTL_DIR)/alic_sync.sv $(RTL_DIR)/alic_clock_gate.sv $(RTL_DIR)/alic_clock_mux.sv $(RTL_DIR)/alic_occ.sv \
   tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/AO22x2_ASAP7_75t_SL.sv
 
 # each macro is cut down to bit 0 of its words
@@ -151,6 +159,7 @@ MODEL_101_FILES = $(RTL_DIR)/alic_sync.sv $(RTL_DIR)/alic_reset_sync.sv $(RTL_DI
 MODEL_101_DEFINES_1.2 := -DMEMORY_CLOCK_GATES
 MODEL_101_DEFINES_1.4 := -DMEMORY_CLOCK_GATES
 MODEL_101_DEFINES_1.6 := -DMEMORY_CLOCK_GATES
+MODEL_101_DEFINES_1.7 := -DMEMORY_CLOCK_GATES
 MODEL_101_DEFINES = $(MODEL_101_DEFINES_$(DRAW))
 
 # abc pdr proves 94 in under a minute. On a failure the witness converter stops with an error, so the run

@@ -10,3 +10,11 @@ OCC_CLOCKS ?= $(OCC_CLOCKS_$(or $(RELEASE),1.0))
 .PHONY: occ-sim
 occ-sim:
 	poppy sim $(OCC_SOURCES) --top tb_occ --seed $(OCC_SEED) $(OCC_CLOCKS) $(OCC_FLAGS)
+
+# both controllers from every power-up state in test mode, through a reset, a shift and a capture
+OCC_POWER_UP_SOURCES = +incdir+tests tests/occ/tb_occ_power_up.sv $(wildcard $(RTL_DIR)/*.sv) \
+  $(wildcard $(RTL_DIR)/models/*.sv) $(wildcard tb/cells/*.sv)
+
+.PHONY: occ-power-up-sim
+occ-power-up-sim:
+	poppy sim $(OCC_POWER_UP_SOURCES) --top tb_occ_power_up --seed $(OCC_SEED) $(OCC_CLOCKS) $(OCC_FLAGS)

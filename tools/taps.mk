@@ -9,6 +9,7 @@ TAPS_CLOCKS ?= $(TAPS_CLOCKS_$(or $(RELEASE),1.0))
 
 # the weight macro branches that release 1.6 elaborates, merged at TAPS=1 and two halves at TAPS=3
 TAPS_DEFINES_1.6 := +define+MERGED_WEIGHT_MEMORY
+TAPS_DEFINES_1.7 := $(TAPS_DEFINES_1.6)
 TAPS_DEFINES ?= $(TAPS_DEFINES_$(RELEASE))
 
 .PHONY: taps-sim

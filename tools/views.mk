@@ -8,9 +8,11 @@ VIEWS ?= $(BUILD)/views
 VIEW_LIMITS_1.4 := signoff/alic_fast.limits.toml
 VIEW_LIMITS_1.5 := signoff/alic_compact.limits.toml
 VIEW_LIMITS_1.6 := signoff/alic_wmem.limits.toml
+VIEW_LIMITS_1.7 := signoff/alic_wmem.limits.toml
 VIEW_LIMITS = $(or $(VIEW_LIMITS_$(RELEASE)),signoff/alic.limits.toml)
-# the macros in the netlist view, 11 with release 1.6's one weight memory
+# the macros in the netlist view, 11 with the one weight memory from release 1.6
 VIEW_MEMORY_COUNT_1.6 := 11
+VIEW_MEMORY_COUNT_1.7 := 11
 VIEW_MEMORY_COUNT = $(or $(VIEW_MEMORY_COUNT_$(RELEASE)),12)
 # the grade's mode files source the shared environment, so both folders are copied
 VIEW_CONSTRAINTS = $(sort $(CONSTRAINTS) $(wildcard $(SDC_DIR)/*.sdc))

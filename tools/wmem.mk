@@ -23,14 +23,15 @@ $(eval $(call synthesis,$(WMEM)/synth,$(WMEM_SRC)/alic.f,wmem_synth,$(WMEM_SRC)/
 
 $(eval $(call flow,$(WMEM_LAYOUT),$(NETLIST_1.6),wmem_,$(WMEM_FLOW_ENV),flow/spares.tcl,$(WMEM_OUTLINE) $(WMEM_PINS)))
 
-# Release 1.6 keeps release 1.5's pins: every signal pin of its floorplan is where release 1.5's pin file puts it,
-# in any order
-wmem-pins: $(WMEM_LAYOUT)/1_floorplan.def
-	python3 scripts/pin_places.py $< $(WMEM)/pins.tcl --source "the floorplan DEF of release 1.6"
-	grep -v '^#' compact/pins.tcl | sort > $(WMEM)/pins.release-1.5
-	@grep -v '^#' $(WMEM)/pins.tcl | sort | diff -q $(WMEM)/pins.release-1.5 - > /dev/null \
-	  || { echo "wmem-pins: release 1.6's pins differ from compact/pins.tcl"; exit 1; }
-	@echo "wmem-pins: the $$(grep -c '^place_pin' $(WMEM)/pins.tcl) signal pins of release 1.6 are those of compact/pins.tcl"
+# Releases 1.6 and 1.7 keep release 1.5's pins: every signal pin of the release's floorplan is where release 1.5's
+# pin file puts it, in any order
+PINS_CHECKED = $(FLOW_LAYOUT:%/layout=%)
+wmem-pins: $(FLOW_LAYOUT)/1_floorplan.def
+	python3 scripts/pin_places.py $< $(PINS_CHECKED)/pins.tcl --source "the floorplan DEF of release $(RELEASE)"
+	grep -v '^#' compact/pins.tcl | sort > $(PINS_CHECKED)/pins.release-1.5
+	@grep -v '^#' $(PINS_CHECKED)/pins.tcl | sort | diff -q $(PINS_CHECKED)/pins.release-1.5 - > /dev/null \
+	  || { echo "wmem-pins: release $(RELEASE)'s pins differ from compact/pins.tcl"; exit 1; }
+	@echo "wmem-pins: the $$(grep -c '^place_pin' $(PINS_CHECKED)/pins.tcl) signal pins of release $(RELEASE) are those of compact/pins.tcl"
 
 # A floorplan trial, judged before detailed routing, as the compact outline's: the placement's endpoints under
 # +60 ps, the tree, the global routes with repair, and the congestion map of the first global route. A trial
@@ -48,11 +49,11 @@ wmem-trial: $(WMEM_LAYOUT)/4_cts.odb
 	  $(WMEM_LAYOUT)/reports/congestion.png --macros 11
 	$(MAKE) --no-print-directory RELEASE=1.6 weight-paths ENDPOINT_STAGE=4_cts -o $(WMEM_LAYOUT)/4_cts.odb
 
-# Release 1.6 keeps release 1.5's power grid and mesh, so its feed points are release 1.5's: they are written again
-# from release 1.6's final DEF and compared with the committed file
+# Releases 1.6 and 1.7 keep release 1.5's power grid and mesh, so their feed points are release 1.5's: they are
+# written again from the release's final DEF and compared with the committed file
 .PHONY: wmem-feed-points
-wmem-feed-points: $(FINAL_1.6).def
-	python3 scripts/power_sources.py $< $(WMEM)/power.toml
-	@cmp -s $(WMEM)/power.toml signoff/alic_compact.power.toml \
-	  || { echo "wmem-feed-points: the feed points of release 1.6 differ from signoff/alic_compact.power.toml"; exit 1; }
-	@echo "wmem-feed-points: the feed points of release 1.6 are those of signoff/alic_compact.power.toml"
+wmem-feed-points: $(FINAL).def
+	python3 scripts/power_sources.py $< $(PINS_CHECKED)/power.toml
+	@cmp -s $(PINS_CHECKED)/power.toml signoff/alic_compact.power.toml \
+	  || { echo "wmem-feed-points: the feed points of release $(RELEASE) differ from signoff/alic_compact.power.toml"; exit 1; }
+	@echo "wmem-feed-points: the feed points of release $(RELEASE) are those of signoff/alic_compact.power.toml"

@@ -12,6 +12,7 @@ REVISION_1.3 := 13
 REVISION_1.4 := 14
 REVISION_1.5 := 15
 REVISION_1.6 := 16
+REVISION_1.7 := 17
 X_STATE_REVISION ?= $(REVISION_$(or $(RELEASE),1.0))
 
 # clock periods by release; the 1.1 GHz grade needs 100 fs steps for the 454.5 ps half period of clk_dp
