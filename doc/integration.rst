@@ -249,15 +249,15 @@ Both sample streams carry the channels in the order 0, 1, 2, 3. The channelizer 
 Register ring and bring-up
 --------------------------
 
-The node answers identifier 0x41, so no other node on the SoC ring may use it. Every word leaves on ``ring_out_*`` exactly two ``clk_ring`` cycles after it arrives, whether the packet is for this node or not. A packet is a header and a data word, laid out as the header word table in the Register ring section of the Osimo-ALIC interface shows. A write of ``CTRL`` with ``cancel_en`` set, for example, is the header 0x4140_0001 followed by the data word 0x0000_0001. The node answers in place, with bit 23 of the header set and the status in bits 21:20. Register addresses, fields and reset values are those of the register table in the Registers section of the interface.
+The node answers identifier 0x41, so no other node on the SoC ring may use it. Every word passes the node with the fixed delay that the Register ring section of the Osimo-ALIC interface gives, whether the packet is for this node or not. A packet is a header and a data word, laid out as the header word table in that section shows. A write of ``CTRL`` with ``cancel_en`` set, for example, is the header 0x4140_0001 followed by the data word 0x0000_0001. The node answers in place, with bit 23 of the header set and the status in bits 21:20. Register addresses, fields and reset values are those of the register table in the Registers section of the interface.
 
 The block is brought up from the register ring as follows.
 
-1. Hold ``test_mode`` and ``scan_en`` low. With ``clk_dp``, ``clk_tx`` and ``clk_ring`` running, assert ``rst_dp_n``, ``rst_tx_n`` and ``rst_ring_n`` for at least 100 ns and release them in any order (Osimo-ALIC interface, After a reset).
+1. Hold ``test_mode`` and ``scan_en`` low. With ``clk_dp``, ``clk_tx`` and ``clk_ring`` running, assert ``rst_dp_n``, ``rst_tx_n`` and ``rst_ring_n`` for at least 100 ns and release them in any order (Osimo-ALIC interface, After a reset). Keep ``ring_in_valid`` low for the first three ``clk_ring`` cycles after ``rst_ring_n`` is released, because the node drops the words that it takes at the first two edges after it sees the release, and the first of them can come one edge late. From release 1.7 a packet that starts earlier is dropped whole and must be sent again, and in earlier releases it leaves the framing inverted until the next ring reset.
 2. Read ``ID`` (0x00). Bits 7:0 give ``TAPS``, which sets how many ``WBUF`` registers a weight word takes (3 x ``TAPS``, so ``WBUF0`` to ``WBUF5`` at 0x08 to 0x0D for the delivered ``TAPS`` = 2). Bits 15:8 give the revision (Osimo-ALIC interface, Identification). ``ID`` is answered even while a domain is in reset.
 3. Read ``PAIR_STATUS`` (0x20, ``clk_dp`` domain) and ``CNT_OVERFLOW`` (0x22, ``clk_tx`` domain) until both are answered with status 0. Status 1 means that the node has not yet seen that domain's reset end, and the access must be repeated (Osimo-ALIC interface, Requests that meet).
 4. Write the configuration: ``PAIR_DEPTH`` (0x02) and ``ENG_PARAM`` (0x03) if their reset values (32 words, ``LAMBDA`` 6 and ``MU`` 14) do not suit, and ``TX_CTRL`` (0x04) with ``enable`` set. Each write is stored in the node at once and reaches its domain within 100 ns (Osimo-ALIC interface, Configuration and status). A read returns the node's copy.
-5. Load the weights. For each of the 32 words at address {channel, state}, write ``WBUF0`` to ``WBUF5`` with {wi, wr} of weight k = b x ``TAPS`` + t, then write ``WCMD`` (0x11) with bit 8 set and the address in bits 4:0. Wait until ``CMD_STATUS`` (0x12) reads busy low, and check that bit 1 is clear. While busy is high, writes to ``WBUF``, ``WCMD`` and ``ENG_CMD`` are answered busy (status 2) and must be repeated (Osimo-ALIC interface, Weight and capture access). ``WVALID`` (0x27) then has bit {channel, state} set for every word written. The engine updates only valid words, so every word that is to adapt must be written first, with zeros if no earlier solution is known.
+5. Load the weights. For each of the 32 words at address {channel, state}, write ``WBUF0`` to ``WBUF5`` with {wi, wr} of weight k = b x ``TAPS`` + t, then write ``WCMD`` (0x11) with bit 8 set and the address in bits 4:0. Wait until ``CMD_STATUS`` (0x12) reads busy low, and check that bit 1 is clear. While busy is high, reads and writes of ``WBUF`` and writes to ``WCMD`` and ``ENG_CMD`` are answered busy (status 2) and must be repeated (Osimo-ALIC interface, Weight and capture access). ``WVALID`` (0x27) then has bit {channel, state} set for every word written. The engine updates only valid words, so every word that is to adapt must be written first, with zeros if no earlier solution is known.
 6. Start pairing by writing ``CTRL`` (0x01) with ``cancel_en`` (bit 0) set. Read ``PAIR_STATUS`` until bits 1:0 read 2 (locked) and bit 2 (offset valid) is set. From then on every paired sample whose weight word is valid is cancelled. Read ``WVALID`` again to confirm that no word lost its valid bit before the lock.
 7. Start adaptation by writing ``CTRL`` with ``cancel_en`` and ``adapt_en`` (bit 1) set, or run single blocks by writing ``ENG_CMD`` (0x05) with a channel and an occupancy state. ``ENG_STATUS`` (0x26) counts finished blocks and dropped write-backs, and ``CNT_UNDERFLOW``, ``CNT_OVERFLOW``, ``CNT_MISMATCH``, ``CNT_UNCANCELLED`` and ``CNT_RESTART`` (0x21 to 0x25) count the events of the pairing.
 
@@ -265,7 +265,9 @@ A ring write of a weight word while the filter and the engine are running is ord
 
 From release 1.1 one channel can be passed uncancelled for a while without losing its lock or its weights, by setting its bit of ``CTRL.mute`` (bits 5:2) and clearing it again, with ``cancel_en`` and ``adapt_en`` written unchanged in the same word (Osimo-ALIC interface, Per-channel mute). The channel's samples then leave as received, while its weights go on adapting from the cancelled residual. A mute bit must stay set for at least 200 ns to be certain to act. ``CNT_UNCANCELLED`` does not count muted samples. A block of release 1.0 reads the mute bits back as zero.
 
-Every weight valid bit is cleared when the pairing offset is dropped, which happens on a channel mismatch, on a transmit reset and when ``CTRL.cancel_en`` is cleared (Osimo-ALIC specification, Pairing). ``WVALID`` then reads zero and samples pass uncancelled. The weight memory keeps its contents, so the ring master can read each word back (``WCMD`` with bit 8 clear) and commit it again, or load new words as in step 5.
+Every weight valid bit is cleared when the pairing offset is dropped, which happens on a channel mismatch, on a transmit reset and when ``CTRL.cancel_en`` is cleared while an offset is held, in locked or resync (Osimo-ALIC specification, Pairing). ``WVALID`` then reads zero and samples pass uncancelled. The weight memory keeps its contents, so the ring master can read each word back (``WCMD`` with bit 8 clear) and commit it again, or load new words as in step 5.
+
+From release 1.7 a transmit gap, in which ``tx_valid`` is low, ``TX_CTRL.enable`` is 0 or the FIFO is flushed, keeps the lag (Osimo-ALIC interface, Sample streams). Firmware sees ``PAIR_STATUS`` pass through resync (3) and return to locked (2) by itself, with ``CNT_RESTART`` and ``CNT_UNCANCELLED`` counting and the weights intact. A gap that is not a multiple of 4 samples, after which the transmitter continues its channel order, ends instead in a mismatch, which firmware sees as a count in ``CNT_MISMATCH`` and ``WVALID`` at zero, and the words are committed again as above. In release 1.6 and earlier a transmit gap while the receive stream runs can shift the lag or leave pairing in resync.
 
 Resets
 ------
@@ -286,7 +288,7 @@ The three resets are asynchronous and active low. Each must be asserted for at l
      - Waits for status 0 from ``clk_tx`` registers, then repeats step 5.
    * - ``rst_ring_n``
      - Every ring register except ``WBUF`` returns to its reset value, and the reset configuration stops cancellation and disables the transmit side.
-     - Repeats steps 4 to 7.
+     - Keeps ``ring_in_valid`` low for three cycles as in step 1, then repeats steps 4 to 7.
 
 In test mode the reset synchronizers are bypassed and the tester drives the resets directly.
 
@@ -371,6 +373,8 @@ In shift every scan register runs on ``scan_clk`` through eight chains from ``sc
      - low from before ``scan_en`` falls until ``scan_en`` rises, first edge at least 2 ns after ``scan_en`` rises
 
 The 40 ns covers the whole OCC sequence, which takes at most 17 PLL cycles (20.8 ns on ``clk_tx``). The shift data ports are timed at 2.0 ns against ``scan_clk``, as in the port budgets table.
+
+From release 1.7 each OCC is held at rest while the synchronized ``scan_en`` is high in test mode, whatever its state, so after a power-up in test mode the PLL clocks must run with ``scan_en`` high for at least 4 of their cycles (5 ns covers ``clk_tx``) before the first ``scan_clk`` pulse. A pattern that asserts the resets for their 100 ns with every clock running and ``scan_en`` high meets this. Release 1.6 and earlier reach the rest state only through a PLL edge with ``test_mode`` low (Osimo-ALIC specification, OCC sequence and tester timing).
 
 The chain lengths and domains below are those that the scan stitch reported when the base of release 1.3 was placed. ECO 2 changes no cell, so release 1.3 has the same chains, and the scan shift simulation of its netlist (``build/eco2/layout/8_eco2.v``) counts them again in the record run, where all eight chains shifted at 100 MHz with the lengths below. The longest chain takes 1,256 ``scan_clk`` cycles to load, 12.56 us at 100 MHz. The chains were stitched anew with the spare flops, so they differ from those of release 1.2, whose longest chain had 1,252 flops.
 

@@ -136,12 +136,14 @@ The receive stream may carry at most one sample a cycle. Its running count of va
 
 Every valid receive sample leaves exactly 8 ``clk_dp`` cycles later on ``out_*``, with its channel tag. A sample that is not paired, or whose weight word is not valid, leaves with its value unchanged. From release 1.1 so does every sample of a muted channel (see Per-channel mute). No sample is dropped, reordered or delayed further.
 
+From release 1.7 a transmit gap keeps the lag between the two streams in time. A gap is any run of ``clk_tx`` cycles in which no transmit sample is accepted, because ``tx_valid`` is low, ``TX_CTRL.enable`` is 0 or the FIFO is flushed. The receive samples that meet the gap leave uncancelled and are counted in ``CNT_UNCANCELLED``, and ``CNT_UNDERFLOW`` counts one if the FIFO runs empty. Cancellation resumes by itself at the same lag, with one count in ``CNT_RESTART`` for each exit from the locked state. A gap that is not a multiple of 4 samples, after which the transmit stream continues its channel order, ends in a channel mismatch instead, which is counted in ``CNT_MISMATCH``, clears every bit of ``WVALID`` and starts a new search. A receive stream with no valid sample for 31 consecutive ``clk_dp`` cycles is beyond its bound and is taken as a pause of both streams, across which pairing keeps the relation by sample count (Osimo-ALIC specification, Pairing). In release 1.6 and earlier a transmit gap with the receive stream running shifts the lag or leaves pairing in resync.
+
 No sample is accepted by a domain in reset. While ``rst_dp_n`` is asserted ``out_valid`` is low, and while ``rst_tx_n`` is asserted transmit samples are ignored.
 
 Register ring
 -------------
 
-The ring carries 32-bit words, one per ``clk_ring`` cycle with ``ring_in_valid`` high. A packet is two consecutive valid words: a header, then a data word. After ``rst_ring_n`` the first valid word is a header.
+The ring carries 32-bit words, one per ``clk_ring`` cycle with ``ring_in_valid`` high. A packet is two consecutive valid words, a header and then a data word, and any number of idle cycles may come between them. The first valid word that the master sends after ``rst_ring_n`` is a header (see After a reset).
 
 .. list-table:: header word
    :header-rows: 1
@@ -155,13 +157,13 @@ The ring carries 32-bit words, one per ``clk_ring`` cycle with ``ring_in_valid``
    * - 22
      - 1 write, 0 read
    * - 21:20
-     - status, written by the answering node: 0 OK, 1 error (domain in reset), 2 busy, 3 bad address or write to a read-only register
+     - status, written by the answering node and ignored in a request: 0 OK, 1 error (domain in reset), 2 busy, 3 bad address or write to a read-only register
    * - 19:16
-     - zero
+     - zero in an answer, ignored in a request
    * - 15:0
      - register address
 
-Every word leaves on ``ring_out_*`` exactly 2 ``clk_ring`` cycles after it arrives. A packet for another node, and any packet whose response bit is already set, passes unchanged. A request packet for this node is answered in place: the header leaves with bit 23 set and the status, and the data word leaves as the read data of a read, or unchanged for a write. A request that is not accepted (status other than OK) changes nothing.
+Counted at the pins, every word on ``ring_in_*`` in ``clk_ring`` cycle n is on ``ring_out_*`` in cycle n + 2, apart from the words that the node drops after a ring reset (see After a reset). A packet for another node, and any packet whose response bit is already set, passes unchanged. A request packet for this node is answered in place: the header leaves with bit 23 set and the status, and the data word leaves as the read data of a read, or unchanged for a write. A request that is not accepted (status other than OK) changes nothing.
 
 Registers
 ---------
@@ -222,13 +224,13 @@ Registers
      - WO
      - dp
      -
-     - 4:0 word address {channel, state}, 8 write (1) or read (0), 9 capture read, 11:10 capture channel, 19:12 capture entry
+     - 4:0 word address {channel, state}, 8 write (1) or read (0), 9 capture read whatever bit 8 holds, 11:10 capture channel, 19:12 capture entry
    * - 0x12
      - ``CMD_STATUS``
      - RO
      - ring
      - 0
-     - 0 busy, 1 last command failed by a ``clk_dp`` reset, 2 capture read refused, 3 engine command refused because the engine had turned busy
+     - 0 busy (for ``ENG_CMD`` only the hand-over to ``clk_dp``, ``ENG_STATUS`` shows the block), 1 last command failed by a ``clk_dp`` reset, 2 capture read refused, 3 engine command refused because the engine had turned busy
    * - 0x20
      - ``PAIR_STATUS``
      - RO
@@ -284,7 +286,7 @@ Registers
      - 0
      - 6:0 level seen by the read side
 
-Release 1.1 adds the ``mute`` field of ``CTRL`` and leaves muted samples out of ``CNT_UNCANCELLED``. A ``CTRL`` write writes bits 5:0 together. Any other address, and a write to a read-only register, is answered with status 3. Reads of a write-only register return zero, and every answer other than OK carries a zero data word. Counters are 16 bits, wrap, and are cleared only by their domain's reset. The flags of ``CMD_STATUS`` are cleared when the next command is accepted. ``WBUF`` is not reset, so a weight word that is still being committed stays intact across ``rst_ring_n``.
+Release 1.1 adds the ``mute`` field of ``CTRL`` and leaves muted samples out of ``CNT_UNCANCELLED``. A ``CTRL`` write writes bits 5:0 together. Bits outside a register's fields, those of ``WCMD`` and ``ENG_CMD`` included, are ignored on a write and read as zero. Any other address, and a write to a read-only register, is answered with status 3. Reads of a write-only register return zero, and every answer other than OK carries a zero data word. Counters are 16 bits, but for the 8-bit count of finished blocks in ``ENG_STATUS``, wrap, and are cleared only by their domain's reset. The flags of ``CMD_STATUS`` are cleared when the next command is accepted. A command's flag can be set a little before busy falls, and is final once busy is low. ``WBUF`` is not reset, so a weight word that is still being committed stays intact across ``rst_ring_n``.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -310,12 +312,16 @@ Identification
      - 0x0A11_15nn
    * - 1.6
      - 0x0A11_16nn
+   * - 1.7
+     - 0x0A11_17nn
 
 Release 1.4 is the 1.1 GHz speed grade of release 1.3, with the same register map. Firmware tells it by the revision byte alone.
 
 Release 1.5 is release 1.3 in a smaller outline, with the same ports and register map. Firmware tells it by the revision byte alone as well.
 
 Release 1.6 is release 1.5 with one weight memory in place of two, with the same ports, register map and weight word. Its revision byte is 0x16.
+
+Release 1.7 is release 1.6 with the repairs that this document marks from release 1.7, with the same ports and register map. Its revision byte is 0x17.
 
 From release 1.3 the revision byte is driven by metal-programmable cells, a tie-high and a tie-low cell per bit with the bit connected to one of them, so a later change of metal alone can set it.
 
@@ -324,7 +330,7 @@ Configuration and status
 
 A write to ``CTRL``, ``PAIR_DEPTH`` or ``ENG_PARAM`` is stored in the ring node at once and reaches the ``clk_dp`` domain with the rest of that bundle within 100 ns of the cycle in which the node takes in the data word. A write that finds a transfer of the bundle in flight waits for it, and every write made meanwhile is merged into the next transfer, which carries the ring node's copy as it stands when that transfer starts. ``TX_CTRL`` reaches ``clk_tx`` the same way. Reads of these registers return the ring node's copy.
 
-Status registers return the last snapshot that the ring node received. A snapshot is taken about once every 100 ns. An event that happens in the same cycle as a snapshot is counted in the next one, so the order of a counter read against an increment is free.
+Status registers return the last snapshot that the ring node received. The node requests snapshots continuously, and a status read returns a snapshot taken at most 93 ns before the node takes in the read's data word (Osimo-ALIC specification, Register ring). An event that happens in the same cycle as a snapshot is counted in the next one, so the order of a counter read against an increment is free.
 
 Per-channel mute
 ~~~~~~~~~~~~~~~~
@@ -356,7 +362,7 @@ Weight and capture access
 
 A weight word is written by writing ``WBUF0`` to ``WBUF(3*TAPS-1)`` and then ``WCMD`` with bit 8 set. The whole word is written to the weight memory in one idle slot and its valid bit is set, so no sample ever uses a partly written word. A weight word is read by writing ``WCMD`` with bit 8 clear. When ``CMD_STATUS.busy`` falls, ``WBUF`` holds the word. A capture entry is read by writing ``WCMD`` with bit 9 set. When busy falls, ``WBUF0`` and ``WBUF1`` hold macro A (low, high) and ``WBUF2`` and ``WBUF3`` hold macro B. The capture read is refused (``CMD_STATUS`` bit 2) while the engine is busy or a capture is armed.
 
-While a command is busy, writes to ``WBUF``, ``WCMD`` and ``ENG_CMD`` are answered busy and not accepted.
+While a command is busy, reads and writes of ``WBUF`` and writes to ``WCMD`` and ``ENG_CMD`` are answered busy (status 2) and not accepted.
 
 Requests that meet
 ------------------
@@ -377,15 +383,17 @@ Requests that meet
    * - engine update of a word that is not valid
      - The engine leaves the word alone.
    * - ``ENG_CMD`` while the engine is busy
-     - Answered busy, not accepted.
+     - Answered busy and not accepted once the status snapshot shows the engine busy. A command taken in before that is accepted, refused by the engine and flagged in ``CMD_STATUS`` bit 3.
    * - capture arm and engine read
      - The engine arms a channel only after it has finished reading it, so the two never meet.
    * - counter read and counter increment
      - The order is free. The read returns the last snapshot.
    * - access to a domain in reset
-     - A write, a command or a status read for a domain whose reset is asserted, or not yet seen released by the ring node, is answered with status 1 and not accepted. Reads of ``ID``, ``WBUF``, ``CMD_STATUS`` and the configuration copies are answered normally.
+     - A write, a command or a status read for a domain that the ring node sees in reset is answered with status 1 and not accepted. The node sees an assertion two ``clk_ring`` edges late and a release up to four cycles late (After a reset). Reads of ``ID``, ``WBUF``, ``CMD_STATUS`` and the configuration copies are answered normally.
+   * - access that two rules answer
+     - Status 3 comes before status 1, and status 1 before status 2. A read of ``ENG_CMD`` or ``WCMD`` is answered OK with zero data in every state.
    * - reset during a command
-     - The command is abandoned, ``CMD_STATUS`` bit 1 is set and busy falls. The weight word may or may not have been written.
+     - The command is abandoned, ``CMD_STATUS`` bit 1 is set and busy falls. The weight word may or may not have been written, and an abandoned weight or capture read leaves ``WBUF`` as it was. From release 1.7 bit 1 is set for every accepted command that a ``clk_dp`` reset abandons, also for one whose data word the node takes in while it already sees the reset, so that its request never rises. Release 1.6 and earlier leave bit 1 clear for such a command.
    * - ``CTRL`` writes that set and then clear a mute bit in consecutive packets with no transfer of the configuration bundle in flight (from release 1.1)
      - Both are answered OK. The first write starts a transfer at once and the second waits for the next one, so the channel is muted from the landing of the first, within 25 ns of its data word, to the landing of the second, within 100 ns of its data word.
    * - ``CTRL`` writes that set and then clear a mute bit in consecutive packets while a transfer of the configuration bundle is in flight (from release 1.1)
@@ -394,7 +402,9 @@ Requests that meet
 After a reset
 -------------
 
-After ``rst_dp_n`` or ``rst_tx_n`` ends, the ring node sends that domain's configuration again, and the domain leaves bypass only when it has arrived. The first access in the first ``clk_ring`` cycle after a domain's reset ends may still see the domain in reset (status 1), because the node sees the release through its synchronizer. After ``rst_ring_n`` every ring register holds its reset value, and the reset configuration is sent to both domains, which stops cancellation until ``CTRL`` is written again.
+After ``rst_dp_n`` or ``rst_tx_n`` ends, the ring node sends that domain's configuration again, and the domain leaves bypass only when it has arrived. An access taken in up to four ``clk_ring`` cycles after a domain's reset ends may still be answered with status 1, because the node sees the release through a reset synchronizer and two plain flops, whose first stage can take it one edge late (Osimo-ALIC specification, Resets). After ``rst_ring_n`` every ring register holds its reset value, and the reset configuration is sent to both domains, which stops cancellation until ``CTRL`` is written again.
+
+The master sends nothing while ``rst_ring_n`` is asserted. A word taken at the first or the second ``clk_ring`` edge after ``rst_ring_n`` is seen released is dropped, because the node's ring logic is still in reset. The first edge is the one that takes the pin released, and a release inside that edge's setup window is taken at the next one. From release 1.7 a packet whose header is dropped is dropped whole, so its data word, whenever it comes, is neither answered nor passed on, and every later packet is framed as the master sent it. A master that starts at the third edge or later is therefore answered, and one that starts earlier sees its first packet vanish and must send it again. In release 1.6 and earlier the node takes the first word after the two edges as a header, so the master must send nothing before the third edge.
 
 Every reset must be asserted for at least 100 ns with all clocks running.
 

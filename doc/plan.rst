@@ -72,7 +72,9 @@ The largest x3 and x5 magnitudes are reached at i = q = -2048, where p = 2^23 an
 Transmit side and FIFO
 ----------------------
 
-The transmit port registers feed the basis generators, a pipeline of six multipliers on ``clk_tx`` (i*i, q*q, i*p, q*p, x3i*p, x3q*p). A sample is accepted while the transmit side is enabled (``TX_CTRL.enable``), out of reset, and not flushing the FIFO. Every accepted sample receives a 16-bit sequence number, counted from the transmit reset, and is written into the FIFO as one 128-bit word.
+The transmit port registers feed the basis generators, a pipeline of six multipliers on ``clk_tx`` (i*i, q*q, i*p, q*p, x3i*p, x3q*p). A sample is accepted while the transmit side is enabled (``TX_CTRL.enable``), out of reset, and not flushing the FIFO. Every accepted sample receives a 16-bit sequence number and is written into the FIFO as one 128-bit word. The first sample accepted after the transmit reset takes number 0. Up to release 1.6 every later accepted sample takes the next number.
+
+From release 1.7 every ``clk_tx`` cycle after the first accepted sample is one sample period and takes one number, whether a sample is accepted in it or not. A transmit gap (``tx_valid`` low, ``TX_CTRL.enable`` 0 or a flush) therefore leaves its numbers unused and keeps the lag in time. Each word carries the count of unused numbers just before it, its gap, for the pairing's rule on pauses of both streams (Pairing).
 
 .. list-table:: FIFO word
    :header-rows: 1
@@ -91,7 +93,9 @@ The transmit port registers feed the basis generators, a pipeline of six multipl
      - x5 i, q
    * - 108:93
      - sequence number
-   * - 127:109
+   * - 124:109
+     - gap, modulo 2^16 (from release 1.7, zero before)
+   * - 127:125
      - zero
 
 The FIFO holds 64 words in two ``fakeregfile_64x64`` macros, bits 63:0 in one and 127:64 in the other. It is written on ``clk_tx`` and read on ``clk_dp``, with Gray-coded pointers crossing through two-flop synchronizers. The read side keeps the head word in a register, so the pairing logic can pop one word in every cycle. An accepted sample that finds the FIFO full is dropped, its sequence number is still used, and the overflow counter increments.
@@ -117,7 +121,11 @@ The read side is in one of four states.
    * - resync
      - Head words older than E are discarded, one per cycle. A receive sample whose expected word is at the head is paired and the state returns to locked. Any other sample passes uncancelled.
 
-The receive sequence counts every valid receive sample outside bypass and is cleared by ``rst_dp_n``. The count of uncancelled samples (``CNT_UNCANCELLED``) takes every valid sample outside bypass that is not paired, in cycle 0, and every paired sample whose weight word is not valid, at the weight check in cycle 2. From release 1.1 a sample of a muted channel is counted in neither, by the mute decision that it carries (see Filter). In locked, an empty FIFO counts an underflow and a head with another sequence number leads to resync. A head with the expected sequence number but another channel counts a mismatch, is discarded, and drops the offset. The offset is also dropped when the transmit side is reset. Entering bypass drops the offset as well. Dropping the offset clears every weight valid bit, because the next search can lock at another lag. Every exit from locked clears the filter delay lines, aborts the capture block in progress, and counts a restart.
+The receive sequence counts every valid receive sample outside bypass and is cleared by ``rst_dp_n``. From release 1.7 it also moves on by a bridged gap (see below). The count of uncancelled samples (``CNT_UNCANCELLED``) takes every valid sample outside bypass that is not paired, in cycle 0, and every paired sample whose weight word is not valid, at the weight check in cycle 2. From release 1.1 a sample of a muted channel is counted in neither, by the mute decision that it carries (see Filter). In locked, a valid receive sample that finds the FIFO empty counts one underflow and enters resync, and one that finds a head with another sequence number enters resync without a count. Resync counts no underflow. A head with the expected sequence number but another channel counts a mismatch, is discarded, and drops the offset. The offset is also dropped when the transmit side is reset. Entering bypass drops the offset as well. Dropping the offset clears every weight valid bit, because the next search can lock at another lag. Every exit from locked clears the filter delay lines, aborts the capture block in progress, and counts a restart.
+
+From release 1.7 a transmit gap keeps the lag in time, because its numbers stay unused. In locked, the receive samples of the gap find the FIFO empty (an underflow) or a head with a later number, so pairing enters resync and they pass uncancelled. Pairing returns to locked at the same lag once E reaches the head, and each such exit from locked counts a restart. If the word after the gap carries another channel than the receive sample at its number, a mismatch is counted, the offset is dropped and every weight valid bit is cleared. That happens when the gap is not a multiple of 4 samples and the transmitter continues its channel order. Release 1.6 numbered accepted samples only, so a transmit gap with the receive stream running shifted the lag or left pairing in resync.
+
+The receive stream must stay within its bound (Osimo-ALIC interface, Sample streams). From release 1.7 a receive stream with no valid sample for 31 consecutive ``clk_dp`` cycles is beyond it and is taken as a pause of both streams. Every word with a nonzero gap that reaches the head while such a pause lasts, and the first one that reaches it within 128 valid receive samples after the pause, is bridged once. The receive sequence, and with it E, then moves on by the word's gap at once, while the offset D is unchanged. Pairing therefore keeps the relation by sample count across a pause of both streams, as release 1.6 did.
 
 Each overflow or underflow moves the head away from E and the read side recovers through resync at the same lag. The pairing depth is 32 words by default, so pairing locks at a level of 32 to 40 words. The FIFO holds 66 words with the head register and the macro output register, and the pointer synchronizers let the two sides' views of the level differ by up to six words. The margin is therefore 66 - 40 - 6 = 20 words above the lock level and 32 - 6 = 26 words below it. The specification allows the running count of valid receive samples to differ from 0.8192 per ``clk_dp`` cycle by at most 20 samples, measured from any start, which fits both margins.
 
@@ -170,12 +178,18 @@ Eight ``fakeram_256x64`` macros hold one 256-entry block per channel, macro A an
    * - A
      - 58:56
      - occupancy state
+   * - A
+     - 63:59
+     - zero
    * - B
      - 15:0, 31:16
      - x5 i, q
    * - B
      - 45:32, 59:46
      - residual error i, q
+   * - B
+     - 63:60
+     - zero
 
 The block is full when entry 255 of macro B is written. An exit from the locked state restarts the block at entry 0. The engine reads only full blocks, so capture writes and engine reads never meet on one macro.
 
@@ -185,7 +199,7 @@ Adaptation engine
 The engine runs on ``clk_dp`` and serves the channels in turn. For each channel it keeps a Hermitian 3 x 3 basis-correlation estimate R as three real diagonal entries S00, S11, S22 and three complex entries S10, S20, S21, each 36 bits, cleared by ``rst_dp_n``. A block of channel c is processed for one occupancy state s in four steps.
 
 1. Every entry of the block updates R. For each stored (i, j), with q = conj(phi_i) * phi_j computed exactly and shifted right by 12, the entry is replaced by S - (S >>> LAMBDA) + q, each component in 36-bit arithmetic. This update completes in one cycle, because a pipeline stage inside it would break the recursion.
-2. If the word (c, s) is valid when the block starts, every entry with occupancy s adds e * conj(phi_b) of the entry t places earlier to the gradient g(b, t), for every branch b and every tap t with k >= t. The first TAPS - 1 entries of a block are skipped for the later taps, because their earlier terms were not captured. The accumulators are 40 bits wide and start from zero.
+2. The engine takes the valid bit of the word (c, s), ``LAMBDA`` and ``MU`` once, when the block's capture is full, and uses them for the whole block. If that bit is set, every entry with occupancy s adds e * conj(phi_b) of the entry t places earlier to the gradient g(b, t), for every branch b and every tap t with k >= t. The first TAPS - 1 entries of a block are skipped for the later taps, because their earlier terms were not captured. The accumulators are 40 bits wide and start from zero.
 3. For each tap, the gradient is decorrelated by one forward Gauss-Seidel sweep over the branches with power-of-two diagonal terms. With n_b = floor(log2(S_bb)) and the ratio m_bj = saturate18(S_bj shifted left by 15 - n_j):
 
    .. code-block:: text
@@ -200,7 +214,27 @@ The engine runs on ``clk_dp`` and serves the channels in turn. For each channel 
 
 Two parts of the solver matter only at the edge of its range. Every q of a diagonal term is at most 2^19, so with ``LAMBDA`` at most 14 the term stays at or below 2^33 and reaches it only after some 230,000 entries (about 900 blocks) of full-scale transmit samples. The octaves of n_b from 33 up are therefore reached in no run of practical length. The sign test of S11 never decides alone, because ``|x5| <= |x3|`` for every sample, so S11 >= S22 at all times and S22 > 0 implies S11 > 0. Both are kept so that the solver is correct for any correlation it is given, and a unit test of the solver covers every n_b from 0 to 34 and every sign of each diagonal term.
 
-LAMBDA sets the forgetting factor 1 - 2^-LAMBDA of R (reset value 6, 0 to 14). MU scales the step (reset value 14). The loop gain of one block is N x 2^(12 - MU - LAMBDA), where N is the number of entries of state s in the block. Because the power-of-two divisor lies between half the diagonal term and the term itself, the update is stable for a gain of at most 1. The reset values give a gain of 1 for a block whose 256 entries all carry one state, and less otherwise. The engine runs one block per ``ENG_CMD`` write, or continuously while ``CTRL.adapt_en`` is set, taking the channels in turn and advancing each channel's state after every block.
+LAMBDA sets the forgetting factor 1 - 2^-LAMBDA of R (reset value 6, 0 to 14). MU scales the step (reset value 14). The loop gain of one block is N x 2^(12 - MU - LAMBDA), where N is the number of entries of state s in the block. Because the power-of-two divisor lies between half the diagonal term and the term itself, the update is stable for a gain of at most 1. The reset values give a gain of 1 for a block whose 256 entries all carry one state, and less otherwise. The engine runs one block per ``ENG_CMD`` write, or continuously while ``CTRL.adapt_en`` is set, taking the channels in turn and advancing each channel's state after every block. A block arms its channel's capture when it starts and waits, busy and armed, until that channel has given 256 paired samples. Only ``rst_dp_n`` ends a block sooner. Clearing ``adapt_en`` lets the block in progress finish and starts no other.
+
+Once its capture is full, a block at ``TAPS`` = 2 takes the cycles below.
+
+.. list-table:: one block after its capture is full, ``TAPS`` = 2
+   :header-rows: 1
+
+   * - step
+     - ``clk_dp`` cycles
+   * - alignment with the 36-place ring of correlation estimates
+     - 1 to 36
+   * - a prefetch slot, 256 entry slots and the extraction of n and m, 36 cycles a slot
+     - 9,290
+   * - solve, 37 turns of the 12 gradient accumulators
+     - 444
+   * - scale, weight read and combine, 12 cycles each, then write-back and finish, and the waits for two idle slots
+     - 39 or more
+   * - whole block
+     - about 9,800
+
+A block therefore takes about 9.8 us once its capture is full. A block whose word is not valid, or whose correlation estimate cannot be solved, ends after the entries, about 9.3 us after the capture is full. At a steady lock a channel gives its 256 paired samples in 1.25 us (204.8 MS/s), and an ``ENG_CMD`` write reaches the engine about 30 ns after its data word is taken in, so a block takes about 11.1 us from the write to its end. ``ENG_STATUS`` shows the end with the age of a status snapshot (Register ring).
 
 Register ring
 -------------
@@ -235,6 +269,38 @@ Each edge of the handshake is seen through a two-flop synchronizer and acted on 
      - 70
 
 A write that finds a transfer just started waits up to 70 ns for it, and the transfer that carries it loads within 4 ns of its request. With the 10 ns in which the node stores it, a write therefore lands at most 10 + 70 + 4 = 84 ns after its data word was taken in, which the interface states as 100 ns. Writes made during a transfer merge, because the next transfer carries the ring copy as it is when that transfer starts. A mute bit is certain to reach ``clk_dp`` only if it stays set in the ring copy for two whole transfers, the one that may be in flight at the write and the one that carries it. That is 140 ns, specified as 200 ns.
+
+Each status snapshot is one transfer of a handshake of the same kind, whose next request the node raises as soon as the handshake is idle. The ``clk_dp`` side takes the snapshot at the edge at which it raises the acknowledge, and the node loads it at the edge at which it acts on the acknowledge and lowers the request. A snapshot is replaced when the next one is loaded.
+
+.. list-table:: age of a status snapshot, longest case
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - ns
+   * - acknowledge rises with the snapshot, the node loads it and lowers the request
+     - 3 ``clk_ring``
+     - 30
+   * - request falls, acknowledge falls
+     - 3 ``clk_dp``
+     - 3
+   * - acknowledge falls, the next request rises
+     - 3 ``clk_ring``
+     - 30
+   * - request rises, ``clk_dp`` takes the next snapshot and raises the acknowledge
+     - 3 ``clk_dp``
+     - 3
+   * - acknowledge rises, the node loads the next snapshot
+     - 3 ``clk_ring``
+     - 30
+   * - five crossings of 1.0 ns
+     -
+     - 5
+   * - snapshot taken to its replacement
+     -
+     - 101
+
+A read returns the snapshot that the node holds after the edge that takes in its data word. The replacement is loaded at a ``clk_ring`` edge, and a read whose data word is taken in at that edge already returns it. A read of a ``clk_dp`` status register therefore returns a snapshot taken at most 101 - 10 = 91 ns before its data word is taken in. For ``CNT_OVERFLOW`` the two steps on ``clk_tx`` take 3 cycles of 1.2207 ns each, so its snapshot is at most 92.3 ns old, which the interface states as 93 ns. At the nominal clocks every acknowledge reaches the node well before the next ``clk_ring`` edge, so a snapshot is taken every 60 ns and a read returns one at most about 78 ns old.
 
 Clocks
 ------
@@ -362,7 +428,11 @@ In ``test_mode`` the OCC rests with the multiplexer on ``scan_clk`` and the gate
 
 When ``test_mode`` rises, the OCC starts in the state of step 6, so entering test mode never starts a capture before a shift has been seen.
 
+From release 1.7 each OCC is held at rest (multiplexer on ``scan_clk``, gate closed) from any state while the synchronized ``scan_en`` is high in test mode. The rest state is therefore reached from any power-up state at the third PLL clock edge after ``scan_en`` is high with the PLL clocks running, through the two synchronizer stages and the register. The capture sequence itself is unchanged, because the tester keeps ``scan_en`` low through it. Release 1.6 and earlier reach the rest state only through a PLL edge with ``test_mode`` low.
+
 The whole sequence takes at most 17 PLL cycles, 20.8 ns on ``clk_tx``. The tester must therefore keep ``scan_en`` low for at least 40 ns and ``scan_clk`` low from before ``scan_en`` falls until ``scan_en`` rises. A ``scan_clk`` edge may follow the rise of ``scan_en`` after 2 ns, because the multiplexer is back on ``scan_clk`` long before. At most one ``occ_enable`` bit may be set. An OCC whose bit is clear passes no pulse.
+
+From release 1.7, after a power-up in test mode, the PLL clocks must run with ``scan_en`` high for at least 4 of their cycles (5 ns covers ``clk_tx``) before the first ``scan_clk`` pulse, which allows one more edge for a rise of ``scan_en`` inside a setup window. A pattern that asserts the resets for their 100 ns with all clocks running and ``scan_en`` high meets this.
 
 Resets
 ------
@@ -383,7 +453,9 @@ A domain that sees another domain's reset does so through a reset synchronizer t
    * - ``rst_ring_n``
      - The ring node and every ring register return to reset values, and the node sends the reset configuration to both domains. Cancellation therefore stops until ``CTRL`` is written again. A handshake in progress is completed or abandoned cleanly, because every request waits for the acknowledge to fall before the next one.
 
-When a domain enters reset, the ring node abandons any handshake with it, marks a pending command as failed, and answers every write, command and status read for that domain with an error, without accepting it. A status snapshot taken while the domain was in reset is discarded.
+When a domain enters reset, the ring node abandons any handshake with it, marks a pending command as failed, and answers every write, command and status read for that domain with an error, without accepting it. A status snapshot taken while the domain was in reset is discarded. From release 1.7 the node also marks as failed an accepted command whose data word it takes in while it already sees the ``clk_dp`` reset. Such a command raises no request.
+
+The ring node's own logic is held in reset through the first and the second ``clk_ring`` edge after ``rst_ring_n`` is seen released, so the words taken at those edges are dropped. The first edge is the one that takes the pin released, and a release inside that edge's setup window is taken at the next one. Words taken while ``rst_ring_n`` is asserted are dropped and never counted, so the master sends nothing before the release. From release 1.7 the node keeps the valid bits of the two words after the release, and when their count is odd, which means that a header was dropped, it drops the next word as that header's data word, whenever it comes, without answering or passing it on. Every later packet is framed as the master sent it. Release 1.6 and earlier start the framing at the third edge whatever was dropped, so a dropped header inverts the framing until the next ring reset.
 
 Each FIFO side keeps its pointer frozen for 8 of its own cycles after it sees either reset, and only then clears it and holds it at zero while either reset is seen. The other side has therefore stopped before a pointer jumps by more than one Gray step.
 
@@ -514,7 +586,7 @@ The flops take 8.2 mW, the tree 2.7 mW and the leakage 1.9 mW. The engine's 2,09
 Test
 ----
 
-Every flop except the reset synchronizers and the OCC control registers is replaced by a scan flop after the floorplan. Eight chains are stitched by location after a first global placement, each inside one clock domain, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Clock gates other than the OCC gates take ``scan_en`` on their test enable, the memory clock gates of release 1.2 included. ``scan_en`` is distributed by a buffer tree.
+Every flop except the reset synchronizers and the OCC control registers is replaced by a scan flop after the floorplan. Eight chains are stitched by location after a first global placement, each inside one clock domain, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Clock gates other than the OCC gates take ``scan_en`` on their test enable, the memory clock gates of release 1.2 included. ``scan_en`` is distributed by a buffer tree. The OCC control registers are not scanned, and from release 1.7 ``scan_en`` brings them to rest from any power-up state (OCC sequence and tester timing).
 
 Threshold voltages
 ------------------
