@@ -374,7 +374,7 @@ In shift every scan register runs on ``scan_clk`` through eight chains from ``sc
 
 The 40 ns covers the whole OCC sequence, which takes at most 17 PLL cycles (20.8 ns on ``clk_tx``). The shift data ports are timed at 2.0 ns against ``scan_clk``, as in the port budgets table.
 
-From release 1.7 each OCC is held at rest while the synchronized ``scan_en`` is high in test mode, whatever its state, so after a power-up in test mode the PLL clocks must run with ``scan_en`` high for at least 4 of their cycles (5 ns covers ``clk_tx``) before the first ``scan_clk`` pulse. A pattern that asserts the resets for their 100 ns with every clock running and ``scan_en`` high meets this. Release 1.6 and earlier reach the rest state only through a PLL edge with ``test_mode`` low (Osimo-ALIC specification, OCC sequence and tester timing).
+From release 1.7 each OCC is held at rest while the synchronized ``scan_en`` is high in test mode, whatever its state, so after a power-up in test mode the PLL clocks must run with ``scan_en`` high for at least 5 of their cycles (6.5 ns covers ``clk_tx``) before the first ``scan_clk`` pulse. A pattern that asserts the resets for their 100 ns with every clock running and ``scan_en`` high meets this. Release 1.6 and earlier reach the rest state only through a PLL edge with ``test_mode`` low (Osimo-ALIC specification, OCC sequence and tester timing).
 
 The chain lengths and domains below are those that the scan stitch reported when the base of release 1.3 was placed. ECO 2 changes no cell, so release 1.3 has the same chains, and the scan shift simulation of its netlist (``build/eco2/layout/8_eco2.v``) counts them again in the record run, where all eight chains shifted at 100 MHz with the lengths below. The longest chain takes 1,256 ``scan_clk`` cycles to load, 12.56 us at 100 MHz. The chains were stitched anew with the spare flops, so they differ from those of release 1.2, whose longest chain had 1,252 flops.
 

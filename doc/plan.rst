@@ -428,11 +428,11 @@ In ``test_mode`` the OCC rests with the multiplexer on ``scan_clk`` and the gate
 
 When ``test_mode`` rises, the OCC starts in the state of step 6, so entering test mode never starts a capture before a shift has been seen.
 
-From release 1.7 each OCC is held at rest (multiplexer on ``scan_clk``, gate closed) from any state while the synchronized ``scan_en`` is high in test mode. The rest state is therefore reached from any power-up state at the third PLL clock edge after ``scan_en`` is high with the PLL clocks running, through the two synchronizer stages and the register. The capture sequence itself is unchanged, because the tester keeps ``scan_en`` low through it. Release 1.6 and earlier reach the rest state only through a PLL edge with ``test_mode`` low.
+From release 1.7 each OCC is held at rest (multiplexer on ``scan_clk``, gate closed) from any state while the synchronized ``scan_en`` is high in test mode. The rest state is therefore reached from any power-up state at the third PLL clock edge after ``scan_en`` is high with the PLL clocks running, through the two synchronizer stages and the register, or at the fourth when the gate was open, because an open gate closes one cycle before the selects move, so that no pulse is cut short. The capture sequence itself is unchanged, because the tester keeps ``scan_en`` low through it. Release 1.6 and earlier reach the rest state only through a PLL edge with ``test_mode`` low.
 
 The whole sequence takes at most 17 PLL cycles, 20.8 ns on ``clk_tx``. The tester must therefore keep ``scan_en`` low for at least 40 ns and ``scan_clk`` low from before ``scan_en`` falls until ``scan_en`` rises. A ``scan_clk`` edge may follow the rise of ``scan_en`` after 2 ns, because the multiplexer is back on ``scan_clk`` long before. At most one ``occ_enable`` bit may be set. An OCC whose bit is clear passes no pulse.
 
-From release 1.7, after a power-up in test mode, the PLL clocks must run with ``scan_en`` high for at least 4 of their cycles (5 ns covers ``clk_tx``) before the first ``scan_clk`` pulse, which allows one more edge for a rise of ``scan_en`` inside a setup window. A pattern that asserts the resets for their 100 ns with all clocks running and ``scan_en`` high meets this.
+From release 1.7, after a power-up in test mode, the PLL clocks must run with ``scan_en`` high for at least 5 of their cycles (6.5 ns covers ``clk_tx``) before the first ``scan_clk`` pulse, which allows one more edge for a rise of ``scan_en`` inside a setup window. A pattern that asserts the resets for their 100 ns with all clocks running and ``scan_en`` high meets this.
 
 Resets
 ------
