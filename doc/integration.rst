@@ -840,7 +840,7 @@ The place of release 1.5's imaginary weight memory holds standard cells, the cor
 
 The static drop at SS is 1.50% on VDD and 1.46% on VSS, worst at ``u_fifo.u_ram_hi`` on both rails as in release 1.5. The insertion delay of ``clk_dp`` is 264.7 ps at SS and 161.1 ps at FF with a skew of 25.8 and 18.8 ps, and of ``clk_tx`` 182.4 and 112.4 ps with 18.1 and 16.3 ps. The Liberty views carry ``clk_dp`` at 180.3 to 215.9 ps, ``clk_tx`` at 125.5 to 142.6 ps and ``clk_ring`` at 104.3 to 115.9 ps at SS, from the clock port to the registers at zero input transition.
 
-``RELEASE=1.6``, make's default, makes the views from ``build/wmem/layout/7_eco``. The figures below come from the release 1.6 record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 815a1ce, whose sign-off of ``signoff/alic_wmem.toml`` passed and whose ``make views-check`` passed 132 of 132 items. That run gave setup slack +32.9 ps at SS and hold slack +7.7 ps at FF, and every SDC view read back sign-off's worst setup and hold slack at SS and FF with a gap of 0.000 ps.
+``RELEASE=1.6`` makes the views from ``build/wmem/layout/7_eco``. The figures below come from the release 1.6 record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 815a1ce, whose sign-off of ``signoff/alic_wmem.toml`` passed and whose ``make views-check`` passed 132 of 132 items. That run gave setup slack +32.9 ps at SS and hold slack +7.7 ps at FF, and every SDC view read back sign-off's worst setup and hold slack at SS and FF with a gap of 0.000 ps.
 
 .. list-table:: Liberty items of ``make views-check`` for release 1.6
    :header-rows: 1
@@ -865,6 +865,45 @@ The static drop at SS is 1.50% on VDD and 1.46% on VSS, worst at ``u_fifo.u_ram_
      - -18.7 to 2.5 ps
      - -15.5 to 1.5 ps
      - -10.6 to 1.2 ps
+
+Release 1.7: port repairs
+-------------------------
+
+Release 1.7 is release 1.6 with four repairs at its ports, which the Osimo-ALIC interface and specification mark from release 1.7: the ring framing after ``rst_ring_n`` (interface, After a reset), the failure flag of a command that meets ``rst_dp_n`` (interface, Requests that meet), pairing after a transmit gap (interface, Sample streams) and the rest of the OCC after a power-up in test mode (Test, above). Register map, ports, pins, die and core, bumps, macros and their places, clocks and constraints, the spare pool and the revision cells are those of release 1.6, and the section on release 1.6 holds for it except where this section differs. It is a new layout from RTL by release 1.6's flow, ``build/repair/layout/7_eco``, signed off by ``signoff/alic_repair.toml`` against release 1.6's locked limits ``signoff/alic_wmem.limits.toml``. ``ID`` reads 0x0A11_1702 (revision byte 0x17, ``TAPS`` = 2), and every valid receive sample still leaves exactly 8 ``clk_dp`` cycles later.
+
+Firmware written for release 1.6 runs unchanged. What it sees differently: a packet sent in the first two ``clk_ring`` cycles after a ring reset vanishes whole, a command abandoned by a data path reset always sets ``CMD_STATUS`` bit 1, and after a transmit gap ``PAIR_STATUS`` returns to locked by itself or a mismatch clears ``WVALID`` (Register ring and bring-up, above).
+
+.. list-table:: power by part, workload at SS, release 1.7 record run (estimates through the memories)
+   :header-rows: 1
+
+   * - part
+     - release 1.7
+     - release 1.6
+   * - capture memories (8)
+     - 1.03 mW
+     - 1.03 mW
+   * - weight memory
+     - 2.48 mW
+     - 2.49 mW
+   * - FIFO memories (2)
+     - 8.28 mW
+     - 8.30 mW
+   * - clock gates, flops, clock tree, other logic
+     - 18.92 mW
+     - 18.66 mW
+   * - spare pool
+     - 0.02 mW
+     - 0.02 mW
+   * - per-macro estimate
+     - 22.00 mW
+     - 22.00 mW
+   * - total
+     - 52.73 mW
+     - 52.50 mW
+
+The static drop at SS is 1.50% on VDD and 1.46% on VSS, worst at ``u_fifo.u_ram_hi`` on both rails. The insertion delay of ``clk_dp`` is 259.9 ps at SS and 163.6 ps at FF with a skew of 24.3 and 20.2 ps, and of ``clk_tx`` 194.7 and 118.2 ps with 22.6 and 12.9 ps. The Liberty views carry ``clk_dp`` at 175.9 to 213.1 ps, ``clk_tx`` at 124.7 to 143.7 ps and ``clk_ring`` at 103.9 to 114.9 ps at SS, from the clock port to the registers at zero input transition.
+
+``RELEASE=1.7``, make's default, makes the views from ``build/repair/layout/7_eco``. The figures of this section come from the release 1.7 record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 3353d5d, whose sign-off of ``signoff/alic_repair.toml`` passed and whose ``make views-check`` passed 132 of 132 items. That run gave setup slack +31.5 ps at SS and hold slack +10.8 ps at FF, and every SDC view read back sign-off's worst setup and hold slack at SS and FF with a gap of 0.000 ps.
 
 Estimates
 ---------

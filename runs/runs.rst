@@ -506,3 +506,23 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,331
      - wmem
+   * - release 1.7, first layout
+     - 4e2c94d
+     - 7_eco; sign-off slack and electrical
+     - +26.3
+     - 0
+     - +11.6
+     -
+     -
+     -
+     - repair
+   * - release 1.7, record run
+     - 3353d5d
+     - sign-off, PASS; views 132 of 132
+     - +31.5
+     - 0
+     - +10.8
+     -
+     - 0 (0)
+     - 7,338
+     - repair

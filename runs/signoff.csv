@@ -89,6 +89,21 @@ alic_lp,setup_slack_ns,0.026371
 alic_lp,synth_cells,43224
 alic_lp,timed_endpoints,65397
 alic_lp,wire_length_um,312521
+alic_repair,bench_latency_cycles,8
+alic_repair,bench_throughput_msps,819.2
+alic_repair,cell_area_um2,7337.98
+alic_repair,core_area_um2,24776.1
+alic_repair,die_area_um2,26182.8
+alic_repair,excepted_endpoints,27436
+alic_repair,exceptions,43
+alic_repair,hold_slack_ns,0.010815
+alic_repair,max_delays_ns,1
+alic_repair,period_ns,1
+alic_repair,power_mw,52.7329
+alic_repair,setup_slack_ns,0.03148
+alic_repair,synth_cells,43489
+alic_repair,timed_endpoints,65921
+alic_repair,wire_length_um,297993
 alic_spares,bench_latency_cycles,8
 alic_spares,bench_throughput_msps,819.2
 alic_spares,cell_area_um2,7304.67
