@@ -67,7 +67,7 @@ Release 1.7 is laid out anew by release 1.6's flow, with release 1.6's settings,
 Release 1.7 against release 1.6
 -------------------------------
 
-The record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 3353d5d with an empty ``build/``, gave SIGNOFF PASS on ``signoff/alic_repair.toml`` (28 checks passed, 20 planted faults caught, the lock not compared in that checkout), every own check and 132 of 132 view checks. A record run of 2b5d62c before it stopped on sign-off's design check, which takes at most 12 bench runs and found 15, so the three new runs became cases of the runs of their subjects.
+The record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 3353d5d with an empty ``build/``, gave SIGNOFF PASS on ``signoff/alic_repair.toml`` (28 checks passed, 20 planted faults caught, the lock not compared in that checkout), every own check and 132 of 132 view checks. The release run, ``signoff run signoff/alic_repair.toml --release -j 8`` on 0d77bd5 with the record build, gave SIGNOFF PASS with 30 checks passed, the lock, the record comparison (17 of 17) and all 30 planted faults. A record run of 2b5d62c before it stopped on sign-off's design check, which takes at most 12 bench runs and found 15, so the three new runs became cases of the runs of their subjects.
 
 .. list-table:: record runs
    :header-rows: 1

@@ -526,3 +526,13 @@ Each row is one run of the flow from the synthesized netlist. Slack is the worst
      - 0 (0)
      - 7,338
      - repair
+   * - release 1.7, release run
+     - 0d77bd5
+     - sign-off ``--release``, PASS
+     - +31.5
+     - 0
+     - +10.8
+     -
+     - 0 (0)
+     - 7,338
+     - repair
