@@ -72,7 +72,7 @@ Each repair has a test that fails on release 1.6's RTL and passes on release 1.7
 
 ## Status
 
-The record run gave **SIGNOFF PASS** on `signoff/alic_repair.toml` (28 checks passed, and the 20 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with the compact die area, power at most 54.0 mW, throughput at least 819.2 MS/s and latency 8. It ran in a checkout without the locked limits beside it, so its lock check had nothing to compare. Every own check of `make signoff` passed on the release 1.7 database: the model tests and generated cases, the mutant answers on the release's RTL (the six survivors of its draw and the merged gate mutant), the floorplan and scan check, the OCC acceptance and the OCC simulation from every power-up state in test mode, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains from functional mode and from a power-up in test mode, the insertion and skew script, the SLVT count, the memory clock gate (13 pins) and the two mute simulations, the FIFO level check, and the pin and feed-point comparisons with release 1.5's files. The view checks passed 132 of 132. The release run on 0d77bd5 then gave SIGNOFF PASS with the lock, the record comparison and all 30 planted faults (section Release 1.7).
+The record run gave **SIGNOFF PASS** on `signoff/alic_repair.toml` (28 checks passed, and the 20 planted faults of a non-release run caught), in all three modes at SS, TT and FF, with the compact die area, power at most 54.0 mW, throughput at least 819.2 MS/s and latency 8. It ran in a checkout without the locked limits beside it, so its lock check had nothing to compare. Every own check of `make signoff` passed on the release 1.7 database: the model tests and generated cases, the mutant answers on the release's RTL (the six survivors of its draw and the merged gate mutant), the floorplan and scan check, the OCC acceptance and the OCC simulation from every power-up state in test mode, TAPS 1 and 3 and four-state reset simulations, the scan shift simulation through all eight chains from functional mode and from a power-up in test mode, the insertion and skew script, the SLVT count, the memory clock gate (13 pins) and the two mute simulations, the FIFO level check, and the pin and feed-point comparisons with release 1.5's files. The view checks passed 132 of 132. The release run on 0d77bd5 then gave SIGNOFF PASS with the lock, the record comparison and all 30 planted faults (section Release 1.7). No item is pending.
 
 Release 1.6 stays as released (section Release 1.6). Its RTL, flow and configuration are unchanged but for the ring framing fault, which moved to `signoff/alic_framing.faults.toml` because its patch does not apply under release 1.7's repair, and the memory clock gate simulation, whose stimulus keeps both streams running through an engine block for every release. `make signoff-1.6` was not run whole for release 1.7, and releases 1.0 to 1.5 were not rebuilt.
 
@@ -122,7 +122,7 @@ Open points, none of them a failing check:
 
 ## Release 1.7
 
-Release 1.7 is commit 0d77bd5, release 1.6 with four defects at its ports repaired, laid out anew by release 1.6's flow in the compact outline. `signoff run signoff/alic_repair.toml --release -j 8` gave SIGNOFF PASS on it, with 30 checks passed, the lock, the record comparison (17 of 17) and all 30 planted faults (30 minutes). It judged the build of the record run of 3353d5d (SIGNOFF PASS, every own check and the view checks passed). 0d77bd5 adds to 3353d5d only the recorded figures, the picture, the documents and the steps in `tools/README.rst`. `runs/repair.rst` records its runs.
+Release 1.7 is commit 0d77bd5, release 1.6 with four defects at its ports repaired, laid out anew by release 1.6's flow in the compact outline. `signoff run signoff/alic_repair.toml --release -j 8` gave SIGNOFF PASS on it, with 30 checks passed, the lock, the record comparison (17 of 17) and all 30 planted faults (30 minutes). It judged the build of the record run of 3353d5d (SIGNOFF PASS, every own check and the view checks passed). 0d77bd5 adds to 3353d5d only the recorded figures, the picture, the documents and the steps in `tools/README.rst`. `runs/repair.rst` records its runs. `.ci/run` passed with an empty `HOME` from a clean checkout of 7680775, in 20 minutes.
 
 Every view is rebuilt from a clean checkout by
 
