@@ -754,7 +754,7 @@ The grid has the layers, widths and pitches of release 1.3, the separate grid of
 Views of the compact outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``RELEASE=1.5``, make's default, makes the views from ``build/compact/layout/7_eco`` with the 1.0 GHz constraints, and ``make views-check`` holds them to ``signoff/alic_compact.limits.toml`` and to the release's sign-off run (``build/signoff/alic_compact``). The LEF abstract is 197.1 x 132.84 um, obstructs M1 to M9 over the whole die, gives every signal pin at its compact place and layer, and ``VDD`` and ``VSS`` as the 18 M9 straps of each net. The files and library names are those of the other releases' views, so an SoC that keeps several releases must keep their views in separate folders.
+``RELEASE=1.5`` makes the views from ``build/compact/layout/7_eco`` with the 1.0 GHz constraints, and ``make views-check`` holds them to ``signoff/alic_compact.limits.toml`` and to the release's sign-off run (``build/signoff/alic_compact``). The LEF abstract is 197.1 x 132.84 um, obstructs M1 to M9 over the whole die, gives every signal pin at its compact place and layer, and ``VDD`` and ``VSS`` as the 18 M9 straps of each net. The files and library names are those of the other releases' views, so an SoC that keeps several releases must keep their views in separate folders.
 
 The figures below come from the release 1.5 record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 57f8503, whose sign-off of ``signoff/alic_compact.toml`` passed and whose ``make views-check`` passed 132 of 132 items. That run gave setup slack +33.6 ps at SS and hold slack +8.7 ps at FF. Every SDC view read back sign-off's worst setup and hold slack at SS and FF with a gap of 0.000 ps. The Liberty views timed the budgeted ports within the bounds of the view check; the ring ports, whose input buffers stand at their pins in this outline, read at most 2.2 ps above sign-off in hold at SS.
 

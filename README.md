@@ -1,6 +1,6 @@
 # Osimo-ALIC
 
-Osimo-ALIC (`alic`) is the adjacent leakage interference canceller of a DOCSIS 4.0 full-duplex cable modem receiver. It models the distortion that the upstream amplifier leaks into the four downstream OFDM channels beside the FDX band as a memory polynomial of the transmit signal, subtracts it from the received samples, and adapts its weights from captured blocks. It is one flat block in ASAP7 with about 47,000 placed cells and 11 or 12 SRAM macros. Five releases of the same function are current: release 1.3 at 1.0 GHz, release 1.4 at 1.1 GHz in the same outline, release 1.5, release 1.3 at 1.0 GHz in an outline a fifth smaller, release 1.6, release 1.5 with its two weight memories merged into one, and release 1.7, release 1.6 with four defects at its ports repaired. Release 1.7 is the newest signed-off release and replaces release 1.6, and the figures below are its own unless a column says otherwise.
+Osimo-ALIC (`alic`) is the adjacent leakage interference canceller of a DOCSIS 4.0 full-duplex cable modem receiver. It models the distortion that the upstream amplifier leaks into the four downstream OFDM channels beside the FDX band as a memory polynomial of the transmit signal, subtracts it from the received samples, and adapts its weights from captured blocks. It is one flat block in ASAP7 with about 47,000 placed cells and 11 or 12 SRAM macros. Four releases of the same function are current: release 1.3 at 1.0 GHz, release 1.4 at 1.1 GHz in the same outline, release 1.5, release 1.3 at 1.0 GHz in an outline a fifth smaller, and release 1.7, which replaces release 1.6 (release 1.5 with its two weight memories merged into one) with four defects at its ports repaired. Release 1.7 is the newest signed-off release, and the figures below are its own unless a column says otherwise.
 
 ![routed layout of release 1.7](doc/images/alic_repair_routed.png)
 
